@@ -96,6 +96,10 @@ Address Name              Mode Contents
 0x0060  MONITOR_CHANNEL   RW   channel shown by MONITOR_START and MONITOR_SAMPLES, bits 4:0
                                (reset 0)
 0x0064  MONITOR_START     RO   start sample of that channel in the captured event, bits 10:0
+0x0068  TRIM_BASE         RW   SDRAM word address of trim set 0, 24 bits, bits 4:0 read as zero
+                               (reset 0)
+0x006C  TRIM_CONTROL      RW   bit 0 requested trim set, bit 1 trim enable (reset 0)
+0x0070  TRIM_STATUS       RO   bit 0 taken trim set, bit 1 taken enable (power-on 0)
 0x0080  FLASH_ADDRESS     RW   flash byte address, 24 bits (reset 0)
 0x0084  FLASH_COMMAND     RW   bits 2:0: 1 read page, 2 program page, 3 erase sector, 4 read
                                status, 5 read ID. A write starts the command and completes when
@@ -270,3 +274,68 @@ with the sequence stopped, and reads of both return zero.
 A host write to the SDRAM of a template or law that a running sequence also reads has no
 defined order with a preparation that overlaps it. That one event gets old or new data
 for each burst, and every event prepared after the write's reply gets the new data.
+
+Trim sets
+~~~~~~~~~
+
+The delay engine adds a per-event, per-element trim to each element's calibration. The
+host keeps two trim sets in SDRAM. Set s holds one entry of 32 words for each sequence
+entry, and the word for sequence entry n and aperture position i is at
+
+``TRIM_BASE + 32,768 * s + 32 * n + i``
+
+as a signed 16-bit value in delay steps. The correction range check of the delay engine
+(``specification.rst``, "Focal-law delay arithmetic") applies to cal[e] + trim_i, so a
+trim that takes the sum beyond ±2,048 steps makes a silent event that REJECTS counts.
+
+The set that a pass of the sequence uses is taken once, by the preparation of sequence
+entry 0, from TRIM_CONTROL. Every event of that pass then reads the taken set, and
+TRIM_STATUS reports it. A pass that starts with the enable clear plays zero trims and
+reads no trim words, which gives the first release's output. The taken set and enable
+are kept in clk_dp outside its reset, so a resumed pass keeps them.
+
+The host may write a trim set only when it is neither the requested set nor the taken
+set. After writing TRIM_CONTROL it writes no trim set until TRIM_STATUS equals the
+request, which takes at most one pass (51.2 ms for 1,024 entries at 20,000 events a
+second). A typical update is: write the free set, flip TRIM_CONTROL bit 0 to it, wait
+for TRIM_STATUS to follow, and the other set is then free.
+
+The table gives the outcome wherever a trim write, a flip, a stop, a start and a reset
+meet.
+
+============================================== ==============================================
+Case                                           Outcome
+============================================== ==============================================
+Write to the set that is neither requested     no preparation reads it, so the order is free.
+nor taken                                      The data is used from the pass that takes the
+                                               set.
+Write to the taken or the requested set while  breaks the host rule. As for a law or template,
+a sequence runs                                one event may get old or new data for each
+                                               burst, and every event prepared after the
+                                               write's reply gets the new data.
+Flip (TRIM_CONTROL write) while running        taken by the next preparation of entry 0. The
+                                               pass in progress ends on the taken set.
+Two flips within one pass                      only the request that stands at the next
+                                               preparation of entry 0 is taken.
+Flip with the sequence stopped                 while run is 0 and STATUS running reads 0, the
+                                               taken set and enable follow the request, and
+                                               TRIM_STATUS shows it within 1 µs.
+Stop (run cleared) in mid-pass                 the taken set is kept until STATUS running
+                                               reads 0, and then follows the request.
+Start with the sequence stopped                entry 0 is prepared first and takes the request.
+Start written while STATUS running still       not a new start (see CONTROL). The run goes on
+reads 1                                        in mid-pass, and its first preparation uses the
+                                               taken set whatever its entry.
+clk_dp reset in mid-pass (reference loss,      the taken set and enable are kept. The first
+dp_reset command, clk_sdram reset)             preparation after the release uses them, even
+                                               when it is for entry 0 and the request
+                                               differs.
+Flip during a clk_dp reset                     taken by the next preparation of entry 0 that
+                                               is not the first after the release.
+clk_host reset                                 TRIM_BASE and TRIM_CONTROL return to 0, run
+                                               clears and the sequence stops after its open
+                                               window. The taken set is kept until the
+                                               sequencer has stopped and then follows the
+                                               request (set 0, disabled).
+Power-on                                       taken set 0, disabled.
+============================================== ==============================================

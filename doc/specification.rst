@@ -143,9 +143,8 @@ Words    Field
 15       zero
 16-31    apodization gain of aperture position i, 8 bits unsigned (value/128), at
          word 16 + i/2, low byte for even i
-32-63    per-event trim of aperture position i, signed 16 bits in steps, at word 32 + i.
-         Reserved for the trim change. This release reads the field as zero and the
-         host must write zero.
+32-63    reserved, written as zero. Trims come from the trim sets
+         (``interface.rst``, "Trim sets").
 ======== ===================================================================================
 
 Aperture position i (0 to 31) is element e = e0 + i of the 128-element probe. Element e
