@@ -1,7 +1,5 @@
 // Clock generation: four PLLs and the two DCSCs that move clk_dp and clk_link to the backup.
-module clock_gen #(
-  parameter int SDRAM_PS_DEGREES = 180     // phase of clk_sdram_ps behind clk_sdram
-) (
+module clock_gen (
   input  logic clk_ref,        // 50 MHz, pin C2
   input  logic clk_osc,        // 25 MHz, pin A24
   input  logic rgmii_rxc,      // 125 MHz, pin W25
@@ -10,18 +8,13 @@ module clock_gen #(
   output logic clk_dp,
   output logic clk_link,
   output logic clk_host,
-  output logic clk_txc,
   output logic clk_sdram,
-  output logic clk_sdram_ps,
   output logic clk_rx,
   output logic pll_a_locked,
   output logic pll_b_locked,
   output logic pll_c_locked,
   output logic pll_d_locked
 );
-
-  // clk_sdram_ps phase in eighths of a VCO cycle (CLKOS_DIV 5), same rule as ecppll
-  localparam int SDRAM_PS_EIGHTHS = (SDRAM_PS_DEGREES * 5 * 8 + 180) / 360;
 
   // Each PLL is placed by hand. Left to itself nextpnr put PLL_A in the lower
   // left, away from the dedicated input at C2.
@@ -83,7 +76,7 @@ module clock_gen #(
     .CLKINTFB     ()
   );
 
-  // PLL_B: 25 MHz -> 125 MHz at 0 and +90, 100 MHz at 0 and +90, VCO 500 MHz.
+  // PLL_B: 25 MHz -> 125 MHz, 100 MHz at 0 and +90, VCO 500 MHz.
   // ecppll picks VCO 625 MHz for 125 MHz and cannot then make 100 MHz, so the
   // dividers are set by hand and the phases follow the ecppll rule.
   logic dp_backup;
@@ -92,7 +85,6 @@ module clock_gen #(
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "125" *)
-  (* FREQUENCY_PIN_CLKOS = "125" *)
   (* FREQUENCY_PIN_CLKOS2 = "100" *)
   (* FREQUENCY_PIN_CLKOS3 = "100" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
@@ -113,10 +105,6 @@ module clock_gen #(
     .CLKOP_DIV       (4),
     .CLKOP_CPHASE    (1),
     .CLKOP_FPHASE    (0),
-    .CLKOS_ENABLE    ("ENABLED"),
-    .CLKOS_DIV       (4),
-    .CLKOS_CPHASE    (2),
-    .CLKOS_FPHASE    (0),
     .CLKOS2_ENABLE   ("ENABLED"),
     .CLKOS2_DIV      (5),
     .CLKOS2_CPHASE   (2),
@@ -141,7 +129,7 @@ module clock_gen #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_host),
-    .CLKOS        (clk_txc),
+    .CLKOS        (),
     .CLKOS2       (dp_backup),
     .CLKOS3       (link_backup),
     .LOCK         (pll_b_locked),
@@ -150,11 +138,10 @@ module clock_gen #(
     .CLKINTFB     ()
   );
 
-  // PLL_C: 25 MHz -> 133.33 MHz and a shifted copy, VCO 666.67 MHz
+  // PLL_C: 25 MHz -> 133.33 MHz, VCO 666.67 MHz
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "133.333" *)
-  (* FREQUENCY_PIN_CLKOS = "133.333" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -172,11 +159,7 @@ module clock_gen #(
     .CLKOP_ENABLE    ("ENABLED"),
     .CLKOP_DIV       (5),
     .CLKOP_CPHASE    (2),
-    .CLKOP_FPHASE    (0),
-    .CLKOS_ENABLE    ("ENABLED"),
-    .CLKOS_DIV       (5),
-    .CLKOS_CPHASE    (2 + SDRAM_PS_EIGHTHS / 8),
-    .CLKOS_FPHASE    (SDRAM_PS_EIGHTHS % 8)
+    .CLKOP_FPHASE    (0)
   ) pll_c (
     .CLKI         (clk_osc),
     .CLKFB        (clk_sdram),
@@ -193,7 +176,7 @@ module clock_gen #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_sdram),
-    .CLKOS        (clk_sdram_ps),
+    .CLKOS        (),
     .LOCK         (pll_c_locked),
     .CLKOS2       (),
     .CLKOS3       (),
@@ -202,15 +185,14 @@ module clock_gen #(
     .CLKINTFB     ()
   );
 
-  // PLL_D: RGMII RXC 125 MHz -> clk_rx at +90 degrees, VCO 625 MHz
-  // The feedback stays off the clock tree. A twin of the clk_rx tree would need a ninth
-  // global that reaches fabric loads, and nextpnr-ecp5 0.11.1 has eight.
-  logic rx_feedback;
+  // PLL_D: RGMII RXC 125 MHz -> clk_rx at 0 degrees, VCO 625 MHz
+  // CLKFB is taken from clk_rx after its primary buffer, so the PLL aligns the capture
+  // cells' clock, and not its own output pin, with RXC.
+  logic rx_output;
 
   (* BEL = "X124/Y94/EHXPLL_LR" *)
   (* FREQUENCY_PIN_CLKI = "125" *)
   (* FREQUENCY_PIN_CLKOP = "125" *)
-  (* FREQUENCY_PIN_CLKOS = "125" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -228,14 +210,10 @@ module clock_gen #(
     .CLKOP_ENABLE    ("ENABLED"),
     .CLKOP_DIV       (5),
     .CLKOP_CPHASE    (2),
-    .CLKOP_FPHASE    (0),
-    .CLKOS_ENABLE    ("ENABLED"),
-    .CLKOS_DIV       (5),
-    .CLKOS_CPHASE    (3),
-    .CLKOS_FPHASE    (2)
+    .CLKOP_FPHASE    (0)
   ) pll_d (
     .CLKI         (rgmii_rxc),
-    .CLKFB        (rx_feedback),
+    .CLKFB        (clk_rx),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b1),
@@ -248,14 +226,20 @@ module clock_gen #(
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .CLKOP        (rx_feedback),
-    .CLKOS        (clk_rx),
+    .CLKOP        (rx_output),
+    .CLKOS        (),
     .LOCK         (pll_d_locked),
     .CLKOS2       (),
     .CLKOS3       (),
     .INTLOCK      (),
     .REFCLK       (),
     .CLKINTFB     ()
+  );
+
+  DCCA rx_buffer (
+    .CLKI (rx_output),
+    .CE   (1'b1),
+    .CLKO (clk_rx)
   );
 
   // verilator lint_on PINCONNECTEMPTY

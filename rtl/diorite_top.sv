@@ -2,7 +2,14 @@
 module diorite_top #(
   parameter bit GOLDEN           = 1'b0,
   parameter int QUIET_CYCLES     = 125_000_000,   // clk_host cycles after rst_host, 1 s
-  parameter int PHY_RESET_CYCLES = 1_250_000      // clk_host cycles of phy_reset_n low, 10 ms
+  parameter int PHY_RESET_CYCLES = 1_250_000,     // clk_host cycles of phy_reset_n low, 10 ms
+
+  // I/O TIMING, set from the interface budgets
+  parameter int TXC_DELAY_TAPS        = 80,     // DELAYG taps on RGMII TXC
+  parameter bit SDRAM_CLOCK_INVERTED  = 1'b1,   // SDRAM clock at 180 degrees, else 0 degrees
+  parameter bit SDRAM_READ_FALLING    = 1'b0,   // read data taken on the falling edge of clk_sdram
+  parameter int SDRAM_CAPTURE_CYCLES  = 4,      // clk_sdram cycles from a READ at the pins to its capture
+  parameter int SDRAM_DQ_DELAY_TAPS   = 0       // DELAYG taps ahead of the read capture
 ) (
   // CLOCKS AND TRIGGER
   input  logic        clk_ref,        // 50 MHz from the acquisition board
@@ -68,32 +75,27 @@ module diorite_top #(
 
   // CLOCKS
   logic clk_dp, clk_link, clk_host, clk_sdram, clk_rx;
-
-  // Off the global network, so the eight globals that reach fabric loads are left to the
-  // clocks that need them. The forwarded clocks have one I/O register each.
-  (* noglobal *) logic clk_txc;
-  (* noglobal *) logic clk_sdram_ps;
   logic pll_a_locked, pll_b_locked, pll_c_locked, pll_d_locked;
   logic use_backup, glitchless;
 
-  clock_gen #(.SDRAM_PS_DEGREES(135)) u_clocks (
+  clock_gen u_clocks (
     .clk_ref, .clk_osc, .rgmii_rxc,
     .use_backup, .glitchless,
-    .clk_dp, .clk_link, .clk_host, .clk_txc, .clk_sdram, .clk_sdram_ps, .clk_rx,
+    .clk_dp, .clk_link, .clk_host, .clk_sdram, .clk_rx,
     .pll_a_locked, .pll_b_locked, .pll_c_locked, .pll_d_locked
   );
 
   // RESETS, REFERENCE MONITOR, SAFETY
-  logic rst_dp, rst_fields, rst_host, rst_sdram, rst_rx, rst_osc;
+  logic rst_dp, rst_fields, rst_host, rst_sdram, rst_rx, rst_osc, rst_monitor;
   logic reference_ok, ref_loss_pulse, safe_forced_async, watchdog_tripped;
   logic dp_reset_cmd, monitor_arm, watchdog_kick, host_run;
   logic [31:0] watchdog_timeout;
   logic sequencer_running;
 
-  logic ref_lost, interlock_open, ref_lock_seen, interlock_host;
+  logic ref_lost, interlock_open, ref_lock_seen;
 
   ref_monitor u_ref_monitor (
-    .clk_ref, .clk_osc, .rst_osc, .pll_a_locked,
+    .clk_ref, .clk_host, .rst_monitor, .pll_a_locked,
     .use_backup, .glitchless, .ref_lost, .ref_good(reference_ok), .lock_seen(ref_lock_seen),
     .loss_pulse(ref_loss_pulse)
   );
@@ -102,14 +104,14 @@ module diorite_top #(
     .clk_osc, .clk_host, .clk_dp, .clk_sdram, .clk_rx,
     .ref_lost, .dp_reset_cmd, .pll_b_locked, .pll_c_locked, .pll_d_locked,
     .rx_link_down(1'b0), .interlock_open, .watchdog_tripped,
-    .rst_osc, .rst_host, .rst_dp, .rst_sdram, .rst_rx, .rst_fields
+    .rst_osc, .rst_monitor, .rst_host, .rst_dp, .rst_sdram, .rst_rx, .rst_fields
   );
 
   safety_ctrl u_safety (
-    .clk_osc, .rst_osc, .clk_host, .rst_host,
+    .clk_host, .rst_monitor, .rst_host,
     .interlock_ok, .ref_good(reference_ok), .run_active(host_run),
     .watchdog_timeout, .watchdog_kick,
-    .interlock_open, .interlock_host(interlock_host), .watchdog_tripped, .hv_enable
+    .interlock_open, .watchdog_tripped, .hv_enable
   );
 
   assign safe_forced_async = rst_fields;
@@ -197,8 +199,10 @@ module diorite_top #(
   logic        sd_wdata_valid, sd_wdata_ready, sd_rdata_valid;
   logic [15:0] sd_wdata, sd_rdata;
 
-  host_proto #(.QUIET_CYCLES(QUIET_CYCLES), .PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_host_proto (
-    .clk_host, .rst_host(rst_host_mac), .clk_txc,
+  host_proto #(
+    .QUIET_CYCLES(QUIET_CYCLES), .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .TXC_DELAY_TAPS(TXC_DELAY_TAPS)
+  ) u_host_proto (
+    .clk_host, .rst_host(rst_host_mac),
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata,
     .hs_req_valid, .hs_req_ready, .hs_req_write, .hs_req_addr, .hs_req_len,
     .hs_wdata_valid, .hs_wdata_ready, .hs_wdata, .hs_rdata_valid, .hs_rdata,
@@ -218,7 +222,7 @@ module diorite_top #(
     .dp_seq_length, .dp_law_base, .dp_template_base, .dp_mux_settle, .dp_fir_taps,
     .dp_residual_limit, .dp_resume_event, .dp_resume_index,
     .cnt_fired, .cnt_underrun, .cnt_overrun, .cnt_reject, .cnt_abort,
-    .clk_osc, .rst_osc, .ref_loss_pulse,
+    .ref_loss_pulse,
     .status_async,
     .monitor_channel, .monitor_index, .monitor_sample, .monitor_start, .monitor_done,
     .flash_valid, .flash_write, .flash_addr, .flash_wdata, .flash_ready, .flash_rdata,
@@ -323,7 +327,7 @@ module diorite_top #(
     hs_rdata        <= far_rdata;
   end
 
-  sdram_ctrl u_sdram (
+  sdram_ctrl #(.CAPTURE_CYCLES(SDRAM_CAPTURE_CYCLES)) u_sdram (
     .clk_sdram, .rst_sdram, .init_done(sdram_init_done),
     .clk_dp, .rst_dp,
     .pf_req_valid, .pf_req_ready, .pf_req_addr, .pf_req_len, .pf_data_valid, .pf_data,
@@ -336,8 +340,10 @@ module diorite_top #(
     .sd_dq_o, .sd_dq_oe, .sd_dq_i
   );
 
-  sdram_io u_sdram_io (
-    .clk_sdram, .clk_sdram_ps, .rst_sdram,
+  sdram_io #(
+    .CLOCK_INVERTED(SDRAM_CLOCK_INVERTED), .READ_FALLING(SDRAM_READ_FALLING), .DQ_DELAY_TAPS(SDRAM_DQ_DELAY_TAPS)
+  ) u_sdram_io (
+    .clk_sdram, .rst_sdram,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
     .sd_dq_o, .sd_dq_oe, .sd_dq_i,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
@@ -585,7 +591,7 @@ module diorite_top #(
 
   // LEDS
   /* verilator lint_off UNUSEDSIGNAL */
-  wire unused_status = &{ref_lock_seen, interlock_host, dp_config_valid};
+  wire unused_status = &{ref_lock_seen, dp_config_valid, rst_osc};
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign led = {safe_forced_async, sdram_init_done, sequencer_running, reference_ok};

@@ -4,11 +4,11 @@ module eth_tx
 #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_44_50_55_54_00,
   parameter logic [31:0] IP_ADDRESS  = 32'hC0A8_0A20,
-  parameter logic [15:0] UDP_PORT    = 16'd17488
+  parameter logic [15:0] UDP_PORT    = 16'd17488,
+  parameter int          TXC_DELAY_TAPS = 80   // TXC output delay in DELAYG taps
 ) (
   input  logic        clk_host,
   input  logic        rst_host,
-  input  logic        clk_txc,
 
   // ARP REPLY, inputs held while arp_request is high
   input  logic        arp_request,
@@ -315,6 +315,19 @@ module eth_tx
   end
 
   ODDRX1F u_tx_ctl (.SCLK(clk_host), .RST(1'b0), .D0(send4), .D1(send4), .Q(rgmii_tx_ctl));
-  ODDRX1F u_txc    (.SCLK(clk_txc),  .RST(1'b0), .D0(1'b1),  .D1(1'b0),  .Q(rgmii_txc));
+
+  // TXC leaves on the tree of TXD and TX_CTL, and the fixed delay in its own I/O cell
+  // gives the PHY its setup and hold. The PHY's transmit delay must be off.
+  logic txc_edge;
+
+  ODDRX1F u_txc (.SCLK(clk_host), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc_edge));
+
+  DELAYG #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (TXC_DELAY_TAPS)
+  ) u_txc_delay (
+    .A (txc_edge),
+    .Z (rgmii_txc)
+  );
 
 endmodule

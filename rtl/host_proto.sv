@@ -7,11 +7,11 @@ module host_proto
   parameter logic [15:0] UDP_PORT             = 16'd17488,
   parameter int          QUIET_CYCLES         = 125_000_000,     // 1 s at 125 MHz
   parameter int          PHY_RESET_CYCLES     = 1_250_000,       // 10 ms, not above QUIET_CYCLES
-  parameter int          SDRAM_TIMEOUT_CYCLES = 1_000_000        // 8 ms without progress
+  parameter int          SDRAM_TIMEOUT_CYCLES = 1_000_000,       // 8 ms without progress
+  parameter int          TXC_DELAY_TAPS       = 80
 ) (
   input  logic        clk_host,
   input  logic        rst_host,
-  input  logic        clk_txc,
 
   // REGISTER BUS MASTER
   output logic        reg_valid,
@@ -552,8 +552,10 @@ module host_proto
     else if (arp_done)  arp_pending <= 1'b0;
   end
 
-  eth_tx #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT)) u_tx (
-    .clk_host, .rst_host, .clk_txc,
+  eth_tx #(
+    .MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT), .TXC_DELAY_TAPS(TXC_DELAY_TAPS)
+  ) u_tx (
+    .clk_host, .rst_host,
     .arp_request(arp_pending), .arp_done, .arp_mac, .arp_ip,
     .reply_request, .reply_done, .peer_mac, .peer_ip, .peer_port,
     .reply_op(open_reply ? OP_OPEN | OP_REPLY : cache_op | OP_REPLY),

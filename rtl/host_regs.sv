@@ -44,15 +44,13 @@ module host_regs #(
   output logic [31:0]       dp_resume_event,  // windows started since the run start
   output logic [9:0]        dp_resume_index,  // sequence index of the next law to play
 
-  // COUNTER EVENTS, CLK_DP AND CLK_OSC PULSES
+  // COUNTER EVENTS, CLK_DP AND CLK_HOST PULSES
   input  logic              cnt_fired,
   input  logic              cnt_underrun,
   input  logic              cnt_overrun,
   input  logic              cnt_reject,
   input  logic              cnt_abort,
-  input  logic              clk_osc,
-  input  logic              rst_osc,
-  input  logic              ref_loss_pulse,
+  input  logic              ref_loss_pulse,     // clk_host, ref_monitor
 
   // STATUS LEVELS, ANY DOMAIN
   /* verilator lint_off UNUSEDSIGNAL */
@@ -275,7 +273,7 @@ module host_regs #(
   // least a trigger apart, far longer than the handshake needs.
   logic [5:0] count_event;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0] count_busy;
+  logic [4:0] count_busy;
   /* verilator lint_on UNUSEDSIGNAL */
 
   pulse_sync u_fired    (.clk_src(clk_dp),  .rst_src(rst_dp),  .pulse_src(cnt_fired),      .busy_src(count_busy[0]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[0]));
@@ -283,7 +281,9 @@ module host_regs #(
   pulse_sync u_overrun  (.clk_src(clk_dp),  .rst_src(rst_dp),  .pulse_src(cnt_overrun),    .busy_src(count_busy[2]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[2]));
   pulse_sync u_reject   (.clk_src(clk_dp),  .rst_src(rst_dp),  .pulse_src(cnt_reject),     .busy_src(count_busy[3]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[3]));
   pulse_sync u_abort    (.clk_src(clk_dp),  .rst_src(rst_dp),  .pulse_src(cnt_abort),      .busy_src(count_busy[4]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[4]));
-  pulse_sync u_refloss  (.clk_src(clk_osc), .rst_src(rst_osc), .pulse_src(ref_loss_pulse), .busy_src(count_busy[5]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[5]));
+
+  // The monitor is in clk_host already. A loss during a clk_host reset is not counted.
+  assign count_event[5] = ref_loss_pulse;
 
   always_ff @(posedge clk_host) begin
     for (int index = 0; index < 6; index++) begin

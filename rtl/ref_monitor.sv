@@ -1,24 +1,24 @@
 // Reference clock monitor: declares loss, moves clk_dp and clk_link to the backup and back.
 module ref_monitor #(
-  parameter int LOSS_CYCLES   = 8,       // clk_osc cycles without a toggle edge
-  parameter int RETURN_CYCLES = 2500,    // clk_osc cycles of good reference before the return
-  parameter int SWITCH_CYCLES = 4        // clk_osc cycles between the return switch and release
+  parameter int LOSS_CYCLES   = 40,      // clk_host cycles without a toggle edge, 320 ns
+  parameter int RETURN_CYCLES = 12_500,  // clk_host cycles of good reference before the return, 100 us
+  parameter int SWITCH_CYCLES = 20       // clk_host cycles between the return switch and release
 ) (
   input  logic clk_ref,
-  input  logic clk_osc,
-  input  logic rst_osc,
+  input  logic clk_host,
+  input  logic rst_monitor,              // power-on only, never rst_host
   input  logic pll_a_locked,
   output logic use_backup,
   output logic glitchless,
   output logic ref_lost,                 // clk_dp reset request
   output logic ref_good,
-  output logic lock_seen,                // pll_a_locked in clk_osc
+  output logic lock_seen,                // pll_a_locked in clk_host
   output logic loss_pulse
 );
 
   // DIVIDE BY 8 ON THE REFERENCE
-  // Runs from its power-up value and has no reset, because clk_osc logic
-  // cannot release a reset into a clock that may be absent.
+  // Runs from its power-up value and has no reset, because the monitor cannot
+  // release a reset into a clock that may be absent.
   logic [2:0] ref_divider;
 
   initial ref_divider = '0;
@@ -36,21 +36,21 @@ module ref_monitor #(
   logic reference_bad;
 
   sync_bit toggle_sync_cell (
-    .clk (clk_osc),
-    .rst (rst_osc),
+    .clk (clk_host),
+    .rst (rst_monitor),
     .d   (ref_divider[2]),
     .q   (toggle_sync)
   );
 
   sync_bit lock_sync_cell (
-    .clk (clk_osc),
-    .rst (rst_osc),
+    .clk (clk_host),
+    .rst (rst_monitor),
     .d   (pll_a_locked),
     .q   (lock_seen)
   );
 
-  always_ff @(posedge clk_osc or posedge rst_osc) begin
-    if (rst_osc) begin
+  always_ff @(posedge clk_host or posedge rst_monitor) begin
+    if (rst_monitor) begin
       toggle_last  <= 1'b0;
       quiet_cycles <= '0;
     end else begin
@@ -82,8 +82,8 @@ module ref_monitor #(
   // good_cycles restarts at the switch and then times the select settle.
   // Every output is its own register. ref_lost feeds an asynchronous reset
   // and must never be a decode of the state.
-  always_ff @(posedge clk_osc or posedge rst_osc) begin
-    if (rst_osc) begin
+  always_ff @(posedge clk_host or posedge rst_monitor) begin
+    if (rst_monitor) begin
       state       <= LOST;
       good_cycles <= '0;
       use_backup  <= 1'b1;

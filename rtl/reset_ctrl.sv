@@ -9,15 +9,16 @@ module reset_ctrl #(
   input  logic clk_dp,
   input  logic clk_sdram,
   input  logic clk_rx,
-  input  logic ref_lost,                 // clk_osc register
+  input  logic ref_lost,                 // clk_host register
   input  logic dp_reset_cmd,             // clk_host pulse
   input  logic pll_b_locked,
   input  logic pll_c_locked,
   input  logic pll_d_locked,
   input  logic rx_link_down,             // register output
-  input  logic interlock_open,           // clk_osc register
+  input  logic interlock_open,           // clk_host register
   input  logic watchdog_tripped,         // clk_host register
   output logic rst_osc,
+  output logic rst_monitor,
   output logic rst_host,
   output logic rst_dp,
   output logic rst_sdram,
@@ -26,7 +27,8 @@ module reset_ctrl #(
 );
 
   // CLK_OSC POWER-ON
-  // Power-up values only. Nothing else may reset the oscillator domain.
+  // The only clk_osc logic. Power-up values, no reset. Every cell name begins with
+  // por_, so the floorplan can keep the domain in one small region.
   localparam int POR_W = $clog2(POR_CYCLES + 1);
   localparam logic [POR_W-1:0] POR_LIMIT = POR_W'(POR_CYCLES);
 
@@ -43,29 +45,21 @@ module reset_ctrl #(
     por_active <= por_count != POR_LIMIT;
   end
 
-  // The power-on release runs through a chain of kept LUTs. clk_osc is on general routing,
-  // and its skew between two registers of the domain can exceed the shortest route from
-  // por_active to a reset pin, which nextpnr and flow/hold.py report as a hold violation.
-  localparam int POR_DELAY_LUTS = 8;
-
-  logic [POR_DELAY_LUTS:0] por_delay;
-
-  assign por_delay[0] = por_active;
-
-  for (genvar stage = 0; stage < POR_DELAY_LUTS; stage++) begin : g_por_delay
-    (* keep *)
-    LUT4 #(.INIT(16'hAAAA)) u_buffer (
-      .A(por_delay[stage]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(por_delay[stage + 1])
-    );
-  end
-
-  assign rst_osc = por_delay[POR_DELAY_LUTS];
+  assign rst_osc = por_active;
 
   // CLK_HOST
   reset_sync host_bridge (
     .clk     (clk_host),
     .rst_in  (!pll_b_locked || rst_osc),
     .rst_out (rst_host)
+  );
+
+  // The reference monitor and the safe state take the power-on reset alone, so that a
+  // clk_host reset or a PLL_B lock loss never restarts the loss timing.
+  reset_sync monitor_bridge (
+    .clk     (clk_host),
+    .rst_in  (rst_osc),
+    .rst_out (rst_monitor)
   );
 
   // Host dp_reset command, held long enough to be seen by clk_dp

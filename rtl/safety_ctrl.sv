@@ -2,18 +2,16 @@
 module safety_ctrl #(
   parameter int HOST_CYCLES_PER_US = 125
 ) (
-  input  logic        clk_osc,
-  input  logic        rst_osc,
   input  logic        clk_host,
+  input  logic        rst_monitor,       // power-on only, for the interlock and hv_enable
   input  logic        rst_host,
   input  logic        interlock_ok,      // pin, high when closed
-  input  logic        ref_good,          // clk_osc
-  input  logic        run_active,        // clk_host, CONTROL run
-  input  logic [31:0] watchdog_timeout,  // clk_host, microseconds, 0 disables
-  input  logic        watchdog_kick,     // clk_host pulse
-  output logic        interlock_open,    // clk_osc, to the output-stage force
-  output logic        interlock_host,    // STATUS interlock_ok
-  output logic        watchdog_tripped,  // clk_host
+  input  logic        ref_good,          // ref_monitor register
+  input  logic        run_active,        // CONTROL run
+  input  logic [31:0] watchdog_timeout,  // microseconds, 0 disables
+  input  logic        watchdog_kick,     // one cycle per write
+  output logic        interlock_open,    // to the output-stage force
+  output logic        watchdog_tripped,
   output logic        hv_enable
 );
 
@@ -21,23 +19,16 @@ module safety_ctrl #(
   logic interlock_closed;
 
   sync_bit interlock_sync (
-    .clk (clk_osc),
-    .rst (rst_osc),
+    .clk (clk_host),
+    .rst (rst_monitor),
     .d   (interlock_ok),
     .q   (interlock_closed)
   );
 
-  always_ff @(posedge clk_osc or posedge rst_osc) begin
-    if (rst_osc) interlock_open <= 1'b1;
-    else         interlock_open <= !interlock_closed;
+  always_ff @(posedge clk_host or posedge rst_monitor) begin
+    if (rst_monitor) interlock_open <= 1'b1;
+    else             interlock_open <= !interlock_closed;
   end
-
-  sync_bit interlock_status_sync (
-    .clk (clk_host),
-    .rst (rst_host),
-    .d   (interlock_ok),
-    .q   (interlock_host)
-  );
 
   // WATCHDOG
   // A trip holds until the next kick, or until the time-out is written as 0.
@@ -72,26 +63,15 @@ module safety_ctrl #(
   end
 
   // HV ENABLE
-  logic tripped_osc;
-  logic run_osc;
+  // A clk_host reset clears it at once as well, because PLL_B may stop clk_host while
+  // its lock is low. Both resets are register outputs, so the OR cannot pulse.
+  logic hv_clear;
 
-  sync_bit tripped_sync (
-    .clk (clk_osc),
-    .rst (rst_osc),
-    .d   (watchdog_tripped),
-    .q   (tripped_osc)
-  );
+  assign hv_clear = rst_monitor || rst_host;
 
-  sync_bit run_sync (
-    .clk (clk_osc),
-    .rst (rst_osc),
-    .d   (run_active),
-    .q   (run_osc)
-  );
-
-  always_ff @(posedge clk_osc or posedge rst_osc) begin
-    if (rst_osc) hv_enable <= 1'b0;
-    else         hv_enable <= interlock_closed && ref_good && !tripped_osc && run_osc;
+  always_ff @(posedge clk_host or posedge hv_clear) begin
+    if (hv_clear) hv_enable <= 1'b0;
+    else          hv_enable <= interlock_closed && ref_good && !watchdog_tripped && run_active;
   end
 
 endmodule

@@ -1,7 +1,8 @@
 // SDR SDRAM controller with a prefetch read port and a host port.
 module sdram_ctrl #(
   parameter int INIT_CYCLES      = 13_334,   // 100 us at 133.33 MHz
-  parameter int REFRESH_INTERVAL = 1_000     // 7.5 us
+  parameter int REFRESH_INTERVAL = 1_000,    // 7.5 us
+  parameter int CAPTURE_CYCLES   = 4         // pin register edge of a READ to the read capture edge
 ) (
   input  logic        clk_sdram,
   input  logic        rst_sdram,
@@ -53,10 +54,16 @@ module sdram_ctrl #(
   localparam int T_WR           = 2;    // 15 ns
   localparam int T_MRD          = 2;
   localparam int CAS_LATENCY    = 3;
-  localparam int READ_LATENCY   = CAS_LATENCY + 3;   // sdram_io: output register, round trip, capture, second register
+  localparam int READ_LATENCY   = CAPTURE_CYCLES + 2;   // sdram_io: output register, capture, second register
   localparam int READ_TO_WRITE  = 13;   // a full burst of 8 and tHZ must clear the bus
   localparam int INIT_REFRESHES = 8;
   localparam logic [12:0] MODE_WORD = 13'h0233;   // single-word writes, CL 3, sequential bursts of 8
+
+  // The SDRAM drives a word CAS_LATENCY of its clock edges after the READ, which is as
+  // soon as the capture can take it even with no delay on the way out and back.
+  if (CAPTURE_CYCLES < CAS_LATENCY || CAPTURE_CYCLES > CAS_LATENCY + 2) begin : g_capture_check
+    $error("sdram_ctrl: CAPTURE_CYCLES %0d outside %0d to %0d", CAPTURE_CYCLES, CAS_LATENCY, CAS_LATENCY + 2);
+  end
 
   // FIFO SIZES
   localparam int PF_DEPTH   = 1024;

@@ -1,7 +1,10 @@
 // SDRAM pin registers, forwarded clock and DQ tristate.
-module sdram_io (
+module sdram_io #(
+  parameter bit CLOCK_INVERTED = 1'b1,   // SDRAM clock at 180 degrees, else 0 degrees
+  parameter bit READ_FALLING   = 1'b0,   // read data taken on the falling edge of clk_sdram
+  parameter int DQ_DELAY_TAPS  = 0       // DELAYG taps ahead of the read capture
+) (
   input  logic        clk_sdram,
-  input  logic        clk_sdram_ps,   // clk_sdram delayed by 135 degrees, forwarded clock only
   input  logic        rst_sdram,      // asynchronous, active high
 
   // FROM SDRAM_CTRL
@@ -35,10 +38,15 @@ module sdram_io (
   // release cannot upset them.
 
   // FORWARDED CLOCK
-  // Follows clk_sdram_ps, so the SDRAM samples each command 2.8 ns after it
-  // leaves and returns read data in time for the capture register on
-  // clk_sdram. This is the only cell on clk_sdram_ps.
-  ODDRX1F clock_out (.SCLK(clk_sdram_ps), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+  // Leaves on the tree of the command and data registers, so their skew at the pins is
+  // that of one clock tree.
+  ODDRX1F clock_out (
+    .SCLK (clk_sdram),
+    .RST  (1'b0),
+    .D0   (!CLOCK_INVERTED),
+    .D1   (CLOCK_INVERTED),
+    .Q    (sdram_clk)
+  );
 
   // COMMAND AND ADDRESS
   OFS1P3DX cke_reg   (.SCLK(clk_sdram), .SP(1'b1), .CD(rst_sdram), .D(sd_cke),   .Q(sdram_cke));
@@ -59,13 +67,28 @@ module sdram_io (
   // DATA
   // Each bit has its own enable register (1 = high impedance) so that it
   // packs into the pin's I/O cell.
-  logic [15:0] dq_out, dq_tristate, dq_pad, dq_capture;
+  logic [15:0] dq_out, dq_tristate, dq_pad, dq_delayed, dq_capture;
 
   for (genvar i = 0; i < 16; i++) begin : g_dq
     OFS1P3DX out_reg      (.SCLK(clk_sdram), .SP(1'b1), .CD(rst_sdram), .D(sd_dq_o[i]), .Q(dq_out[i]));
     OFS1P3BX tristate_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(rst_sdram), .D(!sd_dq_oe),  .Q(dq_tristate[i]));
     BB       pad          (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_pad[i]), .B(sdram_dq[i]));
-    IFS1P3DX capture_reg  (.SCLK(clk_sdram), .SP(1'b1), .CD(rst_sdram), .D(dq_pad[i]), .Q(dq_capture[i]));
+
+    if (DQ_DELAY_TAPS > 0) begin : g_delay
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DQ_DELAY_TAPS)) delay (.A(dq_pad[i]), .Z(dq_delayed[i]));
+    end else begin : g_direct
+      assign dq_delayed[i] = dq_pad[i];
+    end
+
+    // The falling-edge bit of the IDDRX1F is presented at the next rising edge, in the
+    // same cycle as a rising-edge capture half a cycle later would be.
+    if (READ_FALLING) begin : g_falling
+      logic unused_rise;
+
+      IDDRX1F capture_reg (.SCLK(clk_sdram), .RST(1'b0), .D(dq_delayed[i]), .Q0(unused_rise), .Q1(dq_capture[i]));
+    end else begin : g_rising
+      IFS1P3DX capture_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(rst_sdram), .D(dq_delayed[i]), .Q(dq_capture[i]));
+    end
   end
 
   // second read register, so the route out of the I/O cells has a full cycle
