@@ -12,12 +12,8 @@ module tb_host_proto;
                            OP_SDRAM_READ = 8'h04, OP_SDRAM_WRITE = 8'h05;
 
   // CLOCKS AND RESETS
-  logic clk_host = 1'b0, clk_txc = 1'b0, clk_rx;
+  logic clk_host = 1'b0, clk_rx;
   always #4 clk_host = !clk_host;
-  initial begin
-    #2;
-    forever #4 clk_txc = !clk_txc;
-  end
 
   logic rst_host_request = 1'b1, rst_rx_request = 1'b1;
   logic rst_host, rst_rx;

@@ -20,7 +20,7 @@ if [ "${1:-}" = "--plant" ]; then
     crc_init)      file=link_tx.sv;     edit="s/crc = 16'hFFFF;/crc = 16'h0000;/" ;;
     marker_reset)  file=link_tx.sv;     edit="s/always_ff @(posedge clk_dp) strobe_mark <= first_cycle;/always_ff @(posedge clk_dp or posedge rst_fields) strobe_mark <= rst_fields ? 1'b0 : first_cycle;/" ;;
     stretch_early) file=frame_timer.sv; edit="s/if (align \&\& phase_q) begin/if (align \&\& !phase_q) begin/" ;;
-    slow_loss)     file=ref_monitor.sv; edit="s/parameter int LOSS_CYCLES   = 8,/parameter int LOSS_CYCLES   = 24,/" ;;
+    slow_loss)     file=ref_monitor.sv; edit="s/parameter int LOSS_CYCLES   = 40,/parameter int LOSS_CYCLES   = 120,/" ;;
     mode_swap)     file=clock_gen.sv;   edit="s/\.MODESEL (!glitchless),/.MODESEL (glitchless),/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
   esac

@@ -28,36 +28,36 @@ module tb_clock;
 
   // DUT
   logic use_backup, glitchless;
-  logic clk_dp, clk_link, clk_host, clk_txc, clk_sdram, clk_sdram_ps, clk_rx;
+  logic clk_dp, clk_link, clk_host, clk_sdram, clk_rx;
   logic pll_a_locked, pll_b_locked, pll_c_locked, pll_d_locked;
   logic ref_lost, ref_good, lock_seen, loss_pulse;
-  logic rst_osc, rst_host, rst_dp, rst_sdram, rst_rx, rst_fields;
-  logic interlock_ok = 1, interlock_open, interlock_host, watchdog_tripped, hv_enable;
+  logic rst_osc, rst_monitor, rst_host, rst_dp, rst_sdram, rst_rx, rst_fields;
+  logic interlock_ok = 1, interlock_open, watchdog_tripped, hv_enable;
   logic run_active = 0, watchdog_kick = 0, dp_reset_cmd = 0;
   logic [31:0] watchdog_timeout = 0;
 
   clock_gen clocks (
     .clk_ref, .clk_osc, .rgmii_rxc, .use_backup, .glitchless, .clk_dp, .clk_link, .clk_host,
-    .clk_txc, .clk_sdram, .clk_sdram_ps, .clk_rx, .pll_a_locked, .pll_b_locked, .pll_c_locked,
+    .clk_sdram, .clk_rx, .pll_a_locked, .pll_b_locked, .pll_c_locked,
     .pll_d_locked);
 
   ref_monitor monitor (
-    .clk_ref, .clk_osc, .rst_osc, .pll_a_locked, .use_backup, .glitchless, .ref_lost, .ref_good,
+    .clk_ref, .clk_host, .rst_monitor, .pll_a_locked, .use_backup, .glitchless, .ref_lost, .ref_good,
     .lock_seen, .loss_pulse);
 
   reset_ctrl resets (
     .clk_osc, .clk_host, .clk_dp, .clk_sdram, .clk_rx, .ref_lost, .dp_reset_cmd, .pll_b_locked,
     .pll_c_locked, .pll_d_locked, .rx_link_down(1'b0), .interlock_open, .watchdog_tripped, .rst_osc,
-    .rst_host, .rst_dp, .rst_sdram, .rst_rx, .rst_fields);
+    .rst_monitor, .rst_host, .rst_dp, .rst_sdram, .rst_rx, .rst_fields);
 
   safety_ctrl safety (
-    .clk_osc, .rst_osc, .clk_host, .rst_host, .interlock_ok, .ref_good, .run_active,
-    .watchdog_timeout, .watchdog_kick, .interlock_open, .interlock_host, .watchdog_tripped, .hv_enable);
+    .clk_host, .rst_monitor, .rst_host, .interlock_ok, .ref_good, .run_active,
+    .watchdog_timeout, .watchdog_kick, .interlock_open, .watchdog_tripped, .hv_enable);
 
   // The toggle path alone, with lock held high
   logic toggle_lost, unused_backup, unused_mode, unused_good, unused_lock, unused_pulse;
   ref_monitor toggle_only (
-    .clk_ref, .clk_osc, .rst_osc, .pll_a_locked(1'b1), .use_backup(unused_backup),
+    .clk_ref, .clk_host, .rst_monitor, .pll_a_locked(1'b1), .use_backup(unused_backup),
     .glitchless(unused_mode), .ref_lost(toggle_lost), .ref_good(unused_good), .lock_seen(unused_lock),
     .loss_pulse(unused_pulse));
 
@@ -227,7 +227,7 @@ module tb_clock;
 
   // EVENT TIMES
   int losses = 0;
-  always @(posedge clk_osc) if (loss_pulse) losses++;
+  always @(posedge clk_host) if (loss_pulse) losses++;
 
   real toggle_lost_at = 0, divider_edge = 0, lock_rise = 0, good_rise = 0, hv_fall = 0;
   logic divider_last = 0;
@@ -243,7 +243,7 @@ module tb_clock;
 
   // Other domains' resets seen while the dp_reset command runs
   bit watch_domains = 0, other_reset = 0;
-  always @(posedge rst_host or posedge rst_sdram or posedge rst_osc or posedge rst_rx)
+  always @(posedge rst_host or posedge rst_sdram or posedge rst_osc or posedge rst_monitor or posedge rst_rx)
     if (watch_domains) other_reset = 1;
 
   // Pins safe within the limit after a cause, timed on clk_osc
@@ -284,12 +284,9 @@ module tb_clock;
     measure("clk_link", clk_link, ref_half);
     offset("clk_link", clk_dp, clk_link, ref_half, ref_half / 4);
     measure("clk_host", clk_host, 8.0);
-    measure("clk_txc", clk_txc, 8.0);
-    offset("clk_txc", clk_host, clk_txc, 8.0, 2.0);
     measure("clk_sdram", clk_sdram, 7.5);
-    offset("clk_sdram_ps", clk_sdram, clk_sdram_ps, 7.5, 3.75);
     measure("clk_rx", clk_rx, 8.0);
-    offset("clk_rx", rgmii_rxc, clk_rx, 8.0, 2.0);
+    offset("clk_rx", rgmii_rxc, clk_rx, 8.0, 0.0);
     offset("clk_dp/ref", clk_ref, clk_dp, ref_half, 0.0);
 
     repeat (200) @(posedge clk_dp);

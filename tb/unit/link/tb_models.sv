@@ -8,13 +8,13 @@ module tb_models;
   always #4  rgmii_rxc = ~rgmii_rxc;
 
   reg use_backup = 1, glitchless = 0;
-  wire clk_dp, clk_link, clk_host, clk_txc, clk_sdram, clk_sdram_ps, clk_rx;
+  wire clk_dp, clk_link, clk_host, clk_sdram, clk_rx;
   wire pll_a_locked, pll_b_locked, pll_c_locked, pll_d_locked;
 
   clock_gen clocks (
     .clk_ref(clk_ref), .clk_osc(clk_osc), .rgmii_rxc(rgmii_rxc), .use_backup(use_backup),
     .glitchless(glitchless), .clk_dp(clk_dp), .clk_link(clk_link), .clk_host(clk_host),
-    .clk_txc(clk_txc), .clk_sdram(clk_sdram), .clk_sdram_ps(clk_sdram_ps), .clk_rx(clk_rx),
+    .clk_sdram(clk_sdram), .clk_rx(clk_rx),
     .pll_a_locked(pll_a_locked), .pll_b_locked(pll_b_locked), .pll_c_locked(pll_c_locked),
     .pll_d_locked(pll_d_locked));
 
@@ -45,6 +45,14 @@ module tb_models;
   ODDRX1F out_cell (.SCLK(clk_host), .RST(1'b0), .D0(d0), .D1(d1), .Q(q));
   IDDRX1F in_cell (.D(ddr_in), .SCLK(clk_host), .RST(1'b0), .Q0(q0), .Q1(q1));
   USRMCLK config_clock (.USRMCLKI(clk_host), .USRMCLKTS(1'b0));
+
+  // Output delay as on TXC, 80 taps of the assumed 25 ps
+  wire txc_edge, txc_delayed;
+  real txc_rise = 0, txc_delayed_rise = 0;
+  ODDRX1F txc_cell (.SCLK(clk_host), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc_edge));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(80)) txc_delay (.A(txc_edge), .Z(txc_delayed));
+  always @(posedge txc_edge) txc_rise = $realtime;
+  always @(posedge txc_delayed) txc_delayed_rise = $realtime;
 
   integer errors = 0;
   real dp_rise = 0, dp_fall = 0, min_high = 1e9, min_low = 1e9, dp_period = 0;
@@ -94,6 +102,13 @@ module tb_models;
     @(negedge clk_host); ddr_in = 1; @(posedge clk_host); #1 ddr_in = 0;
     @(posedge clk_host); #1;
     if (q0 !== 1'b1 || q1 !== 1'b0) begin errors = errors + 1; $display("FAIL: IDDRX1F order %b%b", q0, q1); end
+
+    // TXC delay: 2.000 ns behind the ODDRX1F output
+    @(posedge txc_delayed); #0.1;
+    if (txc_delayed_rise - txc_rise < 1.999 || txc_delayed_rise - txc_rise > 2.001) begin
+      errors = errors + 1; $display("FAIL: DELAYG of 80 taps delays by %0.3f ns", txc_delayed_rise - txc_rise);
+    end
+    $display("DELAYG of 80 taps: %0.3f ns", txc_delayed_rise - txc_rise);
 
     // reference stop: outputs stop, lock drops, the glitchless select hangs
     // and the plain multiplexer reaches the backup

@@ -3,12 +3,11 @@
 module tb_mgmt;
 
   // CLOCKS AND RESETS
-  logic clk_host = 0, clk_dp = 0, clk_osc = 0;
+  logic clk_host = 0, clk_dp = 0;
   logic rst_host = 1;
 
   always #4.0  clk_host = ~clk_host;
   always #5.0  clk_dp   = ~clk_dp;
-  always #20.0 clk_osc  = ~clk_osc;
 
   localparam logic [15:0] REG_COMMAND   = 16'h00C0;
   localparam logic [15:0] REG_STATUS    = 16'h00C4;
@@ -62,7 +61,7 @@ module tb_mgmt;
     .dp_seq_length(), .dp_law_base(), .dp_template_base(), .dp_mux_settle(), .dp_fir_taps(),
     .dp_residual_limit(), .dp_resume_event(), .dp_resume_index(),
     .cnt_fired(1'b0), .cnt_underrun(1'b0), .cnt_overrun(1'b0), .cnt_reject(1'b0), .cnt_abort(1'b0),
-    .clk_osc, .rst_osc(1'b0), .ref_loss_pulse(1'b0),
+    .ref_loss_pulse(1'b0),
     .status_async(8'h00),
     .monitor_channel(), .monitor_index(), .monitor_sample(12'h0), .monitor_start(11'h0), .monitor_done(1'b0),
     .flash_valid(), .flash_write(), .flash_addr(), .flash_wdata(), .flash_ready(1'b0), .flash_rdata(32'h0),

@@ -3,12 +3,11 @@
 module tb_monitor;
 
   // CLOCKS AND RESETS
-  logic clk_dp = 0, clk_host = 0, clk_osc = 0;
+  logic clk_dp = 0, clk_host = 0;
   logic rst_dp = 1, rst_host = 1;
 
   always #5.0    clk_dp   = ~clk_dp;
   always #4.0037 clk_host = ~clk_host;
-  always #20.0   clk_osc  = ~clk_osc;
 
   int errors_monitor = 0, errors_flash = 0, errors_encoder = 0, errors_regs = 0;
 
@@ -67,7 +66,7 @@ module tb_monitor;
     .dp_seq_length(), .dp_law_base(), .dp_template_base(), .dp_mux_settle(), .dp_fir_taps(),
     .dp_residual_limit(), .dp_resume_event(), .dp_resume_index(),
     .cnt_fired(1'b0), .cnt_underrun(1'b0), .cnt_overrun(1'b0), .cnt_reject(1'b0), .cnt_abort(1'b0),
-    .clk_osc, .rst_osc(1'b0), .ref_loss_pulse(1'b0),
+    .ref_loss_pulse(1'b0),
     .status_async(8'h00),
     .monitor_channel, .monitor_index, .monitor_sample, .monitor_start, .monitor_done,
     .flash_valid, .flash_write, .flash_addr, .flash_wdata, .flash_ready, .flash_rdata,

@@ -7,7 +7,6 @@ module tb_sdram_ctrl;
   parameter real PAD_T   = 2.470;   // PADDT to pad
   parameter real PAD_IN  = 1.005;   // pad to PADDI
   parameter real TRACE   = 0.45;    // board, each way
-  parameter real PS_SKEW = 0.0;     // extra lag of clk_sdram_ps
   parameter int  SEED    = 1;
 
   localparam real T_ODDR     = 0.863;
@@ -20,11 +19,10 @@ module tb_sdram_ctrl;
 
   // CLOCKS
   // Delays below are transport delays, so every edge is scheduled on its own.
-  logic clk_sdram = 0, clk_sdram_ps = 0, clk_dp = 0, clk_host = 0;
+  logic clk_sdram = 0, clk_dp = 0, clk_host = 0;
   real  dp_half = 5.0;   // lengthened to make the prefetch FIFO fill
 
   always #3.75 clk_sdram = ~clk_sdram;
-  always @(clk_sdram) fork automatic logic v = clk_sdram; #(2.8125 + PS_SKEW) clk_sdram_ps = v; join_none
   always #(dp_half) clk_dp = ~clk_dp;
   always #4.0 clk_host = ~clk_host;
 
