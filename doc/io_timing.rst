@@ -25,22 +25,20 @@ flash routes. The trigger figures were taken again from ``make pnr`` (seed 2) on
 3d318e9, which misses clk_host (122.65 MHz). Its pin to CLKI, pin to PADDI and PLL_A
 feedback figures are the same as before.
 
-The clock figures of RGMII transmit, RGMII receive and the SDRAM come from ``make pnr``
-(seed 2) on commit 75ef194, which meets every clock (clk_host 139.61 MHz, slack
-0.837 ns), and in whose routing every clock buffer reaches all of its loads. Its
-``io_figures.txt`` gives the slowest figure of each route, and ``flow/hold.py``'s
-arc dump of the same design gives the fastest. The SDRAM lines and the list of clocks on
-general routing were printed by ``flow/io_figures.py`` as extended in commit 763f8a8, on
-the same routed design.
+The RGMII and SDRAM budgets are those of the clock network of the second release, in
+which every forwarded or source-synchronous clock leaves or arrives on the global tree of
+its data. They are computed by ``flow/io_budget.py`` from the Trellis figures, the
+assumed figures below and the routed arcs of a design. Their figures here are the plan's,
+and no routed design of that clock network has been checked yet (Routed figures).
 
 Common figures
 --------------
 
 nextpnr 0.11.1 gives the global clock network a delay of zero from the DCCA to every
 load, so the insertion delay of a clock is not available from the routed design. The
-PLL feedback paths and the clocks kept off the global network (clk_txc, clk_sdram_ps,
-clk_osc) are ordinary routing and do have a delay. The feedback matters for PLL_A and
-PLL_D, and the forwarded clocks for RGMII transmit and the SDRAM.
+feedback of PLL_A and the clocks of the power-on counter (clk_osc) and the reference
+divider (clk_ref) are ordinary routing and do have a delay. The RGMII and SDRAM clocks
+leave or arrive on the tree of their data, so the insertion cancels in their budgets.
 
 ================================================ ================ ========
 Figure                                           Value (ns)       Source
@@ -57,9 +55,6 @@ Fabric flip-flop clock to Q / setup / hold       0.379 to 0.460   Trellis
 clk_ref pin C2 to PLL_A CLKI                     0.250            routed
 PLL_A feedback, CLKOP to CLKFB                   0.786            routed
 rgmii_rxc pin W25 to PLL_D CLKI                  0.250            routed
-PLL_D feedback, CLKOP to CLKFB                   0.619 to 0.723   routed
-clk_txc, PLL_B CLKOS to the TXC ODDRX1F          4.987 to 6.047   routed
-clk_sdram_ps, PLL_C CLKOS to the clock ODDRX1F   7.917 to 9.387   routed
 Input pin to its I/O register (PADDI)            0.050            routed
 Global clock insertion, PLL output to any load   1.0 to 2.5       (A)
 Two PLL outputs at the I/O cells of one bank     +/-0.30          (A)
@@ -73,13 +68,15 @@ Clock to data trace matching on the board        +/-0.10          (A)
 PLL static phase error and jitter                +/-0.10          (A)
 Two primary clocks on matching trees, load to    +/-0.20          (A)
 load
-Input delay (DELAYG) step, per tap               0.025 +/-25 %    (A)
+Delay (DELAYG) step, per tap, input or output   0.025 +/-25 %    (A)
+Delay line at 0 taps, beyond the bypassed path   0                (A)
 ================================================ ================ ========
 
 The front-end links use the two PLL-output figure, because both of their clocks are on
-the global network. RGMII transmit and the SDRAM use the routed delay of their forwarded
-clock against the assumed insertion of their data clock instead. The buffer figures of the database are process and voltage ranges, and the
-pins of one interface share a bank, so only the tracking term enters a budget.
+the global network. RGMII transmit, RGMII receive and the SDRAM take the spread between two
+loads of one clock instead. The buffer figures of the database are process and voltage
+ranges, and the pins of one interface share a bank, so only the tracking term enters a
+budget where both ends pass a buffer of the same type.
 
 Front-end links
 ---------------
@@ -118,131 +115,115 @@ carry only that of clk_dp and have 0.1 ns more.
 RGMII transmit
 --------------
 
-TXD and TX_CTL leave ODDRX1F cells on clk_host, and TXC leaves an ODDRX1F on clk_txc.
-clk_txc is PLL_B CLKOS, one VCO cycle (2.000 ns, 90 degrees) after CLKOP, so the FPGA
-adds the clock delay and the PHY's internal transmit delay must be off (A). A beat
-lasts 4.000 ns, and the pins are LVCMOS18 in bank 4.
+TXD, TX_CTL and TXC leave ODDRX1F cells on clk_host, so all six pins are launched from
+global 5 and sit in bank 4 (LVCMOS18). The TXC cell has the inputs 1 and 0 and a static
+output delay of ``TXC_DELAY_TAPS`` (DELAYG, DELAY.OUTDEL enabled). The PHY's internal
+transmit delay is off, so the FPGA must place each TXC edge at least TsetupR after and
+TholdR before the data transitions at the PHY pins. A beat lasts 4.000 ns.
 
-clk_host is on global 6, and clk_txc has been on general routing since commit 75ef194.
-PLL_B sits in the upper right corner and TXC at the bottom edge (X110/Y95), so the route
-is long. The TXC edge leaves the I/O cell, after the data transition,
-
-  2.000 (phase) + 4.987 to 6.047 (clk_txc route) - 1.0 to 2.5 (clk_host insertion, A)
-  = 4.487 to 7.047 ns
-
-This is later than one beat, so the rising TXC edge falls 0.487 to 3.047 ns into the
-falling-edge beat, and the PHY would pair the high nibble of one byte with the low nibble
-of the next. The window against that beat is as follows.
+Data and clock share one clock tree and one cell type, so the insertion of clk_host
+cancels and only the spread between two of its loads is left. The duty-cycle distortion
+of clk_host moves TXC and the data together and shortens only the far end of the beat.
+The tap step and its spread are assumed (Common figures), and nothing on the machine
+gives a figure for the delay line at 0 taps, so it is taken as zero (A).
 
 ========================================================= =========== ===========
-Term                                                      Setup (ns)  Hold (ns)
+Term, 78 taps                                             Setup (ns)  Hold (ns)
 ========================================================= =========== ===========
-TXC edge from the start and to the end of the beat        0.487       0.953
+TXC output delay, 1.463 to 2.438 ns (A)                   +1.463      -2.438
+Beat less duty-cycle distortion of clk_host (A)                       +3.900
+TXC against TXD, I/O cell to pad (routed)                 0.000       0.000
 ODDRX1F clock to output spread (Trellis)                  -0.004      -0.004
+clk_host between two I/O cells (A)                        -0.200      -0.200
 Output buffer tracking (A)                                -0.150      -0.150
 Rise and fall mismatch (A)                                -0.100      -0.100
-Duty-cycle distortion, clk_host and clk_txc together (A)  -0.200      -0.200
 Package skew (A)                                          -0.050      -0.050
 Board, TXC against TXD (A)                                -0.100      -0.100
-At the PHY pins                                           -0.117      +0.349
 TsetupR, TholdR (R)                                       -1.000      -1.000
-Margin                                                    -1.117      -0.651
+Margin                                                    -0.141      -0.142
 ========================================================= =========== ===========
 
-The transmit budget fails by 1.12 ns on setup and 0.65 ns on hold, and the nibble pairing
-is wrong for every value in the range. Before commit 75ef194 both clocks were on global
-nets and the budget gave +0.10 ns at the PHY.
+We choose ``TXC_DELAY_TAPS`` = 78, which balances the two sides. The margin is still
+negative by 0.14 ns on both. The fixed terms leave a window of 1.604 to 2.296 ns for the
+delay (0.692 ns wide), while the assumed ±25 % of a 1.95 ns delay spreads over 0.975 ns.
+Setup needs at least 86 taps and hold at most 73, so no tap count closes the budget:
 
-A PLL phase can't repair this. CLKOS at 281.25 degrees (6.25 ns, CPHASE 4, FPHASE 1)
-centres the edge in the right beat (0.737 to 3.297 ns), but the margins are -0.87 ns and
--0.90 ns, because the route and the insertion spread over 2.56 ns and the PHY leaves
-0.79 ns once the fixed terms are taken. That phase would also hold for this routing
-alone, and in the benches, which have no clock routing, TXC would take the wrong
-nibble. We therefore leave the phase at 90 degrees and propose one of these fixes:
+=========== ============ ============
+Taps        Setup (ns)   Hold (ns)
+=========== ============ ============
+74          -0.216       -0.017
+76          -0.179       -0.079
+78          -0.141       -0.142
+80          -0.104       -0.204
+=========== ============ ============
 
-- TXC from an ODDRX1F on clk_host with the inputs 1 and 0, and the PHY's internal
-  transmit delay turned on, if the chosen PHY's delay range fits. Clock and data then
-  share global 6, and only the spread of one clock (0.20 ns, A) is left between them.
-- clk_txc on one of globals 9 to 15. The previous budget (+0.10 ns at the PHY) would then
-  hold again, but nextpnr reaches every DCCA before the DCSCs, so a DCCA of its own takes
-  the last fabric global from clk_dp (``clock_reset.rst``, Global clock network). This
-  needs the DCSC inputs to take fewer globals first.
+The budget closes with a tap spread of ±17 % or less at 78 taps, or with 0.14 ns less
+of the assumed skew terms on each side. Both need figures that we do not have (the
+delay line's spread over process, voltage and temperature, and the skew of two I/O
+cells on one primary clock).
 
 RGMII receive
 -------------
 
-RXD and RX_CTL are captured in IDDRX1F cells on clk_rx. clk_rx is PLL_D CLKOS, 1.25 VCO
-cycles (2.000 ns, 90 degrees) after CLKOP, and PLL_D takes RXC from pin W25 through its
-dedicated input. The PHY's internal receive delay is assumed off (A), so the data
-arrives edge-aligned with RXC:
+The PHY's internal receive delay is on, set by its strap pins, so RXD and RX_CTL leave
+the PHY centred on RXC (TsetupT and TholdT at least 1.2 ns, R). RXD and RX_CTL are
+captured in IDDRX1F cells on clk_rx. PLL_D takes RXC from pin W25 through its dedicated
+input and runs at 0 degrees. Its CLKOP drives the design's DCCA onto global 6, and CLKFB
+takes clk_rx from that tree, so the PLL aligns a load of the clk_rx tree with RXC at
+CLKI and the insertion of the tree cancels.
 
-- data to clock skew at the PHY pins +/-0.5 ns (TskewT, R), and +/-0.1 ns of board skew
-  (A), so the rising-edge bit is valid from 0.6 ns to 3.4 ns after the RXC edge at the
-  FPGA pin
-- RXC duty cycle 45 to 55 percent at 8 ns (Duty_G, R). PLL_D locks to the rising edges
-  and makes its own 50 percent clock, so the falling-edge bit is valid only from 1.0 ns
-  to 3.0 ns after the nominal falling edge
+The capture edge at the IDDRX1F then lags the RXC edge at the pin by the RXC input
+buffer and the routed arc from the pad to CLKI, less the arc from the tree to CLKFB.
+The data lags its own pin edge by the RXD input buffer and the arc into the cell. The two
+buffers track, so what is left is the difference of the routed arcs, the leaf skew of
+one tree between CLKFB and the capture cell, and the PLL's phase error.
 
-CLKOP returns to CLKFB through general routing, and clk_rx leaves through a DCCA on
-global 4. The PLL aligns CLKOP at CLKFB with RXC at CLKI, so it takes out the feedback
-route but not the insertion of clk_rx. The capture edge at the IDDRX1F, measured from the
-RXC edge at the pin, is
+PLL_D locks to the rising edges of RXC and makes its own 50 % clock, while the PHY
+centres the falling-edge bit on the falling edge of RXC. With Duty_G of 45 to 55 % (R)
+that edge can lie 0.4 ns either side of the edge of clk_rx, so the falling-edge bit
+carries that term and the duty-cycle distortion of clk_rx.
 
-  0.250 (pin to CLKI) - 0.723 to 0.619 (feedback) + 2.000 (phase) + 1.0 to 2.5
-  (insertion, A) - 0.050 (data pin to PADDI) = 2.477 to 4.081 ns
+============================================= ============ ============ ============ ============
+Term                                          Rising bit   Rising bit   Falling bit  Falling bit
+                                              setup (ns)   hold (ns)    setup (ns)   hold (ns)
+============================================= ============ ============ ============ ============
+TsetupT, TholdT (R)                           +1.200       +1.200       +1.200       +1.200
+Board, RXC against RXD (A)                    -0.100       -0.100       -0.100       -0.100
+Pin to CLKI, less tree to CLKFB, less RXD     +0.200       -0.200       +0.200       -0.200
+to DI (routed)
+Input buffer tracking, banks 3 and 4 (A)      -0.150       -0.150       -0.150       -0.150
+PLL_D phase error and jitter (A)              -0.100       -0.100       -0.100       -0.100
+clk_rx between CLKFB and the capture cell (A) -0.200       -0.200       -0.200       -0.200
+RXC duty cycle against PLL_D (R)                                        -0.400       -0.400
+Duty-cycle distortion of clk_rx (A)                                     -0.100       -0.100
+IDDRX1F setup, hold (Trellis)                 -0.353       -0.215       -0.353       -0.215
+Margin                                        +0.497       +0.235       -0.003       -0.265
+============================================= ============ ============ ============ ============
 
-The input buffers of RXC (bank 3) and RXD (bank 4) cancel except for their tracking. The
-falling-edge bit is taken on the falling edge of clk_rx, so it also carries the
-duty-cycle distortion of clk_rx.
+The rising-edge bit is positive. The falling-edge bit is not, because of the RXC duty
+cycle that RGMII allows. An input delay on RXD moves margin from setup to hold but can't
+help, since the falling-edge bit is 0.27 ns short in total. The budget closes for a PHY
+whose RXC duty cycle stays within 50 ±1.7 %. The PHY is not chosen, so that figure is
+not known.
 
-=========================================== =============== ===============
-Term                                        Setup (ns)      Hold (ns)
-=========================================== =============== ===============
-Capture edge, earliest and latest           2.477           4.081
-Falling-edge bit valid from, until          1.000           3.000
-Input buffer tracking (A)                   -0.150          -0.150
-PLL phase error and jitter (A)              -0.100          -0.100
-Duty-cycle distortion of clk_rx (A)         -0.100          -0.100
-IDDRX1F setup, hold (Trellis)               -0.353          -0.215
-Margin                                      +0.774          -1.646
-=========================================== =============== ===============
+Routed figures
+--------------
 
-The hold margin is negative by 1.65 ns, and by 1.15 ns for the rising-edge bit, which is
-valid until 3.4 ns and carries no duty-cycle term. The cause is the insertion of clk_rx,
-which the feedback does not see and which can move the capture edge up to 2.1 ns past
-the intended 2.0 ns. No phase of PLL_D closes the budget: the falling-edge bit leaves a
-window of 0.73 ns for the capture edge (1.70 to 2.44 ns after RXC), and the edge spreads
-over 1.60 ns. Until the insertion is known, the receive path depends on the real delay
-and must be confirmed on the board. With the insertion measured, the phase can be chosen
-again in steps of 0.2 ns (one eighth of the 1.6 ns VCO cycle).
+The routed arcs of both RGMII budgets and of the SDRAM budget (``sdram.rst``) are read
+from every routed design by ``flow/io_figures.py``, which then recomputes each budget
+with ``flow/io_budget.py`` and fails on a negative margin or a missing arc. Until a
+routed design of the new clock network exists, the plan takes the arcs below. The
+figures of 0.250 and 0.050 ns are those of the routing of commit 75ef194, and the
+arcs inside an I/O cell and from the global network are zero in nextpnr-ecp5 0.11.1.
 
-We tried to compensate the insertion with a twin of the clk_rx tree (commit d09e177).
-CLKOP drove a DCCA of its own, and the primary clock after it, whose only load was CLKFB,
-returned to the PLL. Both trees left the right mid mux (RDCC3 and RDCC6), and on a
-scratch top with only these two clocks nextpnr-ecp5 0.11.1 routed them through the same
-spine to the PLL tile. In the full design the tool left the feedback net unrouted without
-an error. CLKFB is not a clock load to its global router, so that buffer can only take
-one of globals 0 to 7, and the eight are used by the four DCSC inputs, clk_sdram,
-clk_host, clk_dp and clk_rx, which nextpnr serves before the design's own buffers
-(``clock_reset.rst``, Global clock network). ``flow/io_figures.py`` failed on the routing
-of seed 2 on commit 3d318e9 with ``u_clocks.rx_feedback_tree (1 of 1 loads)``, and commit
-75ef194 took the twin tree out. It could come back only if clk_rx, which has clock loads
-alone, were served after the fabric buffers and took a global above 7.
-
-================================================ ================== ==================
-Falling-edge bit                                 Setup (ns)         Hold (ns)
-================================================ ================== ==================
-CLKOP fed back through routing, 2.0 ns, commit   +0.874             -1.442
-e2607fa, no duty-cycle term
-Twin feedback tree, 1.8 ns, commit d09e177,      +0.097             +0.235
-tree match +/-0.2 ns (A), never routed
-CLKOP fed back through routing, 2.0 ns, routing  +0.774             -1.646
-of commit 75ef194
-================================================ ================== ==================
-
-The current budget differs from the first one by the duty-cycle term (0.1 ns each side)
-and by the fastest feedback figure (0.619 ns), which moves the latest capture edge
-0.104 ns later.
+============================================= ================ ================
+Arc                                           Plan (ns)        Routed (ns)
+============================================= ================ ================
+TXC IOLOGIC to PIO, against TXD               0.000            not yet routed
+rgmii_rxc pad to PLL_D CLKI                   0.250            not yet routed
+clk_rx tree to PLL_D CLKFB                    0.000            not yet routed
+RXD, RX_CTL pad to IDDRX1F DI                 0.050            not yet routed
+============================================= ================ ================
 
 Trigger input
 -------------
@@ -391,33 +372,35 @@ clk_ref, clk_osc, rgmii_rxc  clock inputs on the dedicated PLL pins
 Summary
 -------
 
-The RGMII and SDRAM rows use the routing of commit 75ef194 (seed 2). The other rows are
-unchanged by it.
+The RGMII and SDRAM rows are the plan's, with the routed arcs of the table under Routed
+figures. The other rows are those of the routings named at the top.
 
 ====================== ============ ============ ==============================================
 Interface              Setup (ns)   Hold (ns)    Note
 ====================== ============ ============ ==============================================
 Front-end links        +0.60        +0.60        window 1.596 ns each side at the receiver pins
-RGMII transmit         -1.12        -0.65        at the PHY, TXC in the wrong beat, clk_txc on
-                                                 general routing
-RGMII receive          +0.77        -1.65        falling-edge bit, clk_rx insertion not
-                                                 compensated
-SDRAM                  -1.51        -0.04        worst of the command and read checks
-                                                 (``sdram.rst``), clk_sdram_ps on general
-                                                 routing
+RGMII transmit         -0.14        -0.14        at the PHY, TXC delay 78 taps, tap spread
+                                                 ±25 % (A)
+RGMII receive          +0.50        +0.24        rising-edge bit
+RGMII receive          -0.00        -0.27        falling-edge bit, RXC duty cycle 45 to 55 % (R)
+SDRAM                  +0.60        +0.62        read capture, 87 taps of DQ delay
+                                                 (``sdram.rst``)
 Trigger                +0.83        +0.85        85 taps of input delay, launch 1.7 to 6.3 ns
 SPI flash              +2.17        +7.16        smallest of the checks above
 ====================== ============ ============ ==============================================
 
-Three of the six budgets are negative. RGMII transmit and the SDRAM became so when their
-forwarded clocks left the global network, and the fixes proposed above return those
-clocks to it. RGMII receive depends on the insertion of clk_rx and must be set up on the
-board.
+Two budgets are negative, RGMII transmit and the falling-edge bit of RGMII receive. Both
+rest on assumed or worst-case figures that a chosen PHY and a measured delay line may
+improve, and both are listed as known issues. ``flow/io_figures.py`` fails on them on
+every routed design until they close.
 
 What was run and what was not:
 
 - ``flow/io_figures.py`` on the routed designs named above, and the cell figures without
-  a design. The budgets use those figures by hand, and no script recomputes them.
+  a design. ``python3 flow/io_budget.py`` prints the RGMII and SDRAM budgets of the plan
+  (exit 1 on the two negative budgets), and ``--sweep txc`` and ``--sweep dq`` print the
+  margins over the tap counts. The front-end, trigger and flash budgets use the figures
+  by hand.
 - No timing of the I/O paths was checked by nextpnr, which does not time pins.
 - The global clock insertion, the skew between PLL outputs, the delay tap step, the
   USRMCLK path and every board and device figure are assumed. None has been measured.

@@ -208,28 +208,31 @@ I/O and clocks
 --------------
 
 Every command, address, DQM and DQ register sits in its pin's I/O cell on clk_sdram,
-including the DQ capture register. An ECP5 I/O cell has one clock, so the capture cannot
-use a second clock beside the output and enable registers of the same pin. The phase
-is moved onto the forwarded clock instead. ``sdram_clk`` comes from an ODDRX1F on
-``clk_sdram_ps``, which clock_gen must provide from PLL_C at +135 degrees (2.8125 ns).
-No other cell uses clk_sdram_ps, so no fabric path crosses between the two clocks. The
-pins are LVCMOS33 in banks 0 and 1. Since commit 75ef194 clk_sdram_ps is kept off the
-global network (``clock_reset.rst``, Global clock network), and it runs from PLL_C in the
-lower left corner to the clock pin at the top edge through general routing.
+including the DQ capture register, and ``sdram_clk`` leaves an ODDRX1F on clk_sdram
+beside them. All of them hang on global 4, so the insertion of clk_sdram cancels between
+the clock pin and the other pins. ``SDRAM_CLOCK_INVERTED`` gives the ODDRX1F the inputs 0
+and 1, which puts the SDRAM clock 180 degrees (3.75 ns) after the command registers. The
+pins are LVCMOS33 in banks 0 and 1.
 
-The read latency is 6 cycles from the READ on ``sd_*`` to the word on ``sd_dq_i``: one
-output register, CAS latency 3, capture 4 cycles after the command leaves the pin, and a
-second register after the I/O cell.
+The DQ capture register takes the falling edge of clk_sdram (the input clock of the I/O
+cell inverted, CLKIMUX INV), 4.5 cycles after the edge that launches READ from its output
+register, behind an input delay of ``DQ_DELAY_TAPS``. The delay is on the input path
+alone (DELAY.OUTDEL disabled), so write data leaves undelayed. The fabric register after
+the I/O cell takes the word at the next rising edge, so the read latency stays 6 cycles
+from the READ on ``sd_*`` to the word on ``sd_dq_i``: one output register, CAS latency 3,
+capture 4.5 cycles after the command leaves the pin, and the second register half a cycle
+later. The half-cycle path from the capture register to that register is an ordinary
+clk_sdram path, which nextpnr times.
 
 Interface timing budget
 -----------------------
 
 FPGA figures are from the Project Trellis timing database for speed grade 7 (cells
 IOLOGIC and PIO, LVCMOS33), which is the model nextpnr uses. They are given as minimum to
-maximum. Figures marked (A) are assumed: the SDRAM figures of a -75 part at CAS latency 3,
-and the board and clock-tree figures. The clk_sdram_ps route is that of ``make pnr``
-(seed 2) on commit 75ef194, fastest to slowest pip figures, from ``flow/io_figures.py``
-and ``flow/hold.py``'s arc dump.
+maximum. Figures marked (A) are assumed: the SDRAM figures of a -7 or -6 part at 133 MHz
+and CAS latency 3, the board, and the clock tree. ``flow/io_budget.py`` computes the
+three checks, and ``flow/io_figures.py`` repeats them on the routed arcs of every routed
+design.
 
 ========================================== =============== =======
 Figure                                     Value (ns)      Source
@@ -242,56 +245,100 @@ PIO enable to pad (PADDT)                  2.158 to 2.783  Trellis
 PIO input buffer (pad to PADDI)            0.956 to 1.055  Trellis
 IREG setup / hold                          0.378 / 0.285   Trellis
 Board trace, each way                      0.3 to 0.6      (A)
-clk_sdram_ps route to the clock cell       7.917 to 9.387  routed
-clk_sdram global insertion                 1.0 to 2.5      (A)
-PLL static phase error                     +/-0.1          (A)
-clk_sdram skew between I/O cells           +/-0.2          (A)
+clk_sdram between two I/O cells            +/-0.2          (A)
+Duty-cycle distortion of clk_sdram         +/-0.1          (A)
 Output buffer tracking within one bank     +/-0.15         (A)
+Rise and fall mismatch                     +/-0.1          (A)
+Package skew                               +/-0.05         (A)
 Clock and command trace matching           +/-0.1          (A)
-SDRAM tIS / tIH                            1.5 / 0.8       (A)
-SDRAM tAC / tOH / tHZ                      5.4 / 3.0 / 5.4 (A)
+DELAYG tap                                 0.025 +/-25 %   (A)
+SDRAM tIS / tIH (tDS / tDH)                1.5 / 0.8       (A)
+SDRAM tAC / tOH at CAS latency 3           5.4 / 2.7       (A)
 ========================================== =============== =======
 
-Commands and write data. The SDRAM clock leaves 2.8125 ns after the command, plus the
-clk_sdram_ps route, less the clk_sdram insertion, plus the ODDR-to-OREG difference of
--0.248 to -0.244 ns, which gives 7.98 to 10.96 ns. The edge that takes a command is
-therefore the one after, 0.48 to 3.46 ns behind it. With the tracking and matching terms
-and the PLL phase error (0.35 ns) the clock edge falls 0.13 to 3.81 ns after the command
-at the SDRAM:
+Commands and write data. The SDRAM clock edge follows a command transition by half a
+cycle plus the ODDRX1F less the OREG (-0.248 to -0.244 ns), that is 3.502 to 3.506 ns at
+the cells. The fixed terms take 0.70 ns from each side:
 
-- setup: 0.13 - 1.5 = -1.37 ns
-- hold: 7.5 - 3.81 - 0.8 = +2.89 ns
-- the first word of a write burst, whose enable path is up to 0.14 ns slower than the
-  data path, has -1.51 ns of setup.
+============================================= =============== =============== ===============
+Term                                          Command setup   First write     Command hold
+                                              (ns)            word setup (ns) (ns)
+============================================= =============== =============== ===============
+Clock edge after the transition (Trellis)     +3.502          +3.502          +3.994
+DQ driver enable against data (Trellis)                       -0.139
+clk_sdram between two I/O cells (A)           -0.200          -0.200          -0.200
+Output buffer tracking (A)                    -0.150          -0.150          -0.150
+Rise and fall mismatch (A)                    -0.100          -0.100          -0.100
+Package skew (A)                              -0.050          -0.050          -0.050
+Board, clock against command (A)              -0.100          -0.100          -0.100
+Duty-cycle distortion of clk_sdram (A)        -0.100          -0.100          -0.100
+tIS, tIH (A)                                  -1.500          -1.500          -0.800
+Margin                                        +1.302          +1.163          +2.494
+============================================= =============== =============== ===============
 
-Read capture. The SDRAM clock edge that takes a READ is at 3.69 to 7.70 ns after the
-FPGA edge that launched it (absolute figures, no tracking assumed). A word is valid at
-the capture register from at most 2 x 7.5 + 7.70 + 5.4 + 0.6 + 1.055 = 29.75 ns to at
-least 3 x 7.5 + 3.69 + 3.0 + 0.3 + 0.956 = 30.45 ns, and the capture edge is at 30 ns:
+The hold side is the next transition, 7.5 ns after the last one, less the latest clock
+edge (3.506 ns). The first word of a write burst turns its driver on through the TSREG and
+PADDT, which at the same corner reach the pad up to 0.139 ns after the OREG and PADDO. At
+0 degrees the clock edge would fall on the command transition (setup -2.35 ns), so the
+clock stays at 180 degrees and no output delay is needed.
 
-- setup: 30 - 29.75 - 0.378 - 0.2 = -0.33 ns
-- hold: 30.45 - 30 - 0.285 - 0.2 = -0.04 ns
+Read capture. Times are taken from the clk_sdram falling edge that launches the SDRAM
+clock edge which takes READ. The word is valid at the SDRAM from tAC after the edge two
+cycles later until tOH after the edge three cycles later, and comes back through the
+traces, the input buffer, the DQ delay and the arc into the IREG. The capture edge, a
+falling edge like the launching one, lies 30.0 ns later, so the duty-cycle distortion
+cancels.
 
-Every check but the command hold fails. With both clocks on the global network, before
-commit 75ef194, the same budget gave +0.38 ns for the first write word, +0.36 ns for the
-read setup and +1.85 ns for the read hold.
+============================================= =============== ===============
+Term, 87 taps                                 Setup (ns)      Hold (ns)
+============================================= =============== ===============
+Capture edge after the launching edge         +30.000         -30.000
+ODDRX1F and output buffer (Trellis)           -3.298          +2.764
+Clock and data traces (A)                     -1.200          +0.600
+CAS latency 3 with tAC, tOH (A)               -20.400         +25.200
+Input buffer (Trellis)                        -1.055          +0.956
+Rise and fall mismatch (A)                    -0.100          -0.100
+DQ input delay, 1.631 to 2.719 ns (A)         -2.719          +1.631
+PADDI to DI (routed)                          -0.050          +0.050
+clk_sdram between two I/O cells (A)           -0.200          -0.200
+IREG setup, hold (Trellis)                    -0.378          -0.285
+Margin                                        +0.600          +0.616
+============================================= =============== ===============
 
-The phase of clk_sdram_ps can't repair this. The command setup needs the phase plus the
-route less the insertion to be at least 2.10 ns (modulo 7.5 ns), and the read setup needs
-it to be at most 3.37 ns. That leaves 1.27 ns, and the sum spreads over 2.97 ns. The best
-step of SDRAM_PS_DEGREES (162 degrees, in steps of 0.1875 ns) still leaves -0.95 ns on the
-first write word. A DCCA of its own would give clk_sdram_ps a global above 7, but nextpnr
-reaches every DCCA before the DCSCs and the plan then leaves clk_dp without a global
-(``clock_reset.rst``, Global clock network). An ODDRX1F on clk_sdram with the inputs 0 and
-1 shares the clock tree of the command registers but fixes the phase at 180 degrees (3.75
-ns), which is outside the 2.30 to 3.17 ns below. The interface stays negative until the
-DCSC inputs take fewer globals and clk_sdram_ps can return to the network. The earlier
-budget, with +/-0.3 ns between the two PLL outputs in place of the route and the
-insertion, then applies again. It relies on the output buffers of one bank tracking within
-0.15 ns, and with it phases from 2.30 to 3.17 ns meet both windows. Taken independently
-over their full minimum-to-maximum spread, the two windows overlap only from 3.08 to 3.17
-ns, and 135 degrees lies outside that range. Board bring-up must therefore confirm the
-margins by sweeping the clk_sdram_ps phase.
+The round trip is taken over its full spread, output and input buffers independently.
+Without a delay no edge works: the rising edge 4 cycles after READ has -0.53 ns of setup,
+and the falling edge 4.5 cycles after it has -1.02 ns of hold. The delay moves the window
+later, and 87 taps balance the two sides. Any count from 55 to 106 taps keeps both
+positive. A rising edge 5 cycles after READ would need more than 127 taps.
+
+We therefore choose:
+
+=========================== ===============================================================
+Setting                     Value
+=========================== ===============================================================
+``SDRAM_CLOCK_INVERTED``    1, SDRAM clock 180 degrees after clk_sdram
+Read capture edge           falling edge of clk_sdram, 4.5 cycles after the edge that
+                            launches READ, second register at the next rising edge
+``DQ_DELAY_TAPS``           87, input path only
+Output delays               none
+=========================== ===============================================================
+
+Before the second release the clock left PLL_C's second output through general routing,
+and the same budget gave -1.51 ns on the first write word and -0.04 ns of read hold on
+the routing of commit 75ef194.
+
+Routed figures. ``flow/io_figures.py`` reads the arcs below from every routed design
+and computes the three checks again. No routed design of the new clock network has been
+checked yet.
+
+============================================= ================ ================
+Arc                                           Plan (ns)        Routed (ns)
+============================================= ================ ================
+Clock ODDRX1F to PIO, against the command     0.000            not yet routed
+OREG to PIO
+DQ PADDI to IREG DI                           0.050            not yet routed
+clk_sdram to the clock, command and DQ cells  0 (global)       not yet routed
+============================================= ================ ================
 
 Clock crossings
 ---------------
