@@ -6,14 +6,21 @@
 # are gone such a buffer is skipped without a message and its net is never routed. A buffer
 # with clock loads alone takes the lowest free global, so it can use up one of the eight.
 # The two DCSCs are identical apart from their clocks, so the one that nextpnr reaches first
-# is given clk_dp. The plan is then played through and the run stops if a buffer would be
-# left without a global.
+# is given clk_dp. The plan is then played through and the run stops unless it gives
+# exactly the nine globals below.
 import os
+import re
 
 CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
 FABRIC_GLOBALS = 8
 GLOBALS = 16
 SWAPPED_PINS = ("CLK0", "CLK1", "DCSOUT")
+
+# GLOBAL PLAN
+# Net of each global, by its name without nextpnr's prefix and suffix
+DCSC_INPUTS = {"dp_primary", "dp_backup", "link_primary", "link_backup"}
+PLAN = ["DCSC input"] * 4 + ["clk_sdram", "clk_host", "clk_rx", "clk_dp", "clk_link"]
+DESIGN_BUFFERS = {"clk_rx": "DCCA", "clk_dp": "DCSC", "clk_link": "DCSC"}
 
 
 def output_pin(cell):
@@ -69,10 +76,42 @@ def plan(rows):
     return result
 
 
+def plain(net):
+    name = re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
+    return name.rsplit(".", 1)[-1]
+
+
+# Differences between an assignment and the plan, empty when they agree
+def plan_errors(assignment):
+    errors = []
+    if len(assignment) != len(PLAN):
+        errors.append(f"{len(assignment)} clock buffers, the plan has {len(PLAN)}")
+    for position, (name, kind, net, _, fabric, index) in enumerate(assignment):
+        if fabric and (index is None or index >= FABRIC_GLOBALS):
+            errors.append(f"{net} has EBR, multiplier, PLL or DCSC loads but global {index}")
+        expected = PLAN[position] if position < len(PLAN) else None
+        if expected is None:
+            errors.append(f"{net} ({name}) is a clock net outside the plan")
+        elif expected == "DCSC input":
+            if plain(net) not in DCSC_INPUTS or kind != "DCCA":
+                errors.append(f"global {index}: {net}, the plan has a DCSC input")
+        elif plain(net) != expected:
+            errors.append(f"global {index}: {net}, the plan has {expected}")
+        elif expected in DESIGN_BUFFERS and (kind != DESIGN_BUFFERS[expected] or name.startswith("$gbuf$")):
+            errors.append(f"global {index}: {net} through {kind} {name}, the plan has the design's "
+                          f"{DESIGN_BUFFERS[expected]}")
+        if expected is not None and index != position:
+            errors.append(f"{net} on global {index}, the plan has it on {position}")
+    inputs = [plain(row[2]) for row in assignment[:4]]
+    if sorted(inputs) != sorted(DCSC_INPUTS):
+        errors.append(f"globals 0 to 3 carry {', '.join(inputs)}, not the four DCSC inputs")
+    return errors
+
+
 def run(context):
     rows = buffers(context)
     dcscs = [row for row in rows if row[1] == "DCSC"]
-    if len(dcscs) == 2 and not dcscs[0][4] and dcscs[1][4]:
+    if len(dcscs) == 2 and plain(dcscs[0][2]) != "clk_dp" and plain(dcscs[1][2]) == "clk_dp":
         swap_dcsc(context, dcscs[0][0], dcscs[1][0])
         print(f"globals: {dcscs[1][2]} moved to DCSC {dcscs[0][0]}, which nextpnr reaches first")
         rows = buffers(context)
@@ -89,10 +128,10 @@ def run(context):
     for line in lines:
         print(line)
 
-    missing = [net for _, _, net, _, _, index in assignment if index is None]
-    if missing:
-        raise RuntimeError(f"no global for {', '.join(missing)}: more than {FABRIC_GLOBALS} clock nets "
-                           "need a global that reaches fabric loads, or a clock-only net takes one first")
+    errors = plan_errors(assignment)
+    if errors:
+        raise RuntimeError("global plan FAILED\n" + "\n".join(errors))
+    print("globals: plan of nine globals as expected")
 
 
 # nextpnr runs this file with the design as ctx
