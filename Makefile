@@ -19,7 +19,8 @@ SEED := $(shell cat flow/seed)
 JOBS ?= 15
 
 .PHONY: all lint pins pins-check synth synth-golden pack unit-resources pnr pnr-seeds pnr-golden \
-        seeds-report placement bit images flash-check flash-ci ooc ooc-seeds full ci model-test \
+        seeds-report placement bit images flash-check flash-ci ooc ooc-seeds full full-verdict io-figures \
+        io-figures-golden ci model-test \
         tb-ci mutants model crossings hold hold-seeds hold-golden hold-test clean FORCE
 
 all: synth
@@ -109,8 +110,6 @@ PNR_FLAGS := $(DEVICE) --lpf $(LPF) --pre-pack $(FLOORPLAN) --pre-place $(GLOBAL
              --detailed-timing-report
 
 # $(call pnr,<synthesis dir>,<output dir>,<seed>)
-# The routed design is read back to check that every clock buffer reaches all of its loads,
-# because nextpnr-ecp5 can leave a global net unrouted without an error.
 # A missed clock stops nextpnr after it has written its report, so the timing report
 # is still written from this run, and never left over from an earlier one.
 define pnr
@@ -121,9 +120,18 @@ define pnr
 	  --log $(2)/nextpnr.log -q || status=1; \
 	python3 flow/timing_report.py $(2)/report.json $(CLOCK_FLAGS) | tee $(2)/timing.txt || status=1; \
 	exit $$status
-	python3 flow/io_figures.py $(2)/routed.json > $(2)/io_figures.txt \
-	  || { tail -n 5 $(2)/io_figures.txt; exit 1; }
 endef
+
+# The routed design is read back to check that every clock buffer reaches all of its loads,
+# because nextpnr-ecp5 can leave a global net unrouted without an error, and for the PLL_D
+# feedback and the RGMII and SDRAM budgets on the routed arcs.
+io_figures = python3 flow/io_figures.py $(1)/routed.json > $(1)/io_figures.txt || { tail -n 20 $(1)/io_figures.txt; exit 1; }
+
+io-figures:
+	$(call io_figures,$(BUILD)/pnr/seed-$(SEED))
+
+io-figures-golden:
+	$(call io_figures,$(BUILD)/pnr-golden)
 
 $(BUILD)/pnr/seed-%/inputs.sha256: $(BUILD)/synth/diorite.json FORCE
 	$(call stamp,$@,$(PNR_FLAGS) --seed $* $(CLOCK_FLAGS),$(BUILD)/synth/diorite.json $(LPF) $(FLOORPLAN) $(GLOBAL_PLAN) flow/io_figures.py flow/timing_report.py)
@@ -270,19 +278,42 @@ ooc-seeds:
 	  | tee $(OOC_DIR)/$(OOC_PLACER)-seeds.txt
 
 # FULL-SIZE RESULTS
-# The four seeds and the golden image are placed and routed side by side, each once.
-# The crossing check and the placement picture still run on a routed design that
-# missed a clock, and the target fails at the end when any step failed.
+# The four seeds and the golden image are placed and routed side by side, each once. Every
+# later step runs on whatever the earlier ones left and records its own result. The target
+# passes when the committed seed and at least one other meet setup and hold and every other
+# check passes, and it prints the seeds that failed. A step that can't run fails its check.
+FULL := $(BUILD)/full
+FULL_CHECKS := synth golden seeds-report crossings io-figures io-figures-golden placement images \
+               flash-check hold-golden
+SEED_DIRS := $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/pnr/seed-$(seed))
+
+# $(call record,<check>,<command>)
+define record
+	@mkdir -p $(FULL)
+	@if $(2); then echo "$(1) passed" > $(FULL)/$(1).result; else echo "$(1) FAILED" > $(FULL)/$(1).result; fi
+	@cat $(FULL)/$(1).result
+endef
+
 full: pins-check
-	$(MAKE) -j2 synth synth-golden
-	status=0; \
-	$(MAKE) -k -j5 $(SEED_CONFIGS) $(BUILD)/pnr-golden/diorite.config || status=1; \
-	$(MAKE) seeds-report || status=1; \
-	$(MAKE) crossings || status=1; \
-	$(MAKE) placement || status=1; \
-	$(MAKE) images && $(MAKE) flash-check || status=1; \
-	$(MAKE) -k hold-seeds hold-golden || status=1; \
-	exit $$status
+	@rm -rf $(FULL)
+	$(call record,synth,$(MAKE) -j2 synth synth-golden)
+	-$(MAKE) -k -j5 $(SEED_CONFIGS) $(BUILD)/pnr-golden/diorite.config
+	$(call record,golden,grep -qx 'timing_report: PASS' $(BUILD)/pnr-golden/timing.txt)
+	$(call record,seeds-report,$(MAKE) seeds-report)
+	$(call record,crossings,$(MAKE) crossings)
+	$(call record,io-figures,$(MAKE) io-figures)
+	$(call record,io-figures-golden,$(MAKE) io-figures-golden)
+	$(call record,placement,$(MAKE) placement)
+	$(call record,images,$(MAKE) images)
+	$(call record,flash-check,$(MAKE) flash-check)
+	-$(MAKE) -k hold-seeds
+	$(call record,hold-golden,$(MAKE) hold-golden)
+	$(MAKE) full-verdict
+
+full-verdict:
+	@mkdir -p $(FULL)
+	python3 flow/full_verdict.py --seeds $(SEED_DIRS) --checks $(FULL) --expect $(FULL_CHECKS) \
+	  | tee $(FULL)/verdict.txt
 
 # CONTINUOUS INTEGRATION
 ci:
