@@ -8,6 +8,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from crossings import TRELLIS_TIMING, CrossingError, Netlist, route_delays  # noqa: E402
+import io_budget  # noqa: E402
 
 # Cell figures of the I/O budgets: (cell, kind, from or clock edge, to or data pin)
 CELL_FIGURES = [
@@ -97,27 +98,113 @@ def check_trigger_cell(netlist):
         raise CrossingError(f"trigger: delay {taps} taps, the RTL sets {expected}")
 
 
-def check_rx_feedback(netlist):
-    # PLL_D takes CLKFB straight from its own feedback output. A buffered twin of the clk_rx
-    # tree would need a ninth global that reaches fabric loads (flow/globals.py).
+def rx_pll(netlist):
     plls = [name for name, cell in netlist.cells.items() if cell["type"] == "EHXPLLL"
             and "rgmii_rxc" in netlist.net_name(netlist.bit(name, "CLKI"))]
     if len(plls) != 1:
         raise CrossingError(f"{len(plls)} PLLs fed from rgmii_rxc, expected 1")
-    pll = plls[0]
-    path = netlist.cells[pll]["parameters"].get("FEEDBK_PATH", "").strip()
-    if path not in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
-        raise CrossingError(f"{pll}: FEEDBK_PATH {path}, not an external feedback")
+    return plls[0]
+
+
+def check_rx_feedback(netlist):
+    # CLKFB of PLL_D must be a load of the clk_rx tree that clocks the receive cells, so that
+    # the PLL cancels the insertion of that tree.
+    pll = rx_pll(netlist)
     source = netlist.driver.get(netlist.bit(pll, "CLKFB"))
-    if source != (pll, path):
-        raise CrossingError(f"{pll}: CLKFB takes {source}, not {path}")
-    capture = [user for user in netlist.users.get(netlist.bit(pll, "CLKOS"), [])
-               if netlist.cells[user[0]]["type"] == "DCCA"]
-    if not capture:
-        raise CrossingError(f"{pll}: CLKOS has no primary clock buffer")
-    bel = netlist.cells[capture[0][0]].get("attributes", {}).get("NEXTPNR_BEL", "not placed")
-    print(f"\nPLL_D {pll}: FEEDBK_PATH {path}, CLKFB from {path} directly")
-    print(f"  clk_rx buffer {capture[0][0]} at {bel}, net {netlist.net_name(netlist.bit(capture[0][0], 'CLKO'))}")
+    if source is None or netlist.cells[source[0]]["type"] != "DCCA" or source[1] != "CLKO":
+        raise CrossingError(f"{pll}: CLKFB takes {source}, not the clk_rx global")
+    tree = netlist.net_name(netlist.bit(source[0], "CLKO"))
+    receive = [name for name in netlist.cells if re.fullmatch(r"rgmii_(rxd\[\d\]|rx_ctl)\$tr_io\$IOL", name)]
+    if not receive:
+        raise CrossingError("no RGMII receive I/O cells")
+    clocks = sorted({netlist.net_name(netlist.bit(name, "CLK")) for name in receive})
+    if clocks != [tree]:
+        raise CrossingError(f"{pll}: CLKFB on {tree}, the receive cells on {', '.join(clocks)}")
+    bel = netlist.cells[source[0]].get("attributes", {}).get("NEXTPNR_BEL", "not placed")
+    print(f"\nPLL_D {pll}: CLKFB from {source[0]} at {bel}, net {tree}, which clocks {len(receive)} receive cells")
+
+
+# ROUTED FIGURES OF THE RGMII AND SDRAM BUDGETS
+def pad_cells(netlist, pattern, kind):
+    types = ("IOLOGIC", "SIOLOGIC") if kind == "logic" else ("TRELLIS_IO",)
+    found = [name for name, cell in netlist.cells.items()
+             if cell["type"] in types and re.fullmatch(pattern, pad_of(netlist, name) or "")]
+    if not found:
+        raise io_budget.BudgetError(f"no {kind} cell for {pattern}")
+    return found
+
+
+def span(label, values):
+    values = [value for value in values if value is not None]
+    if not values:
+        raise io_budget.BudgetError(f"no routed figure for {label}")
+    return min(values), max(values)
+
+
+def arcs_from(delays, cells, port):
+    return [delay for (driver, driver_port, _, _), (delay, _) in delays.items()
+            if driver in cells and driver_port == port]
+
+
+def arcs_into(delays, cells, port):
+    return [delay for (_, _, user, user_port), (delay, _) in delays.items() if user in cells and user_port == port]
+
+
+def parameter(netlist, cell, name):
+    value = str(netlist.cells[cell]["parameters"].get(name, "")).strip()
+    if not value:
+        raise io_budget.BudgetError(f"{cell}: no {name}")
+    return value
+
+
+def taps_of(netlist, cells):
+    counts = set()
+    for cell in cells:
+        try:
+            counts.add(int(parameter(netlist, cell, "DELAY.DEL_VALUE"), 2))
+        except ValueError:
+            raise io_budget.BudgetError(f"{cell}: unparsed DELAY.DEL_VALUE")
+    if len(counts) != 1:
+        raise io_budget.BudgetError(f"{', '.join(cells[:2])}: delays of {sorted(counts)} taps")
+    return counts.pop()
+
+
+def budget_figures(netlist, delays):
+    logic = {name: pad_cells(netlist, pattern, "logic") for name, pattern in [
+        ("txc", r"rgmii_txc"), ("txd", r"rgmii_(txd\[\d\]|tx_ctl)"), ("rxd", r"rgmii_(rxd\[\d\]|rx_ctl)"),
+        ("sdram_clock", r"sdram_clk"), ("command", r"sdram_(cke|cs_n|ras_n|cas_n|we_n|ba\[\d\]|a\[\d+\]|dqm\[\d\])"),
+        ("dq", r"sdram_dq\[\d+\]")]}
+    pll = rx_pll(netlist)
+    routes = {
+        "txc_out": span("TXC I/O cell to pad", arcs_from(delays, logic["txc"], "IOLDO")),
+        "txd_out": span("TXD I/O cell to pad", arcs_from(delays, logic["txd"], "IOLDO")),
+        "rxc_to_clki": span("rgmii_rxc to PLL_D CLKI", arcs_into(delays, [pll], "CLKI")),
+        "rx_feedback": span("clk_rx to PLL_D CLKFB", arcs_into(delays, [pll], "CLKFB")),
+        "rxd_to_di": span("RXD pad to its I/O cell", arcs_into(delays, logic["rxd"], "PADDI")),
+        "sdram_clock_out": span("SDRAM clock I/O cell to pad", arcs_from(delays, logic["sdram_clock"], "IOLDO")),
+        "sdram_command_out": span("SDRAM command I/O cells to pads", arcs_from(delays, logic["command"], "IOLDO")),
+        "sdram_dq_to_di": span("DQ pads to their I/O cells", arcs_into(delays, logic["dq"], "PADDI")),
+    }
+    edges = {parameter(netlist, cell, "CLKIMUX") for cell in logic["dq"]}
+    if len(edges) != 1 or edges.pop() not in ("CLK", "INV"):
+        raise io_budget.BudgetError("DQ capture cells disagree on their clock edge or have none")
+    settings = {
+        "txc_taps": taps_of(netlist, logic["txc"]),
+        "dq_taps": taps_of(netlist, logic["dq"]),
+        "capture_cycles": io_budget.SDRAM_CAPTURE_CYCLES if parameter(netlist, logic["dq"][0], "CLKIMUX") == "INV"
+        else io_budget.SDRAM_CAPTURE_CYCLES - 0.5,
+    }
+    return routes, settings
+
+
+def check_budgets(routes, settings):
+    results = io_budget.budgets(io_budget.trellis(), routes, settings)
+    print("\nRGMII and SDRAM budgets on the routed arcs")
+    for name, (low, high) in sorted(routes.items()):
+        print(f"  {name:20s} {low:.3f} to {high:.3f} ns")
+    failures = io_budget.report(results)
+    if failures:
+        raise CrossingError("negative budget: " + "; ".join(failures))
 
 
 def check_clock_routing(netlist, delays):
@@ -305,7 +392,8 @@ def main():
             print_usrmclk(netlist, delays)
             print_general_clocks(netlist, delays)
             check_clock_routing(netlist, delays)
-    except (CrossingError, KeyError) as error:
+            check_budgets(*budget_figures(netlist, delays))
+    except (CrossingError, io_budget.BudgetError, KeyError) as error:
         print(f"io_figures: FAIL {error}", file=sys.stderr)
         return 1
     return 0
