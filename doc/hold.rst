@@ -87,9 +87,15 @@ We assume the loads of one clock lie within 0.20 ns of each other (the figure of
 ``io_timing.rst``, Common figures) and charge the whole 0.20 ns to every same-clock
 path.
 
-A clock on general routing has a routed delay to every load. Since commit 75ef194 these
-are clk_ref (3 divider flip-flops), clk_osc (46 flip-flops), clk_txc and clk_sdram_ps
-(one ODDRX1F each), see ``clock_reset.rst``, Global clock network. For them the check
+A clock on general routing has a routed delay to every load. In the second release
+these are clk_ref (3 divider flip-flops) and clk_osc, which clocks only the power-on
+counter. The forwarded clocks clk_txc and clk_sdram_ps are gone, because TXC and the
+SDRAM clock now leave ODDRX1F cells on clk_host and clk_sdram. The check fails if any
+other clock reaches a register through general routing (``GENERAL_ROUTED`` in
+``flow/hold.py``). ``flow/floorplan.py`` keeps the clk_osc registers, at most 16, and the
+LUTs that feed them in a box of four tiles beside PLL_B (X116 to X117, Y2 to Y3), and
+stops the run if the domain holds more, so no seed can spread them. The clk_osc results
+below predate that region. For them the check
 takes the fastest and slowest routed arrival of the clock at the launching and at the
 capturing register, and charges the capture arrival less the launch arrival, at the
 corner that gives the larger figure. The two arrivals are taken at one corner, because

@@ -41,6 +41,14 @@ REGIONS = [
     ("mac_low_right", (84, 77, 125, 94), [("mac", None)]),
 ]
 
+# POWER-ON COUNTER
+# clk_osc runs on general routing, so its few registers are kept in one small box beside
+# PLL_B, where the routed skew between them stays small on every seed. The run stops if
+# the domain holds more registers than the box can take.
+OSCILLATOR_CLOCK = re.compile(r"(^|[.$])clk_osc($|\$TRELLIS_IO_IN$)")
+OSCILLATOR_REGION = ("power_on", (116, 2, 117, 3))
+OSCILLATOR_REGISTERS = 16
+
 # Share of a region's LUT sites that its units may take. Above this the slice packer
 # and the router run short of room around the hard blocks.
 LUT_FILL = 0.8
@@ -110,6 +118,26 @@ def hall_check(names, capacity_by_mask, demand):
                 members = [names[index] for index in range(count) if subset >> index & 1]
                 failures.append(f"{resource}: {need} needed, {room} available in " + " + ".join(members))
     return failures
+
+
+def oscillator_cells(context):
+    registers = []
+    for name, cell in context.cells:
+        if cell.type != "TRELLIS_FF":
+            continue
+        net = cell.ports["CLK"].net if "CLK" in cell.ports else None
+        if net is not None and OSCILLATOR_CLOCK.search(net.name):
+            registers.append(name)
+    if len(registers) > OSCILLATOR_REGISTERS:
+        raise FloorplanError(f"floorplan FAILED\nclk_osc clocks {len(registers)} registers, "
+                             f"the power-on region takes {OSCILLATOR_REGISTERS}")
+    cells = set(registers)
+    for name in registers:
+        net = context.cells[name].ports["DI"].net
+        driver = net.driver.cell if net is not None else None
+        if driver is not None and driver.type in PAIRING_DRIVERS:
+            cells.add(driver.name)
+    return sorted(cells), len(registers)
 
 
 def apply(context):
@@ -209,6 +237,13 @@ def apply(context):
                     constrained += 1
     print(f"floorplan: {constrained} cells constrained to {len(REGIONS)} regions, "
           f"{len(released)} flip-flops left with their driving LUT in another region")
+
+    oscillator, registers = oscillator_cells(context)
+    name, box = OSCILLATOR_REGION
+    context.createRectangularRegion(name, *box)
+    for cell_name in oscillator:
+        context.constrainCellToRegion(cell_name, name)
+    print(f"floorplan: {registers} clk_osc registers and {len(oscillator) - registers} of their LUTs in {name} {box}")
 
 
 if "ctx" in globals():

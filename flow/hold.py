@@ -28,6 +28,10 @@ TAP_SPREAD = 0.25
 # arrival in ns after that clock's edge at our pin (A, io_timing.rst, Trigger input)
 DELAYED_INPUTS = {"trigger": ("clk_ref", 1.7)}
 
+# Clocks left on general routing: the power-on counter and the reference divider. Every
+# other clock must reach its registers through the global network.
+GENERAL_ROUTED = {"clk_osc", "clk_ref"}
+
 # Largest mismatch in ns between nextpnr's arc delay and the sum of the routed pips
 ROUTE_TOLERANCE = 0.002
 
@@ -691,6 +695,11 @@ def main():
               f"(arrival {path['arrival']:.3f}, hold {path['hold']:.3f})")
         if slack < 0:
             failures.append(f"{launch} -> {capture}: slack {slack:.3f} ns at {path['sink']}")
+    general = sorted({path[role] for path in paths for role, clock in (("launch", "launch_clock"),
+                                                                       ("capture", "capture_clock"))
+                      if path[clock] is not None and path[role] not in GENERAL_ROUTED})
+    for clock in general:
+        failures.append(f"{clock} reaches its registers through general routing")
     checked = {(launch, capture) for launch, capture, _ in groups}
     for launch, capture in pairs + [(clock, clock) for clock in sorted(clocks) if clock in roots]:
         if (launch, capture) not in checked:
