@@ -28,6 +28,10 @@ TAP_SPREAD = 0.25
 # arrival in ns after that clock's edge at our pin (A, io_timing.rst, Trigger input)
 DELAYED_INPUTS = {"trigger": ("clk_ref", 1.7)}
 
+# Delayed pins whose capture belongs to an interface budget that flow/io_figures.py
+# recomputes on every routed design, because the launch is a device's output (sdram.rst)
+BUDGETED_INPUTS = {r"sdram_dq\[\d+\]": "SDRAM read capture"}
+
 # Clocks left on general routing: the power-on counter and the reference divider. Every
 # other clock must reach its registers through the global network.
 GENERAL_ROUTED = {"clk_osc", "clk_ref"}
@@ -376,6 +380,10 @@ class Analysis:
         if pad is None or netlist.cells[pad[0]]["type"] != "TRELLIS_IO":
             raise HoldError(f"{cell_name}: delayed input without a pin at PADDI")
         pin = re.sub(r"\$tr_io$", "", pad[0])
+        for pattern, budget in BUDGETED_INPUTS.items():
+            if re.fullmatch(pattern, pin):
+                self.figures.assumed.add(f"{pattern} delayed inputs: hold in the {budget} budget of io_figures.py")
+                return None
         if pin not in DELAYED_INPUTS:
             raise HoldError(f"{cell_name}: delayed pin {pin} has no launch figure")
         if "IREG" not in cell["parameters"].get("MODE", "") or cell["parameters"].get("FF.INREGMODE", "").strip() != "FF":
@@ -456,7 +464,9 @@ class Analysis:
                 raise HoldError(f"{cell_name}: unknown cell type {cell['type']}")
             if cell["type"] in ("IOLOGIC", "SIOLOGIC") and self.netlist.bit(cell_name, "DI") is not None \
                     and self.netlist.driver.get(self.netlist.bit(cell_name, "DI")) == (cell_name, "INDD"):
-                found.append(self.delayed_input(cell_name))
+                delayed = self.delayed_input(cell_name)
+                if delayed is not None:
+                    found.append(delayed)
             for port, bit, clock_port, hold in self.endpoints(cell_name):
                 loads = self.loads.setdefault(self.clock_of(cell_name, clock_port), {})
                 loads[cell_name] = loads.get(cell_name, False) or not self.constant(bit)

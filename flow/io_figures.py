@@ -185,13 +185,16 @@ def budget_figures(netlist, delays):
         "sdram_command_out": span("SDRAM command I/O cells to pads", arcs_from(delays, logic["command"], "IOLDO")),
         "sdram_dq_to_di": span("DQ pads to their I/O cells", arcs_into(delays, logic["dq"], "PADDI")),
     }
-    edges = {parameter(netlist, cell, "CLKIMUX") for cell in logic["dq"]}
-    if len(edges) != 1 or edges.pop() not in ("CLK", "INV"):
+    # The falling edge is taken either by an IREG on the inverted clock or by the falling
+    # bit of an IDDRX1F, whose rising bit is left unused.
+    edges = {("INV" if "IDDRX1" in parameter(netlist, cell, "MODE") else parameter(netlist, cell, "CLKIMUX"))
+             for cell in logic["dq"]}
+    if len(edges) != 1 or next(iter(edges)) not in ("CLK", "INV"):
         raise io_budget.BudgetError("DQ capture cells disagree on their clock edge or have none")
     settings = {
         "txc_taps": taps_of(netlist, logic["txc"]),
         "dq_taps": taps_of(netlist, logic["dq"]),
-        "capture_cycles": io_budget.SDRAM_CAPTURE_CYCLES if parameter(netlist, logic["dq"][0], "CLKIMUX") == "INV"
+        "capture_cycles": io_budget.SDRAM_CAPTURE_CYCLES if edges.pop() == "INV"
         else io_budget.SDRAM_CAPTURE_CYCLES - 0.5,
     }
     return routes, settings

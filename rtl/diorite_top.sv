@@ -5,11 +5,11 @@ module diorite_top #(
   parameter int PHY_RESET_CYCLES = 1_250_000,     // clk_host cycles of phy_reset_n low, 10 ms
 
   // I/O TIMING, set from the interface budgets
-  parameter int TXC_DELAY_TAPS        = 80,     // DELAYG taps on RGMII TXC
+  parameter int TXC_DELAY_TAPS        = 78,     // DELAYG taps on RGMII TXC
   parameter bit SDRAM_CLOCK_INVERTED  = 1'b1,   // SDRAM clock at 180 degrees, else 0 degrees
-  parameter bit SDRAM_READ_FALLING    = 1'b0,   // read data taken on the falling edge of clk_sdram
-  parameter int SDRAM_CAPTURE_CYCLES  = 4,      // clk_sdram cycles from a READ at the pins to its capture
-  parameter int SDRAM_DQ_DELAY_TAPS   = 0       // DELAYG taps ahead of the read capture
+  parameter bit SDRAM_READ_FALLING    = 1'b1,   // read data taken on the falling edge of clk_sdram
+  parameter int SDRAM_CAPTURE_CYCLES  = 5,      // clk_sdram cycles from a READ at the pins to its capture
+  parameter int SDRAM_DQ_DELAY_TAPS   = 87      // DELAYG taps ahead of the read capture
 ) (
   // CLOCKS AND TRIGGER
   input  logic        clk_ref,        // 50 MHz from the acquisition board

@@ -56,6 +56,8 @@ module flash_ctrl #(
   logic [6:0]  addr_q;
   logic [31:0] wdata_q;
 
+  // Kept, so synthesis does not merge them with the same registers of other units.
+  (* keep *)
   always_ff @(posedge clk_host) begin
     valid_q <= bus_valid && !rst_host;
     write_q <= bus_write;
@@ -168,12 +170,18 @@ module flash_ctrl #(
   logic        sck;
   logic [1:0]  lane_select;
   logic        byte_end;
+  logic        header_more, data_more;   // header_left and data_left not zero
   logic [7:0]  next_data;
 
   always_ff @(posedge clk_host) lane_select <= data_index[1:0];
 
+  // byte_end, header_more and data_more are registers, so the byte decision at the end
+  // of a byte starts from flip-flops instead of from the counters.
+  always_ff @(posedge clk_host) begin
+    byte_end <= !rst_host && xfer_state == X_SHIFT && tick == 2'd2 && bit_count == 3'd7;
+  end
+
   assign byte_value = {shift_in[6:0], flash_miso};
-  assign byte_end   = xfer_state == X_SHIFT && tick == 2'd3 && bit_count == 3'd7;
   assign byte_write = byte_end && !in_header && xfer_data_in && !xfer_to_status;
   assign next_data  = xfer_data_in ? 8'h00 : buffer_word[8*lane_select +: 8];
 
@@ -193,7 +201,9 @@ module flash_ctrl #(
           header_shift <= xfer_header[23:0];
           in_header    <= 1'b1;
           header_left  <= 2'(xfer_header_len - 3'd1);
+          header_more  <= 2'(xfer_header_len - 3'd1) != 2'd0;
           data_left    <= xfer_data_len;
+          data_more    <= xfer_data_len != 9'd0;
           data_index   <= '0;
           shift_out    <= xfer_header[30:24];
           flash_mosi   <= xfer_header[31];
@@ -220,14 +230,16 @@ module flash_ctrl #(
               if (xfer_to_status) flash_status <= byte_value;
             end
 
-            if (in_header && header_left != 2'd0) begin
+            if (in_header && header_more) begin
               header_left  <= header_left - 2'd1;
+              header_more  <= header_left != 2'd1;
               header_shift <= {header_shift[15:0], 8'd0};
               shift_out    <= header_shift[22:16];
               flash_mosi   <= header_shift[23];
-            end else if (data_left != 9'd0) begin
+            end else if (data_more) begin
               in_header  <= 1'b0;
               data_left  <= data_left - 9'd1;
+              data_more  <= data_left != 9'd1;
               shift_out  <= next_data[6:0];
               flash_mosi <= next_data[7];
               if (!xfer_data_in) data_index <= data_index + 9'd1;

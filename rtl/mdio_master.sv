@@ -33,6 +33,8 @@ module mdio_master #(
   logic [26:0] wdata_q;
   logic        bus_taken;
 
+  // Kept, so synthesis does not merge them with the same registers of other units.
+  (* keep *)
   always_ff @(posedge clk_host) begin
     valid_q <= bus_valid && !rst_host;
     write_q <= bus_write;

@@ -85,7 +85,7 @@ module sdram_io #(
     if (READ_FALLING) begin : g_falling
       logic unused_rise;
 
-      IDDRX1F capture_reg (.SCLK(clk_sdram), .RST(1'b0), .D(dq_delayed[i]), .Q0(unused_rise), .Q1(dq_capture[i]));
+      IDDRX1F capture_reg (.SCLK(clk_sdram), .RST(rst_sdram), .D(dq_delayed[i]), .Q0(unused_rise), .Q1(dq_capture[i]));
     end else begin : g_rising
       IFS1P3DX capture_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(rst_sdram), .D(dq_delayed[i]), .Q(dq_capture[i]));
     end
