@@ -15,29 +15,39 @@ Clocks
 Clock          Frequency    Source                           Network    Users
 ============== ============ ================================ ========== =========================
 clk_ref        50 MHz       pin C2 (ULC_GPLL0T_IN)           general    PLL_A, monitor divider
-clk_osc        25 MHz       pin A24 (URC_GPLL1T_IN)          general    PLL_B, PLL_C, monitor,
-                                                                        resets, safety
+clk_osc        25 MHz       pin A24 (URC_GPLL1T_IN)          general    PLL_B, PLL_C, power-on
+                                                                        counter
 clk_dp         100 MHz      PLL_A CLKOP through a DCSC       global 7   datapath, sequencer,
                                                                         link data
 clk_link       100 MHz +90  PLL_A CLKOS through a DCSC       global 8   forwarded link clocks
-clk_host       125 MHz      PLL_B CLKOP                      global 6   MAC, registers, watchdog
-clk_txc        125 MHz +90  PLL_B CLKOS                      general    RGMII TXC
+clk_host       125 MHz      PLL_B CLKOP                      global 6   MAC, RGMII TXC, registers,
+                                                                        watchdog, monitor, safety
 clk_backup     100 MHz      PLL_B CLKOS2                     global 0   clk_dp DCSC, second input
 clk_backup90   100 MHz +90  PLL_B CLKOS3                     global 2   clk_link DCSC, second
                                                                         input
-clk_sdram      133.33 MHz   PLL_C CLKOP                      global 5   SDRAM controller
-clk_sdram_ps   133.33 MHz   PLL_C CLKOS, SDRAM_PS_DEGREES    general    SDRAM clock pin
-clk_rx         125 MHz +90  PLL_D CLKOS from pin W25         global 4   RGMII receive capture
+clk_sdram      133.33 MHz   PLL_C CLKOP                      global 5   SDRAM controller, SDRAM
+                                                                        clock pin
+clk_rx         125 MHz      PLL_D CLKOP through DCCA         global 4   RGMII receive capture,
+                            ``rx_buffer``, from pin W25                 PLL_D CLKFB
 ============== ============ ================================ ========== =========================
 
-PLL_A CLKOP and CLKOS reach the DCSCs on globals 1 and 3. The networks are those of the
-routed design of commit 75ef194 and are described under Global clock network below.
+PLL_A CLKOP and CLKOS reach the DCSCs on globals 1 and 3. The global numbers are those of
+the routed design of commit 75ef194 and are described under Global clock network below.
+The clock rework removed clk_txc and clk_sdram_ps and put clk_rx behind a DCCA of the
+design. No routed design of it has been read yet, so its numbers may differ.
+
+Only the power-on counter (``u_resets.por_count`` and ``u_resets.por_active``, six
+flip-flops) runs on clk_osc. It must run before PLL_B locks, and everything else waits
+for it. The reference monitor, the interlock and hv_enable run on clk_host with rst_monitor,
+a reset of their own that only the power-on counter asserts. They can't use PLL_B's
+backup outputs, because a flip-flop load there would make that net a promoted net that
+takes a global ahead of clk_dp.
 
 The reference and the oscillator are each taken to be within ±100 ppm of nominal. That is
 the tolerance Ethernet sets for the 125 MHz transmit clock (IEEE Std 802.3, clause 40),
-which clk_txc takes from the oscillator, and we assume the acquisition board's reference
-is of the same grade. No margin of the design is near it: the reference monitor allows 8
-clk_osc cycles for a toggle edge that comes every 2, the receive FIFO gains under one word
+which clk_host takes from the oscillator, and we assume the acquisition board's reference
+is of the same grade. No margin of the design is near it: the reference monitor allows 40
+clk_host cycles for a toggle edge that comes every 10, the receive FIFO gains under one word
 per frame at ±200 ppm, and the SDRAM intervals hold within 500 ppm. The top-level
 scenario ``drift_opposite`` runs the reference 100 ppm fast and the oscillator 100 ppm
 slow.
@@ -60,16 +70,15 @@ corner, takes it through general routing.
 PLL   BEL             CLKI_DIV CLKFB_DIV Feedback VCO   Outputs (DIV, CPHASE, FPHASE)
 ===== =============== ======== ========= ======== ===== =====================================
 A     X1/Y4 (UL)      1        2         CLKOP    600   OP 6, 2, 0; OS 6, 3, 4
-B     X125/Y4 (UR)    1        5         CLKOP    500   OP 4, 1, 0; OS 4, 2, 0; OS2 5, 2, 0;
-                                                        OS3 5, 3, 2
-C     X2/Y94 (LL)     3        16        CLKOP    666.7 OP 5, 2, 0; OS 5, 2 + n/8, n mod 8
-D     X124/Y94 (LR)   1        1         CLKOP    625   OP 5, 2, 0 (feedback only); OS 5, 3, 2
+B     X125/Y4 (UR)    1        5         CLKOP    500   OP 4, 1, 0; OS2 5, 2, 0; OS3 5, 3, 2
+C     X2/Y94 (LL)     3        16        CLKOP    666.7 OP 5, 2, 0
+D     X124/Y94 (LR)   1        1         CLKOP    625   OP 5, 2, 0, through a DCCA
 ===== =============== ======== ========= ======== ===== =====================================
 
 A shift of n eighths of a VCO cycle is n = phase * DIV * 8 / 360, written as
 CPHASE = (DIV - 1) / 2 + n div 8 and FPHASE = n mod 8, which is the rule ecppll uses.
-For clk_sdram_ps, n = round(SDRAM_PS_DEGREES * 40 / 360), and the default of 180
-degrees gives CPHASE 4, FPHASE 4. The settings were taken from these commands:
+The settings were taken from these commands, and the outputs that the clock rework
+removed (PLL_B CLKOS, PLL_C CLKOS, PLL_D CLKOS) were then dropped:
 
 .. code-block:: sh
 
@@ -82,25 +91,18 @@ For PLL_B, ecppll picks a 625 MHz VCO for the 125 MHz output and then cannot mak
 100 MHz (it offers 104.167 MHz). We set the dividers by hand for a 500 MHz VCO
 (25 MHz * 5 * 4) and derived the phases with the rule above.
 
-clk_rx is RXC shifted by 90 degrees (2.0 ns). We assume the PHY's internal receive delay
-is off, so RXD and RX_CTL arrive edge-aligned with RXC within the ±0.5 ns transmitter
-skew, and the receiver must delay the clock by 1.0 to 2.6 ns ("Reduced Gigabit Media
-Independent Interface (RGMII) Version 2.0", section 3.3).
+clk_rx runs at 0 degrees to RXC. The PHY's internal receive delay is on, set by its
+strap pins, so RXD and RX_CTL arrive centred on RXC from power-up and after every PHY
+reset (``interface.rst``). PLL_D's CLKOP drives the DCCA ``u_clocks.rx_buffer``, and its
+output, clk_rx, is both the capture clock and PLL_D's CLKFB. The feedback therefore
+passes the same global tree as the capture cells, and the PLL aligns clk_rx at those
+cells with RXC at the pin, apart from the leaf skew of one tree. The tree needs one of
+globals 0 to 7, because CLKFB is among its loads, and it is the only buffer of clk_rx.
 
-PLL_D takes CLKOP straight back to CLKFB through general routing (0.62 to 0.72 ns), so
-the PLL aligns CLKOP at CLKFB with RXC at CLKI and does not see the insertion delay of
-clk_rx. That delay moves the capture edge later by an amount that nextpnr can't report,
-and the receive budget in ``io_timing.rst`` is negative on hold because of it.
-
-We tried to compensate it with a twin of the clk_rx tree. CLKOP drove a DCCA of its own,
-and the primary clock after it returned to CLKFB, so the PLL would have removed the
-insertion of both trees alike. The twin tree can't be routed by nextpnr-ecp5 0.11.1.
-Its only load is CLKFB, which the tool does not count as a clock load, so the buffer
-needs one of globals 0 to 7. With it, nine buffers compete for those eight: the four
-DCSC inputs, clk_sdram, clk_host, clk_dp, the feedback, and clk_rx, which nextpnr serves
-before the design's own buffers (see Global clock network). The routing of seed 2 on
-commit 3d318e9 left the feedback net open without an error, and the feedback buffer was
-taken out again in commit 75ef194.
+The first release took CLKOP straight back to CLKFB and ran clk_rx from CLKOS at +90
+degrees, so the insertion of the clk_rx tree was never compensated. An earlier attempt
+with a separate twin tree for the feedback needed a ninth fabric global and was taken out
+in commit 75ef194. With the PHY delay on, the one tree serves both.
 
 Clock select
 ------------
@@ -225,46 +227,63 @@ their routes are long because PLL_B and PLL_C sit in the corners away from the R
 SDRAM pins. ``io_timing.rst`` and ``sdram.rst`` take these delays into the transmit and
 SDRAM budgets, which both become negative.
 
+The clock rework removes both forwarded clocks. TXC leaves an ODDRX1F on clk_host beside
+TXD and TX_CTL, with a DELAYG of TXC_DELAY_TAPS (80) in the same I/O cell, and the SDRAM
+clock leaves an ODDRX1F on clk_sdram beside the command and data registers. In the packed
+design of the rework the TXC cell holds DELAY.OUTDEL ENABLED and DEL_VALUE 80. The
+clk_osc figures above are of the first release, whose clk_osc domain had 46 flip-flops.
+It now has six, and no clk_osc register takes a reset, so the kept-LUT chain on the
+power-on release was removed.
+
 Reference monitor
 -----------------
 
-``ref_monitor`` runs on clk_osc. A 3-bit counter on clk_ref (power-up value, no reset)
-gives a toggle every 4 reference cycles, which is synchronized into clk_osc. While the
-reference runs, toggle edges come every 80 ns (two clk_osc cycles). Eight clk_osc cycles
-without an edge (320 ns), or PLL_A lock low, declare the loss.
+``ref_monitor`` runs on clk_host with rst_monitor. A 3-bit counter on clk_ref (power-up
+value, no reset) gives a toggle every 4 reference cycles, which is synchronized into
+clk_host. While the reference runs, toggle edges come every 80 ns (ten clk_host cycles).
+LOSS_CYCLES (40 clk_host cycles, 320 ns) without an edge, or PLL_A lock low, declare the
+loss. clk_host is PLL_B's multiple of the oscillator, so the counts are timed on the
+oscillator as before, five clk_host cycles to one clk_osc cycle.
 
-On a loss the monitor asserts ref_lost and clears glitchless in the same clk_osc cycle,
+On a loss the monitor asserts ref_lost and clears glitchless in the same clk_host cycle,
 and sets use_backup in the next. ref_lost asserts the clk_dp reset and the link field
 reset asynchronously. When the reference has toggled and PLL_A has held lock for
-RETURN_CYCLES (2,500 cycles, 100 µs), the monitor sets glitchless, selects the primary
-one cycle later, and releases ref_lost SWITCH_CYCLES (4) cycles after that. A fault
-during the return sends it back to the backup without a count. At power-up the monitor
-starts in the lost state, so the image first runs from the backup.
+RETURN_CYCLES (12,500 cycles, 100 µs), the monitor sets glitchless, selects the primary
+one cycle later, and releases ref_lost SWITCH_CYCLES (20 cycles, 160 ns) after that. A
+fault during the return sends it back to the backup without a count. At power-up the
+monitor starts in the lost state, so the image first runs from the backup.
+
+rst_monitor is asserted by the power-on counter alone. A clk_host reset (PLL_B lock low)
+leaves the monitor, the interlock and hv_enable's own register running, so a reference
+loss during a clk_host reset is still declared on time, and the end of a clk_host reset
+does not send the image back through the 100 µs hold. If PLL_B stops its outputs while it
+is out of lock, the monitor stops with clk_host. clk_dp then stops too if it runs from the
+backup.
 
 The time from the last reference edge to safe pins is bounded as follows, for a toggle
 edge coincident with the last reference edge:
 
-- the synchronizer and edge detector clear the quiet count within 3 clk_osc edges,
-- the count reaches 8 after 8 more, and ref_lost is set at the 12th edge (480 ns),
+- the synchronizer and edge detector clear the quiet count within 3 clk_host edges,
+- the count reaches 40 after 40 more, and ref_lost is set at the 44th edge (352 ns),
 - the field registers clear at once, so the first edge of the backup clock, at most one
-  clk_osc cycle and one backup period later, puts zero fields on the pins (530 ns).
+  clk_host cycle and one backup period later, puts zero fields on the pins (370 ns).
 
-This leaves 470 ns of the specification's 1 µs. If the PLL keeps running without its
+This leaves 630 ns of the specification's 1 µs. If the PLL keeps running without its
 reference, the force reaches the pins on the next clk_dp edge instead.
 
 ============== ====== ============================================================
 Port           Dir    Meaning
 ============== ====== ============================================================
 clk_ref        in     reference, clocks the divider only
-clk_osc        in     monitor clock
-rst_osc        in     power-on reset
+clk_host       in     monitor clock
+rst_monitor    in     power-on reset, never rst_host
 pll_a_locked   in     PLL_A LOCK, asynchronous
 use_backup     out    DCSC SEL1 (SEL0 is its inverse)
 glitchless     out    DCSC MODESEL inverted
-ref_lost       out    clk_dp reset request, a register in clk_osc
-ref_good       out    STATUS reference_ok, clk_osc
-lock_seen      out    pll_a_locked synchronized into clk_osc, STATUS pll_a_locked
-loss_pulse     out    one clk_osc cycle per loss, for REF_LOSSES through pulse_sync
+ref_lost       out    clk_dp reset request, a register in clk_host
+ref_good       out    STATUS reference_ok and hv_enable, clk_host
+lock_seen      out    pll_a_locked synchronized into clk_host
+loss_pulse     out    one clk_host cycle per loss, counted by REF_LOSSES
 ============== ====== ============================================================
 
 Resets
@@ -276,8 +295,11 @@ Each domain has its own reset, asserted asynchronously and released by a
 =========== ========================================= =================================
 Reset       Asserted by                               Effect on the other domains
 =========== ========================================= =================================
-rst_osc     power-on only, 16 clk_osc cycles from FF  holds rst_host and rst_sdram, and
-            initial values                            the monitor in its lost state
+rst_osc     power-on only, 16 clk_osc cycles from FF  holds rst_host, rst_sdram and
+            initial values                            rst_monitor
+rst_monitor rst_osc only, released on clk_host        holds the monitor in its lost
+                                                      state, the interlock open and
+                                                      hv_enable low
 rst_dp      ref_lost, host dp_reset command,          aborts the event, forces safe
             rst_sdram and 32 clk_sdram cycles after   frames, clk_host state is kept
 rst_fields  rst_dp sources, interlock open, watchdog  link sample, enable and control
@@ -318,25 +340,29 @@ stops and the pins hold the last beat of a safe frame.
 Output-stage force and safety
 -----------------------------
 
-``safety_ctrl`` synchronizes interlock_ok into clk_osc (for the force and hv_enable) and
-into clk_host (for STATUS). The watchdog counts microseconds on clk_host (125 cycles) and
-trips when the count since the last WATCHDOG_KICK write reaches WATCHDOG_TIMEOUT. A trip
-holds until the next kick or until the time-out is written as 0, which also disables it.
-hv_enable is a clk_osc register, high only while the interlock is closed, ref_good is
-high, the watchdog has not tripped and run is set.
+``safety_ctrl`` runs on clk_host. The interlock synchronizer, interlock_open and
+hv_enable take rst_monitor, and the watchdog takes rst_host. The watchdog counts
+microseconds (125 cycles) and trips when the count since the last WATCHDOG_KICK write
+reaches WATCHDOG_TIMEOUT. A trip holds until the next kick or until the time-out is
+written as 0, which also disables it. hv_enable is high only while the interlock is
+closed, ref_good is high, the watchdog has not tripped and run is set. rst_host clears it
+asynchronously as well, because PLL_B may stop clk_host while its lock is low. STATUS
+interlock_ok has its own synchronizer in ``host_regs``.
 
 ================== ====== ====================================================
 Port               Dir    Meaning
 ================== ====== ====================================================
+clk_host           in     clock of the whole unit
+rst_monitor        in     power-on reset, interlock and hv_enable
+rst_host           in     clk_host reset, watchdog, and hv_enable clear
 interlock_ok       in     pin, high when closed
-ref_good           in     from ref_monitor, clk_osc
-run_active         in     CONTROL run, clk_host
-watchdog_timeout   in     WATCHDOG_TIMEOUT, clk_host
-watchdog_kick      in     one clk_host cycle per WATCHDOG_KICK write
-interlock_open     out    clk_osc register, to reset_ctrl
-interlock_host     out    STATUS interlock_ok, clk_host
-watchdog_tripped   out    clk_host register, to reset_ctrl and STATUS
-hv_enable          out    pin, clk_osc register
+ref_good           in     from ref_monitor
+run_active         in     CONTROL run
+watchdog_timeout   in     WATCHDOG_TIMEOUT
+watchdog_kick      in     one cycle per WATCHDOG_KICK write
+interlock_open     out    register, to reset_ctrl
+watchdog_tripped   out    register, to reset_ctrl and STATUS
+hv_enable          out    pin, register
 ================== ====== ====================================================
 
 Front-end link timing
@@ -417,19 +443,18 @@ is the spread, and for an io row the pin to flip-flop delay.
 ================================== ========= ========= =================== ============================================== ==================== =====
 Crossing                           From      To        Synchronizer        Path                                           Allowance            Bound
 ================================== ========= ========= =================== ============================================== ==================== =====
-Reference loss reset               clk_osc   clk_dp    reset_sync          ``* -> u_resets.dp_bridge.*, * -> rst_dp, * ->  10.0 ns skew        0.22
+Reference loss and dp_reset        clk_host  clk_dp    reset_sync          ``* -> u_resets.dp_bridge.*, * -> rst_dp, * ->  10.0 ns skew        -
                                                                            g_pair[*].u_pair.rst``
-dp_reset command                   clk_host  clk_dp    reset_sync          ``* -> u_resets.dp_bridge.*, * -> rst_dp, * ->  10.0 ns skew        0.22
-                                                                           g_pair[*].u_pair.rst``
-Field reset, loss and interlock    clk_osc   clk_dp    reset_sync          ``* -> u_resets.fields_bridge.*, * ->          10.0 ns skew         0.00
-                                                                           g_link[*].u_link.rst_fields``
-Field reset, command and watchdog  clk_host  clk_dp    reset_sync          ``* -> u_resets.fields_bridge.*, * ->          10.0 ns skew         0.00
+Field reset, loss and forces       clk_host  clk_dp    reset_sync          ``* -> u_resets.fields_bridge.*, * ->          10.0 ns skew         -
                                                                            g_link[*].u_link.rst_fields``
 PLL_B lock                         async     clk_host  reset_sync          ``pll_b_locked -> u_resets.host_bridge.*,      8.0 ns skew          0.00
                                                                            pll_b_locked -> rst_host``
 Power-on reset to clk_host         clk_osc   clk_host  reset_sync          ``u_resets.por_active ->                       8.0 ns skew          0.00
                                                                            u_resets.host_bridge.*, u_resets.por_active
                                                                            -> rst_host``
+Power-on reset to the monitor      clk_osc   clk_host  reset_sync          ``u_resets.por_active ->                       8.0 ns skew          -
+                                                                           u_resets.monitor_bridge.*, u_resets.por_active
+                                                                           -> rst_monitor``
 PLL_C lock                         async     clk_sdram reset_sync          ``pll_c_locked -> u_resets.sdram_bridge.*,     7.5 ns skew          0.00
                                                                            pll_c_locked -> rst_sdram``
 Power-on reset to clk_sdram        clk_osc   clk_sdram reset_sync          ``u_resets.por_active ->                       7.5 ns skew          0.00
@@ -444,23 +469,17 @@ SDRAM reset to host port           clk_sdram clk_host  reset_sync          ``* -
 PLL_D lock                         async     clk_rx    reset_sync          ``pll_d_locked -> u_resets.rx_bridge.*,        8.0 ns skew          0.00
                                                                            pll_d_locked -> rst_rx``
 clk_host reset to receive FIFO     clk_host  clk_rx    reset_sync          ``* -> u_host_proto.u_host_reset_rx.*``        8.0 ns skew          0.00
-Reference toggle                   clk_ref   clk_osc   sync_bit            ``u_ref_monitor.ref_divider[2] ->              40.0 ns destination  0.90
+Reference toggle                   clk_ref   clk_host  sync_bit            ``u_ref_monitor.ref_divider[2] ->              8.0 ns destination   -
                                                                            u_ref_monitor.toggle_sync_cell.*``
-PLL_A lock to monitor              async     clk_osc   sync_bit            ``pll_a_locked ->                              40.0 ns destination  4.28
+PLL_A lock to monitor              async     clk_host  sync_bit            ``pll_a_locked ->                              8.0 ns destination   -
                                                                            u_ref_monitor.lock_sync_cell.*``
-Clock select, clk_dp DCSC          clk_osc   clk_dp    DCSC                ``* -> u_clocks.dp_select, * ->                10.0 ns destination  4.21
+Clock select, clk_dp DCSC          clk_host  clk_dp    DCSC                ``* -> u_clocks.dp_select, * ->                10.0 ns destination  -
                                                                            u_clocks.link_select``
-Clock select, clk_link DCSC        clk_osc   clk_link  DCSC                ``* -> u_clocks.dp_select, * ->                10.0 ns destination  4.79
+Clock select, clk_link DCSC        clk_host  clk_link  DCSC                ``* -> u_clocks.dp_select, * ->                10.0 ns destination  -
                                                                            u_clocks.link_select``
-STATUS reference_ok                clk_osc   clk_host  sync_bit            ``u_ref_monitor.ref_good ->                    8.0 ns destination   1.11
-                                                                           u_host_regs.g_status[*].*``
 STATUS pll_a_locked                async     clk_host  sync_bit            ``pll_a_locked -> u_host_regs.g_status[*].*``  8.0 ns destination   4.27
-REF_LOSSES pulse                   clk_osc   clk_host  pulse_sync          ``u_host_regs.u_refloss.* ->                   8.0 ns destination   1.06
-                                                                           u_host_regs.u_refloss.*``
-Interlock to force                 pin       clk_osc   sync_bit            ``interlock_ok -> u_safety.interlock_sync.*``  40.0 ns destination  5.26
+Interlock to force                 pin       clk_host  sync_bit            ``interlock_ok -> u_safety.interlock_sync.*``  8.0 ns destination   -
 STATUS interlock_ok                pin       clk_host  sync_bit            ``interlock_ok -> u_host_regs.g_status[*].*``  8.0 ns destination   5.04
-Watchdog trip to hv_enable         clk_host  clk_osc   sync_bit            ``* -> u_safety.tripped_sync.*``               40.0 ns destination  1.88
-Run to hv_enable                   clk_host  clk_osc   sync_bit            ``host_run -> u_safety.run_sync.*``            40.0 ns destination  2.63
 STATUS running                     clk_dp    clk_host  sync_bit            ``u_sequencer.running ->                       8.0 ns destination   1.59
                                                                            u_host_regs.g_status[*].*``
 STATUS safe_forced                 clk_dp    clk_host  sync_bit            ``g_link[*].u_link.rst_fields ->               8.0 ns destination   1.89
@@ -522,10 +541,15 @@ Notes on the table:
 - The MDIO pin is an instantiated BB in ``diorite_top``, and nextpnr names the pin's
   input net after the BB output, so the row matches ``mdio_in`` rather than phy_mdio.
 - STATUS running comes from the sequencer's ``running`` register with no LUT on the way.
-- Synthesis removes the acknowledge synchronizers of the counter and REF_LOSSES
-  ``pulse_sync`` cells, because their busy outputs are unused.
-- ``safety_ctrl`` and ``host_regs`` both synchronize interlock_ok into clk_host. Synthesis
-  merges the two into the one in ``host_regs``.
+- Synthesis removes the acknowledge synchronizers of the counter ``pulse_sync`` cells,
+  because their busy outputs are unused.
+- ``safety_ctrl`` and ``host_regs`` both synchronize interlock_ok into clk_host, with
+  rst_monitor and rst_host, so the two are kept apart and have a row each.
+- The clock rework moved the monitor, the interlock and hv_enable from clk_osc to
+  clk_host. The reference loss and field reset rows of clk_osc merged with those of
+  clk_host, and STATUS reference_ok, REF_LOSSES and the two hv_enable synchronizers are no
+  longer crossings. The rows that changed carry no bound (``-``) until a full-size run of
+  the rework has been checked.
 - The monitor start samples and length reach clk_host through up to 14 LUT levels. They
   are held from the end of the window until the next arm and read only after done, which
   is why their row uses the flag rule. It is the only row that needs more than one
@@ -540,8 +564,8 @@ Notes on the table:
 Simulation models
 -----------------
 
-``sim/primitives`` holds the project's own models of EHXPLLL, DCSC, ODDRX1F, IDDRX1F
-and USRMCLK. They run in Verilator 5.046 with ``--timing`` and in Icarus 13. Synthesis
+``sim/primitives`` holds the project's own models of EHXPLLL, DCSC, DCCA, DELAYG,
+ODDRX1F, IDDRX1F and USRMCLK. They run in Verilator 5.046 with ``--timing`` and in Icarus 13. Synthesis
 uses the yosys cell library instead. read_slang must be given that library with
 ``-v /usr/local/share/yosys/ecp5/cells_bb.v``, because ``read_verilog -lib`` drops the
 parameters and elaboration then fails.
@@ -560,6 +584,12 @@ The models simplify the parts as follows:
   SEL1 takes priority when both selects are high.
 - ODDRX1F and IDDRX1F have no latency beyond the edges named above. IDDRX1F presents the
   rising-edge bit on Q0 and the following falling-edge bit on Q1 at the next rising edge.
+- DCCA is a gate with no delay, like the rest of the clock network in simulation, so
+  PLL_D's feedback through ``rx_buffer`` rises with CLKOP as the PLL model requires.
+- DELAYG is a transport delay of DEL_VALUE taps at an assumed 25 ps
+  (``+delayg_tap_ps=`` sets another), used on the trigger input and the TXC output alike.
+- The falling-edge read capture of ``sdram_io`` (SDRAM_READ_FALLING) and its cycle count
+  rest on the IDDRX1F model's latency, which no Lattice document on the machine confirms.
 - USRMCLK exposes the nets ``cclk`` and ``cclk_driven`` for a board model to read by
   hierarchical name.
 
@@ -592,6 +622,22 @@ clk_dp pulse width outside the loss switch              4.999 ns minimum
 Interlock open, watchdog trip, host dp_reset            safe frames, hv_enable low, resets
                                                         stay in their domain
 Models in Icarus 13                                     pass
+======================================================= =====================================
+
+The clock rework changed the bench (no clk_txc or clk_sdram_ps, the monitor on clk_host,
+clk_rx at 0 degrees, an ODDRX1F with an 80-tap DELAYG in the model bench). On the rework's
+RTL it reports 18 passed, 0 failed, with these figures in place of the ones above:
+
+======================================================= =====================================
+Check                                                   Result after the clock rework
+======================================================= =====================================
+Clock phases                                            clk_link +2.500 ns, clk_rx +0.000 ns
+                                                        to RXC, clk_dp on clk_ref edges
+ODDRX1F with an 80-tap DELAYG on clk_host               2.000 ns
+Three reference stops, last unsafe beat after the       86.8 to 89.3 ns (lock path)
+last reference edge
+Toggle path alone, loss declared                        286.8 to 345.5 ns
+Return after the restart                                100.20 µs after PLL_A lock
 ======================================================= =====================================
 
 A planted fault in each testbench made it fail: the beat 0 marker put under the field

@@ -49,6 +49,25 @@ with the launching edge, and that edge is cycle t0 of ``specification.rst``. A c
 clk_dp cycle early, and one after it one cycle late, and either moves the first sample
 of the window by 10 ns.
 
+RGMII and the PHY
+-----------------
+
+The image sends TXC from an ODDRX1F on the clock of TXD and TX_CTL, delayed in its own
+I/O cell by TXC_DELAY_TAPS (80 DELAYG taps, about 2 ns at the assumed 25 ps a tap). It
+receives on clk_rx at 0 degrees to RXC at its pin. The board must set up the PHY as
+follows:
+
+- The PHY's internal transmit delay must be off, because TXC already arrives delayed.
+- The PHY's internal receive delay must be on, so that RXD and RX_CTL arrive centred on
+  RXC. It must be set by the PHY's strap pins, never through MDIO. The MDIO window is
+  reached through requests that arrive over the receive path, which works only once the
+  delay is on, and a PHY reset (PHY_RESET or a clk_host reset) returns the PHY to its
+  straps.
+
+The testbench's PHY model applies a 2.0 ns receive delay from time zero and checks TXD
+and TX_CTL against TXC at its pins (1.0 ns setup and hold). The budgets with board figures
+are in ``io_timing.rst``.
+
 Host protocol
 -------------
 

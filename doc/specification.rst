@@ -25,7 +25,7 @@ SDRAM controller                            1     1,500   4     0      clk_sdram
 Ethernet MAC and register protocol          1     3,000   8     0      clk_rx, clk_host
 Front-end link transmitter                  4     600     0     0      clk_dp, clk_link
 Transmit monitor                            1     1,500   32    0      clk_dp, clk_host
-Control, watchdog, interlock                1     1,300   0     0      clk_osc, clk_host
+Control, watchdog, interlock                1     1,300   0     0      clk_host, clk_osc
 =========================================== ===== ======= ===== ====== ==================
 
 The figures in this table are estimates made before the design was written. Totals are
@@ -436,13 +436,17 @@ Window end                   any   frees the slot and closes the window
 Reference loss
 --------------
 
-The reference monitor runs on clk_osc (25 MHz). It watches a divide-by-8 toggle of
-clk_ref and the lock of PLL_A. Eight clk_osc cycles (320 ns) without a toggle edge, or
-lock low, declare the reference lost. The monitor then switches both DCSCs to the backup
+The reference monitor runs on clk_host (125 MHz), which PLL_B makes from the local
+oscillator, so its counts are timed on the oscillator. It has a reset of its own
+(rst_monitor) that only the power-on counter asserts, and a clk_host reset does not
+disturb it. It watches a divide-by-8 toggle of clk_ref and the lock of PLL_A. Forty
+clk_host cycles (320 ns) without a toggle edge, or lock low, declare the reference lost. The monitor then switches both DCSCs to the backup
 clocks in non-glitchless mode and asserts the clk_dp reset asynchronously. The reset
 forces the sample, enable and control fields of every link to zero but not the frame
 phase or strobe generator, so every frame from the first backup cycle on is a safe frame.
-The pins are safe about 0.5 µs after the last reference edge, against the 1 µs limit.
+The pins are safe at most 370 ns after the last reference edge (``clock_reset.rst``,
+Reference monitor), against the 1 µs limit. The limit holds during and after a clk_host
+reset, because neither the monitor nor the field reset path takes rst_host.
 When the reference has toggled and PLL_A has held lock for 100 µs, the monitor switches
 back in glitchless mode and releases the reset. The sequencer resumes with the next law
 of the sequence, and the aborted event is counted.
@@ -486,23 +490,24 @@ next event are sent again and it fires once they have settled.
 =============================== ========================================================
 Fault                           Pins safe and hv_enable low
 =============================== ========================================================
-interlock_ok falls              within 200 ns (5 clk_osc cycles) of the pin change
-watchdog trips                  within 200 ns (5 clk_osc cycles) of the trip
+interlock_ok falls              within 200 ns of the pin change
+watchdog trips                  within 200 ns of the trip
 =============================== ========================================================
 
-The interlock passes a two-flop synchronizer and the interlock_open register in clk_osc,
-three edges or at most 120 ns after the change. interlock_open asserts the field reset
-asynchronously, and the next clk_dp edge (10 ns) puts zero fields on the pins. hv_enable
-is a clk_osc register fed by the same synchronizer, so it falls at that third edge. The
-worst case is 130 ns.
+The interlock passes a two-flop synchronizer and the interlock_open register in
+clk_host, three edges or at most 24 ns after the change. interlock_open asserts the field
+reset asynchronously, and the next clk_dp edge (10 ns) puts zero fields on the pins.
+hv_enable is a clk_host register fed by the same synchronizer, so it falls at that third
+edge. The worst case is 34 ns. The interlock logic and hv_enable take rst_monitor, so a
+clk_host reset leaves the interlock force in place.
 
 With WATCHDOG_TIMEOUT set to T µs, the watchdog trips between T - 1 and T µs after the
 last WATCHDOG_KICK write takes effect (the cycle after the register file takes the
 access), because its microsecond tick runs free and the first microsecond after a kick is
 partial. The trip asserts the field reset asynchronously (pins safe within 10 ns) and
-reaches hv_enable through a two-flop synchronizer and the hv_enable register in clk_osc
-(at most 120 ns). The pins are therefore safe at most T µs + 200 ns after the kick. A
-clk_host reset disables the watchdog.
+clears hv_enable at the next clk_host edge (8 ns). The pins are therefore safe at most
+T µs + 10 ns after the kick. A clk_host reset disables the watchdog and clears hv_enable at
+once.
 
 Domain resets
 -------------
@@ -526,6 +531,8 @@ clk_rx      PLL_D lock loss, which the     frames in flight are lost and the hos
             PHY causes by stopping RXC
 power-on    configuration of the image     every domain starts in reset. clk_dp runs from the
                                            backup until the reference has been good for 100 µs.
+                                           The power-on counter on clk_osc also releases
+                                           rst_monitor, the monitor's own clk_host reset.
 =========== ============================== ====================================================
 
 No port accepts a transfer while the logic behind it is in reset. Each port below refuses
@@ -569,8 +576,14 @@ clk_dp reset:
 clk_host reset:
 
 - Every register returns to its reset value: run 0, WATCHDOG_TIMEOUT 0 (watchdog off),
-  the counters 0, the flash keys locked. hv_enable falls within four clk_osc cycles,
-  because run clears. SEQ_TABLE, CAL_TABLE and the SDRAM contents are kept.
+  the counters 0, the flash keys locked. hv_enable falls at once, because rst_host clears
+  its register, and stays low because run clears. SEQ_TABLE, CAL_TABLE and the SDRAM
+  contents are kept.
+- The reference monitor, the interlock force and the clock selects take rst_monitor and
+  run on through the reset. A reference loss during a clk_host reset still forces safe
+  frames within 1 µs, timed on the oscillator through PLL_B, and the end of the reset
+  neither declares a loss nor restarts the 100 µs hold. A loss during the reset is not
+  counted in REF_LOSSES, which the reset clears.
 - clk_dp keeps its configuration copy while clk_host is in reset and takes the reset
   values at the first copy after the release. The window open at that point plays to its
   end, and no further event is fired. A trigger during the reset can still fire a ready
@@ -607,7 +620,9 @@ clk_rx reset:
 Power-on:
 
 - Every flip-flop starts at its configured value. rst_osc lasts 16 clk_osc cycles and holds
-  clk_host and clk_sdram in reset, which then wait for the lock of PLL_B and PLL_C. clk_rx
+  clk_host and clk_sdram in reset, which then wait for the lock of PLL_B and PLL_C.
+  rst_monitor is released two clk_host edges after rst_osc, whether PLL_B has locked or
+  not. clk_rx
   waits for PLL_D. The reference monitor starts in the lost state, so clk_dp runs from the
   backup, in reset, until the reference has toggled and PLL_A has held lock for 100 µs.
 - Triggers before run is set are not counted, packets are dropped for 1 s, hv_enable is low
