@@ -449,16 +449,13 @@ Field reset, loss and forces       clk_host  clk_dp    reset_sync          ``* -
                                                                            g_link[*].u_link.rst_fields``
 PLL_B lock                         async     clk_host  reset_sync          ``pll_b_locked -> u_resets.host_bridge.*,      8.0 ns skew          0.00
                                                                            pll_b_locked -> rst_host``
-Power-on reset to clk_host         clk_osc   clk_host  reset_sync          ``u_resets.por_active ->                       8.0 ns skew          0.00
-                                                                           u_resets.host_bridge.*, u_resets.por_active
+Power-on reset to clk_host         clk_osc   clk_host  reset_sync          ``rst_osc -> u_resets.host_bridge.*, rst_osc   8.0 ns skew          -
                                                                            -> rst_host``
-Power-on reset to the monitor      clk_osc   clk_host  reset_sync          ``u_resets.por_active ->                       8.0 ns skew          -
-                                                                           u_resets.monitor_bridge.*, u_resets.por_active
-                                                                           -> rst_monitor``
+Power-on reset to the monitor      clk_osc   clk_host  reset_sync          ``rst_osc -> u_resets.monitor_bridge.*,        8.0 ns skew          -
+                                                                           rst_osc -> rst_monitor``
 PLL_C lock                         async     clk_sdram reset_sync          ``pll_c_locked -> u_resets.sdram_bridge.*,     7.5 ns skew          0.00
                                                                            pll_c_locked -> rst_sdram``
-Power-on reset to clk_sdram        clk_osc   clk_sdram reset_sync          ``u_resets.por_active ->                       7.5 ns skew          0.00
-                                                                           u_resets.sdram_bridge.*, u_resets.por_active
+Power-on reset to clk_sdram        clk_osc   clk_sdram reset_sync          ``rst_osc -> u_resets.sdram_bridge.*, rst_osc  7.5 ns skew          -
                                                                            -> rst_sdram``
 SDRAM reset to clk_dp              clk_sdram clk_dp    reset_sync          ``* -> u_resets.dp_bridge.*, * -> rst_dp, * ->  10.0 ns skew        0.22
                                                                            g_pair[*].u_pair.rst``

@@ -30,7 +30,7 @@ DELAYED_INPUTS = {"trigger": ("clk_ref", 1.7)}
 
 # Delayed pins whose capture belongs to an interface budget that flow/io_figures.py
 # recomputes on every routed design, because the launch is a device's output (sdram.rst)
-BUDGETED_INPUTS = {r"sdram_dq\[\d+\]": "SDRAM read capture"}
+BUDGETED_INPUTS = {r"u_sdram_io\.g_dq\[\d+\]\.pad": "SDRAM read capture"}
 
 # Clocks left on general routing: the power-on counter and the reference divider. Every
 # other clock must reach its registers through the global network.
