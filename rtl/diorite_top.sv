@@ -182,6 +182,9 @@ module diorite_top #(
   logic [2:0][17:0] dp_fir_taps;
   logic [31:0] dp_resume_event;
   logic [9:0]  dp_resume_index;
+  logic [23:5] dp_trim_base;
+  logic        dp_trim_set, dp_trim_enable;
+  logic [1:0]  dp_trim_taken;
   logic cnt_fired, cnt_underrun, cnt_overrun, cnt_reject, cnt_abort;
   logic sdram_init_done;
   logic [7:0] status_async;
@@ -217,6 +220,7 @@ module diorite_top #(
     .clk_dp, .rst_dp, .dp_hold(window_active), .dp_config_valid, .dp_run,
     .dp_seq_length, .dp_law_base, .dp_template_base, .dp_mux_settle, .dp_fir_taps,
     .dp_residual_limit, .dp_resume_event, .dp_resume_index,
+    .dp_trim_base, .dp_trim_set, .dp_trim_enable, .dp_trim_taken,
     .cnt_fired, .cnt_underrun, .cnt_overrun, .cnt_reject, .cnt_abort,
     .clk_osc, .rst_osc, .ref_loss_pulse,
     .status_async,
@@ -361,7 +365,9 @@ module diorite_top #(
   logic [4:0]  ap_index;
   logic [7:0]  ap_gain;
   logic [1:0]  ap_slot;
-  logic signed [15:0] ap_trim;
+  logic        eng_trim_enable, trim_we;
+  logic [4:0]  trim_index;
+  logic signed [15:0] trim_data;
   logic [3:0]  eng_reject_reasons;
   logic [63:0] eng_mux_select;
   logic        tw_en, tw_bank;
@@ -379,21 +385,25 @@ module diorite_top #(
 
   event_sequencer #(.START_OFFSET(START_OFFSET), .SAMPLE_LATENCY(TIMING_DELAY)) u_sequencer (
     .clk(clk_dp), .rst(rst_dp),
-    .run(dp_run), .resume_event(dp_resume_event), .resume_index(dp_resume_index),
+    .run(dp_run), .config_valid(dp_config_valid),
+    .resume_event(dp_resume_event), .resume_index(dp_resume_index),
     .seq_length(dp_seq_length), .law_base(dp_law_base),
     .template_base(dp_template_base), .mux_settle(dp_mux_settle),
+    .trim_base(dp_trim_base), .trim_set_request(dp_trim_set), .trim_enable_request(dp_trim_enable),
     .clk_host, .seq_we, .seq_addr, .seq_wdata,
     .trigger_q,
     .frame_align, .frame_phase, .frame_stretch,
     .pf_req_valid, .pf_req_ready, .pf_req_addr, .pf_req_len, .pf_data_valid, .pf_data,
     .eng_start, .eng_set, .eng_mode, .eng_first_element, .eng_pitch, .eng_focal_x, .eng_focal_z,
-    .ap_we, .ap_index, .ap_gain, .ap_slot, .ap_trim,
+    .ap_we, .ap_index, .ap_gain, .ap_slot,
+    .eng_trim_enable, .trim_we, .trim_index, .trim_data,
     .eng_busy, .eng_done, .eng_reject_reasons, .eng_mux_select,
     .tw_en, .tw_bank, .tw_slot, .tw_addr, .tw_data,
     .sample_phase, .window_active, .sample_index, .event_set, .window_enable,
     .ctl_req, .ctl_payload, .ctl_sent,
     .safe_forced(safe_forced_dp),
     .running(sequencer_running),
+    .trim_taken_set(dp_trim_taken[0]), .trim_taken_enable(dp_trim_taken[1]),
     .cnt_fired, .cnt_underrun, .cnt_overrun, .cnt_reject, .cnt_abort
   );
 
@@ -411,7 +421,8 @@ module diorite_top #(
     .start(eng_start), .set(eng_set), .mode(eng_mode), .first_element(eng_first_element),
     .pitch(eng_pitch), .focal_x(eng_focal_x), .focal_z(eng_focal_z),
     .residual_limit(dp_residual_limit),
-    .ap_we, .ap_index, .ap_gain, .ap_slot, .ap_trim,
+    .ap_we, .ap_index, .ap_gain, .ap_slot,
+    .trim_enable(eng_trim_enable), .trim_we, .trim_index, .trim_data,
     .clk_host, .cal_we, .cal_addr, .cal_data,
     .busy(eng_busy), .done(eng_done), .reject_reasons(eng_reject_reasons),
     .cfg_we, .cfg_set, .cfg_channel, .cfg_word, .cfg_gain, .cfg_slot,
@@ -585,7 +596,7 @@ module diorite_top #(
 
   // LEDS
   /* verilator lint_off UNUSEDSIGNAL */
-  wire unused_status = &{ref_lock_seen, interlock_host, dp_config_valid};
+  wire unused_status = &{ref_lock_seen, interlock_host};
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign led = {safe_forced_async, sdram_init_done, sequencer_running, reference_ok};

@@ -10,12 +10,16 @@ module event_sequencer
 
   // RUN CONTROL AND CONFIGURATION
   input  logic              run,
+  input  logic              config_valid,
   input  logic [31:0]       resume_event,
   input  logic [9:0]        resume_index,
   input  logic [10:0]       seq_length,
   input  logic [23:0]       law_base,
   input  logic [23:0]       template_base,
   input  logic [15:0]       mux_settle,
+  input  logic [23:5]       trim_base,
+  input  logic              trim_set_request,
+  input  logic              trim_enable_request,
 
   // SEQUENCE TABLE WRITE PORT
   input  logic              clk_host,
@@ -49,7 +53,10 @@ module event_sequencer
   output logic [4:0]        ap_index,
   output logic [7:0]        ap_gain,
   output logic [1:0]        ap_slot,
-  output logic signed [15:0] ap_trim,
+  output logic              eng_trim_enable,
+  output logic              trim_we,
+  output logic [4:0]        trim_index,
+  output logic signed [15:0] trim_data,
   input  logic              eng_busy,
   input  logic              eng_done,
   input  logic [3:0]        eng_reject_reasons,
@@ -77,6 +84,8 @@ module event_sequencer
 
   // STATUS AND COUNTER PULSES
   output logic              running,
+  output logic              trim_taken_set,
+  output logic              trim_taken_enable,
   output logic              cnt_fired,
   output logic              cnt_underrun,
   output logic              cnt_overrun,
@@ -112,7 +121,7 @@ module event_sequencer
   } slot_state_t;
 
   typedef enum logic [1:0] {RUN_IDLE, RUN_ACTIVE, RUN_STOP} run_state_t;
-  typedef enum logic [1:0] {FETCH_IDLE, FETCH_LAW, FETCH_LOAD} fetch_state_t;
+  typedef enum logic [1:0] {FETCH_IDLE, FETCH_LAW, FETCH_LOAD, FETCH_TRIM} fetch_state_t;
   typedef enum logic [2:0] {
     ENGINE_IDLE, ENGINE_APERTURE, ENGINE_START, ENGINE_WAIT, ENGINE_DONE
   } engine_state_t;
@@ -208,8 +217,11 @@ module event_sequencer
   engine_state_t engine_state;
   logic          fetch_slot;
   logic [11:0]   fetch_law;
+  logic [9:0]    fetch_index;
   logic          law_asked;
-  logic [5:0]    law_word;
+  logic          trim_asked;
+  logic          trim_due;
+  logic [5:0]    law_word;           // law record word, then trim word
   logic [2:0]    template_asked;
   logic [11:0]   template_word;      // 2,048 when the bank is complete
   logic [11:0]   words_due;
@@ -228,6 +240,7 @@ module event_sequencer
   logic [15:0]   slot_word;
 
   assign fetch_busy    = fetch_state != FETCH_IDLE;
+  assign trim_due      = trim_taken_enable && !trim_asked;
   assign word_taken    = pf_data_valid && words_due != 0;
   assign request_taken = pf_req_valid && pf_req_ready;
   assign fetch_loaded  = fetch_state == FETCH_LOAD && engine_state == ENGINE_DONE && template_word[11];
@@ -243,13 +256,21 @@ module event_sequencer
     if (rst) begin
       pf_req_valid   <= 1'b0;
       law_asked      <= 1'b0;
+      trim_asked     <= 1'b0;
       template_asked <= '0;
     end else if (fetch_state == FETCH_LAW && !law_asked) begin
       pf_req_valid   <= 1'b1;
       pf_req_addr    <= law_base + {6'd0, fetch_law, 6'd0};
       pf_req_len     <= 10'(LAW_WORDS);
       law_asked      <= 1'b1;
-    end else if (fetch_state == FETCH_LOAD && !template_asked[2] && (!pf_req_valid || pf_req_ready)) begin
+    end else if ((fetch_state == FETCH_LAW || fetch_state == FETCH_TRIM) && trim_due &&
+                 (!pf_req_valid || pf_req_ready)) begin
+      pf_req_valid   <= 1'b1;
+      pf_req_addr    <= {trim_base + {8'd0, trim_taken_set, fetch_index}, 5'd0};
+      pf_req_len     <= 10'(NUM_CHANNELS);
+      trim_asked     <= 1'b1;
+    end else if ((fetch_state == FETCH_LOAD || fetch_state == FETCH_TRIM) && !trim_due && !template_asked[2] &&
+                 (!pf_req_valid || pf_req_ready)) begin
       pf_req_valid   <= 1'b1;
       pf_req_addr    <= template_base + {7'd0, template_number[template_asked[1:0]], 9'd0};
       pf_req_len     <= 10'(TEMPLATE_LEN);
@@ -260,6 +281,7 @@ module event_sequencer
 
     if (fetch_state == FETCH_IDLE) begin
       law_asked      <= 1'b0;
+      trim_asked     <= 1'b0;
       template_asked <= '0;
     end
   end
@@ -308,7 +330,12 @@ module event_sequencer
             fetch_slot  <= alloc_slot;
           end
         FETCH_LAW:
-          if (word_taken && law_word == 6'(LAW_WORDS - 1)) fetch_state <= FETCH_LOAD;
+          if (word_taken && law_word == 6'(LAW_WORDS - 1)) begin
+            if (trim_taken_enable) fetch_state <= FETCH_TRIM;
+            else                   fetch_state <= FETCH_LOAD;
+          end
+        FETCH_TRIM:
+          if (word_taken && law_word == 6'(NUM_CHANNELS - 1)) fetch_state <= FETCH_LOAD;
         FETCH_LOAD:
           if (fetch_loaded) fetch_state <= FETCH_IDLE;
         default:
@@ -318,11 +345,12 @@ module event_sequencer
 
     if (fetch_state == FETCH_IDLE) begin
       fetch_law     <= table_law;
+      fetch_index   <= alloc_index;
       law_word      <= '0;
       template_word <= '0;
     end else if (word_taken) begin
-      if (fetch_state == FETCH_LAW) law_word      <= law_word + 6'd1;
-      else                          template_word <= template_word + 12'd1;
+      if (fetch_state == FETCH_LOAD) template_word <= template_word + 12'd1;
+      else                           law_word      <= law_word + 6'd1;
     end
   end
 
@@ -336,11 +364,19 @@ module event_sequencer
     tw_data <= pf_data;
   end
 
+  // TRIM WORDS TO THE ENGINE
+  always_ff @(posedge clk) begin
+    if (rst) trim_we <= 1'b0;
+    else     trim_we <= word_taken && fetch_state == FETCH_TRIM;
+    trim_index <= law_word[4:0];
+    trim_data  <= pf_data;
+  end
+
   // APERTURE TABLE AND ENGINE START
-  assign gain_word = gain_words[ap_count[4:1]];
-  assign slot_word = record_slots[ap_count[4:3]];
-  assign ap_trim   = '0;
-  assign eng_set   = fetch_slot;
+  assign gain_word       = gain_words[ap_count[4:1]];
+  assign slot_word       = record_slots[ap_count[4:3]];
+  assign eng_set         = fetch_slot;
+  assign eng_trim_enable = trim_taken_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,8 +394,10 @@ module event_sequencer
           ap_we <= 1'b1;
           if (ap_count == 6'd31) engine_state <= ENGINE_START;
         end
+        // The engine starts only after the last trim word, which the aperture table
+        // then already holds.
         ENGINE_START:
-          if (!eng_busy) begin
+          if (!eng_busy && fetch_state == FETCH_LOAD) begin
             eng_start    <= 1'b1;
             engine_state <= ENGINE_WAIT;
           end
@@ -610,6 +648,42 @@ module event_sequencer
         prep_index <= index_after;
       end
       if (decide_valid) next_fire <= next_fire + 32'd1;
+    end
+  end
+
+  // TRIM SET
+  // The taken set and enable stay out of the clk_dp reset, like the sequence position
+  // in clk_host, so a pass resumed after a reset keeps its set. hold_taken makes the
+  // first preparation after a reset or after a stop use them even at entry 0. Following
+  // the request waits for a valid configuration copy, because the copy reads run as 0
+  // after a reset.
+  logic hold_taken;
+
+  initial begin
+    trim_taken_set    = 1'b0;
+    trim_taken_enable = 1'b0;
+    hold_taken        = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_taken <= 1'b1;
+    end else begin
+      if (alloc_valid && run_state == RUN_ACTIVE) begin
+        if (alloc_index == '0 && !hold_taken) begin
+          trim_taken_set    <= trim_set_request;
+          trim_taken_enable <= trim_enable_request;
+        end
+        hold_taken <= 1'b0;
+      end
+
+      if (run_state == RUN_ACTIVE && !run) hold_taken <= 1'b1;
+
+      if (run_state == RUN_IDLE && !run && config_valid) begin
+        trim_taken_set    <= trim_set_request;
+        trim_taken_enable <= trim_enable_request;
+        hold_taken        <= 1'b0;
+      end
     end
   end
 

@@ -16,7 +16,10 @@ module focal_law_engine
   input  logic [4:0]         ap_index,
   input  logic [7:0]         ap_gain,
   input  logic [1:0]         ap_slot,
-  input  logic signed [15:0] ap_trim,
+  input  logic               trim_enable,
+  input  logic               trim_we,
+  input  logic [4:0]         trim_index,
+  input  logic signed [15:0] trim_data,
   input  logic               clk_host,
   input  logic               cal_we,
   input  logic [6:0]         cal_addr,
@@ -65,7 +68,7 @@ module focal_law_engine
   } ring_t;
 
   // LAW FIELDS
-  logic               set_q, mode_q;
+  logic               set_q, mode_q, trim_enable_q;
   logic [6:0]         first_q;
   logic [31:0]        pitch_q;
   logic signed [47:0] focal_x_q, focal_z_q;
@@ -91,8 +94,9 @@ module focal_law_engine
 
   always_ff @(posedge clk) begin
     if (start && !busy) begin
-      set_q     <= set;
-      mode_q    <= mode;
+      set_q         <= set;
+      mode_q        <= mode;
+      trim_enable_q <= trim_enable;
       first_q   <= first_element;
       pitch_q   <= pitch;
       focal_x_q <= focal_x;
@@ -393,14 +397,19 @@ module focal_law_engine
   end
 
   // APERTURE AND CALIBRATION TABLES
-  logic [25:0]               aperture_mem [32];
+  logic [9:0]                aperture_mem [32];
+  logic signed [15:0]        trim_mem [32];
   (* ram_style = "block" *)
   logic signed [15:0]        cal_mem [NUM_ELEMENTS];
   logic signed [15:0]        cal_value;
   logic [6:0]                cal_read_address;
 
   always_ff @(posedge clk)
-    if (ap_we && !rst) aperture_mem[ap_index] <= {ap_trim, ap_gain, ap_slot};
+    if (ap_we && !rst) aperture_mem[ap_index] <= {ap_gain, ap_slot};
+
+  // Trims come in after the gains and slots, on a strobe of their own.
+  always_ff @(posedge clk)
+    if (trim_we && !rst) trim_mem[trim_index] <= trim_data;
 
   // The ports run on unrelated clocks. A host write that meets the read of the same
   // element can hand that one law a corrupt calibration, so the host writes the table
@@ -415,8 +424,8 @@ module focal_law_engine
   logic [4:0]         delay_index;
   logic               delay_run, delay_valid_0, delay_valid_1, delay_valid_2;
   logic [28:0]        delay_root, delay_span;
-  logic [25:0]        delay_aperture_0, delay_aperture_1;
-  logic [9:0]         delay_gain_slot;
+  logic [9:0]         delay_aperture_0, delay_aperture_1, delay_gain_slot;
+  logic signed [15:0] delay_trim_0, delay_trim_1;
   logic [6:0]         element_0, element_1, element_2;
   logic signed [15:0] cal_held;
   logic signed [16:0] correction_2;
@@ -432,6 +441,7 @@ module focal_law_engine
     delay_valid_0    <= delay_run;
     delay_root       <= root_mem[delay_index];
     delay_aperture_0 <= aperture_mem[delay_index];
+    delay_trim_0     <= trim_mem[delay_index];
     element_0        <= first_q + 7'(delay_index);
 
     // The block RAM output is slow, so it is registered before any arithmetic.
@@ -439,12 +449,13 @@ module focal_law_engine
     delay_span       <= mode_q ? delay_root - root_min : root_max - delay_root;
     cal_held         <= cal_value;
     delay_aperture_1 <= delay_aperture_0;
+    delay_trim_1     <= trim_enable_q ? delay_trim_0 : '0;
     element_1        <= element_0;
 
     delay_valid_2    <= delay_valid_1;
     focal_2          <= 22'((30'(delay_span) + 30'd128) >> 8);
-    correction_2     <= 17'(cal_held) + 17'($signed(delay_aperture_1[25:10]));
-    delay_gain_slot  <= delay_aperture_1[9:0];
+    correction_2     <= 17'(cal_held) + 17'(delay_trim_1);
+    delay_gain_slot  <= delay_aperture_1;
     element_2        <= element_1;
 
     cfg_we      <= delay_valid_2;
@@ -479,6 +490,14 @@ module focal_law_engine
       cfg_we         <= 1'b0;
     end
   end
+
+  // The sequencer starts a law only after its last trim word, so a trim is never
+  // written while the delay stage may read it.
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && trim_we)
+      assert (!busy) else $error("focal_law_engine: trim %0d written while a law runs", trim_index);
+`endif
 
   // RESULT
   always_comb begin

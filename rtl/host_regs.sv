@@ -43,6 +43,10 @@ module host_regs #(
   output logic [15:0]       dp_residual_limit,
   output logic [31:0]       dp_resume_event,  // windows started since the run start
   output logic [9:0]        dp_resume_index,  // sequence index of the next law to play
+  output logic [23:5]       dp_trim_base,
+  output logic              dp_trim_set,
+  output logic              dp_trim_enable,
+  input  logic [1:0]        dp_trim_taken,    // bit 0 set, bit 1 enable
 
   // COUNTER EVENTS, CLK_DP AND CLK_OSC PULSES
   input  logic              cnt_fired,
@@ -101,6 +105,9 @@ module host_regs #(
   logic [15:0] mux_settle;
   logic [2:0][17:0] fir_taps;
   logic [15:0] residual_limit;
+  logic [23:5] trim_base;
+  logic        trim_set, trim_enable;
+  logic [1:0]  trim_status;
   logic [31:0] counters [6];
   logic [6:0]  status;
   logic        run_start;
@@ -171,6 +178,7 @@ module host_regs #(
   // WRITE STROBES
   logic        write_control, write_seq_length, write_law_base, write_template_base;
   logic        write_mux_settle, write_residual_limit, write_watchdog, write_monitor_select;
+  logic        write_trim_base, write_trim_control;
   logic [2:0]  write_fir_tap;
   logic [31:0] strobe_data;
 
@@ -183,6 +191,8 @@ module host_regs #(
     write_residual_limit <= write_now && write_word == 16'h002C;
     write_watchdog       <= write_now && write_word == 16'h0030;
     write_monitor_select <= write_now && write_word == 16'h0060;
+    write_trim_base      <= write_now && write_word == 16'h0068;
+    write_trim_control   <= write_now && write_word == 16'h006C;
     for (int tap = 0; tap < 3; tap++)
       write_fir_tap[tap] <= write_now && write_word == 16'h0020 + 16'(4 * tap);
     strobe_data          <= write_data_q;
@@ -201,6 +211,9 @@ module host_regs #(
       residual_limit   <= 16'd4096;
       watchdog_timeout <= '0;
       monitor_select   <= '0;
+      trim_base        <= '0;
+      trim_set         <= 1'b0;
+      trim_enable      <= 1'b0;
     end else begin
       if (write_control)        run              <= strobe_data[0];
       if (write_seq_length)     seq_length       <= (strobe_data[10:0] == 0) ? 11'd1 :
@@ -213,6 +226,8 @@ module host_regs #(
       if (write_residual_limit) residual_limit   <= strobe_data[15:0];
       if (write_watchdog)       watchdog_timeout <= strobe_data;
       if (write_monitor_select) monitor_select   <= strobe_data[4:0];
+      if (write_trim_base)      trim_base        <= strobe_data[23:5];
+      if (write_trim_control)   {trim_enable, trim_set} <= strobe_data[1:0];
     end
   end
 
@@ -267,6 +282,12 @@ module host_regs #(
   for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_status
     sync_bit u_sync (.clk(clk_host), .rst(rst_host), .d(status_async[bit_index]), .q(status[bit_index]));
   end
+
+  // TRIM_STATUS
+  // Each bit has its own synchronizer. The pair changes at most once a pass, and a read
+  // that catches one bit before the other never equals a request that was not taken.
+  sync_bit u_trim_set_sync    (.clk(clk_host), .rst(rst_host), .d(dp_trim_taken[0]), .q(trim_status[0]));
+  sync_bit u_trim_enable_sync (.clk(clk_host), .rst(rst_host), .d(dp_trim_taken[1]), .q(trim_status[1]));
 
   // COUNTERS
   // The toggles of pulse_sync are never reset, so the fire notice is kept out of
@@ -329,6 +350,9 @@ module host_regs #(
       8'h50: read_word = counters[4];
       8'h54: read_word = counters[5];
       8'h60: read_word = {27'd0, monitor_select};
+      8'h68: read_word = {8'd0, trim_base, 5'd0};
+      8'h6C: read_word = {30'd0, trim_enable, trim_set};
+      8'h70: read_word = {30'd0, trim_status};
       8'hA0: read_word = encoder_count[0];
       8'hA4: read_word = encoder_index_count[0];
       8'hA8: read_word = {encoder_error_count[0], 15'd0, encoder_index_seen[0]};
@@ -396,7 +420,7 @@ module host_regs #(
   // answers with a toggle, and clk_dp captures snapshot only after the answer has
   // passed its synchronizer. snapshot is therefore stable for at least two clk_dp
   // cycles before it is sampled, which bounds the routed delay of these paths.
-  localparam int SNAP_W = 1 + 11 + 24 + 24 + 16 + 54 + 16 + 32 + 10;
+  localparam int SNAP_W = 1 + 11 + 24 + 24 + 16 + 54 + 16 + 32 + 10 + 19 + 2;
 
   logic [SNAP_W-1:0] snapshot;
   logic request_dp, request_host, acknowledge_host, acknowledge_dp, acknowledge_seen;
@@ -417,7 +441,7 @@ module host_regs #(
     if (!rst_host && request_host != request_host_seen) begin
       request_host_seen <= request_host;
       snapshot          <= {run, seq_length, law_base, template_base, mux_settle, fir_taps, residual_limit,
-                            counters[0], sequence_position};
+                            counters[0], sequence_position, trim_base, trim_enable, trim_set};
       acknowledge_host  <= ~acknowledge_host;
     end
   end
@@ -442,11 +466,15 @@ module host_regs #(
       dp_residual_limit <= 16'd4096;
       dp_resume_event   <= '0;
       dp_resume_index   <= '0;
+      dp_trim_base      <= '0;
+      dp_trim_enable    <= 1'b0;
+      dp_trim_set       <= 1'b0;
     end else if (acknowledge_dp != acknowledge_seen) begin
       acknowledge_seen <= acknowledge_dp;
       if (!dp_hold || !dp_config_valid) begin
         {dp_run_copy, dp_seq_length, dp_law_base, dp_template_base, dp_mux_settle, dp_fir_taps,
-         dp_residual_limit, dp_resume_event, dp_resume_index} <= snapshot;
+         dp_residual_limit, dp_resume_event, dp_resume_index, dp_trim_base, dp_trim_enable,
+         dp_trim_set} <= snapshot;
         dp_config_valid <= 1'b1;
       end
       request_dp <= ~request_dp;

@@ -27,7 +27,10 @@ module tb_focal_law_engine;
   logic [4:0]         ap_index;
   logic [7:0]         ap_gain;
   logic [1:0]         ap_slot;
-  logic signed [15:0] ap_trim;
+  logic               trim_enable;
+  logic               trim_we;
+  logic [4:0]         trim_index;
+  logic signed [15:0] trim_data;
   logic               cal_we;
   logic [6:0]         cal_addr;
   logic signed [15:0] cal_data;
@@ -45,7 +48,8 @@ module tb_focal_law_engine;
   focal_law_engine u_engine (
     .clk, .rst, .start, .set, .mode, .first_element, .pitch, .focal_x, .focal_z,
     .residual_limit,
-    .ap_we, .ap_index, .ap_gain, .ap_slot, .ap_trim,
+    .ap_we, .ap_index, .ap_gain, .ap_slot,
+    .trim_enable, .trim_we, .trim_index, .trim_data,
     .clk_host, .cal_we, .cal_addr, .cal_data,
     .busy, .done, .reject_reasons,
     .cfg_we, .cfg_set, .cfg_channel, .cfg_word, .cfg_gain, .cfg_slot,
@@ -104,7 +108,10 @@ module tb_focal_law_engine;
     #1 cal_we = 1'b0;
   endtask
 
-  // Aperture table and start pulse from law record `law`.
+  // Trims of the law block, or those of trim_override where its flag bit is set
+  logic [16:0] trim_override [NUM_CHANNELS];
+
+  // Aperture table, trims on their own strobe, and start pulse from law record `law`.
   task automatic start_law(input int law, input logic [15:0] limit, input logic law_set);
     int base = law * LAW_WORDS;
 
@@ -113,10 +120,17 @@ module tb_focal_law_engine;
       ap_index = i;
       ap_slot  = laws[base + 9 + i / 8][2 * (i % 8) +: 2];
       ap_gain  = laws[base + 16 + i / 2][8 * (i % 2) +: 8];
-      ap_trim  = laws[base + 32 + i][15:0];
       next_cycle();
     end
     ap_we = 1'b0;
+
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      trim_we    = 1'b1;
+      trim_index = i;
+      trim_data  = trim_override[i][16] ? trim_override[i][15:0] : laws[base + 32 + i][15:0];
+      next_cycle();
+    end
+    trim_we = 1'b0;
     next_cycle();
 
     foreach (writes[c]) writes[c] = 0;
@@ -206,7 +220,11 @@ module tb_focal_law_engine;
     ap_index       = '0;
     ap_gain        = '0;
     ap_slot        = '0;
-    ap_trim        = '0;
+    trim_enable    = 1'b1;
+    trim_we        = 1'b0;
+    trim_index     = '0;
+    trim_data      = '0;
+    foreach (trim_override[i]) trim_override[i] = '0;
     cal_we         = 1'b0;
     cal_addr       = '0;
     cal_data       = '0;
@@ -279,6 +297,68 @@ module tb_focal_law_engine;
           if (writes[c] != 1 || captured[c] !== expected[law * 33 + 1 + c][26:0]) bad++;
         check(reasons == 0 && bad == 0 && select === expected[law * 33][63:0],
               $sformatf("law %0d after a mid-law reset: reasons %b, %0d channels differ", law, reasons, bad));
+      end
+    end
+
+    // CORRECTION RANGE ON CAL + TRIM
+    // One aperture position of an accepted law gets a trim that puts cal + trim at each
+    // limit and one step beyond. The limits play with that channel's word moved by the
+    // trim, and a step beyond rejects the law for its correction alone. With the trims
+    // disabled the same law plays as with zero trims.
+    begin
+      automatic int law = 0;
+      automatic int position = -1;
+      automatic int sums [4] = '{CORRECTION_LIMIT, -CORRECTION_LIMIT, CORRECTION_LIMIT + 1, -CORRECTION_LIMIT - 1};
+      int base, element, channel, vector_trim, calibration, trim;
+      logic [26:0] want;
+
+      while (law < law_count && expected[law * 33][75:72] != 0) law++;
+      base = law * LAW_WORDS;
+      for (int i = 0; i < NUM_CHANNELS && position < 0; i++) begin
+        calibration = $signed(cal[laws[base][14:8] + i][15:0]);
+        if (calibration - CORRECTION_LIMIT - 1 >= -32768 && calibration + CORRECTION_LIMIT + 1 <= 32767) position = i;
+      end
+      check(law < law_count && position >= 0, "accepted law with room for the range trims");
+
+      if (law < law_count && position >= 0) begin
+        element     = laws[base][14:8] + position;
+        channel     = element % NUM_CHANNELS;
+        calibration = $signed(cal[element][15:0]);
+        vector_trim = $signed(laws[base + 32 + position][15:0]);
+        foreach (sums[k]) begin
+          trim = sums[k] - calibration;
+          trim_override[position] = {1'b1, 16'(trim)};
+          run_law(law, limits[law][15:0], 1'b0, reasons, select, cycles);
+          if (k < 2) begin
+            bad = 0;
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+              want = expected[law * 33 + 1 + c][26:0];
+              if (c == channel) want[26:10] = 17'(int'(want[26:10]) - vector_trim + trim);
+              if (writes[c] != 1 || captured[c] !== want) bad++;
+            end
+            check(reasons == 0 && bad == 0,
+                  $sformatf("law %0d, cal + trim %0d at position %0d: reasons %b, %0d channels differ",
+                            law, sums[k], position, reasons, bad));
+          end else begin
+            check(reasons == 4'(1 << REJECT_CORRECTION) && select == '0,
+                  $sformatf("law %0d, cal + trim %0d at position %0d: reasons %b, correction reject expected",
+                            law, sums[k], position, reasons));
+          end
+        end
+
+        trim_override[position] = {1'b1, 16'(4 * CORRECTION_LIMIT)};
+        trim_enable = 1'b0;
+        run_law(law, limits[law][15:0], 1'b0, reasons, select, cycles);
+        bad = 0;
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+          want = expected[law * 33 + 1 + c][26:0];
+          want[26:10] = 17'(int'(want[26:10]) - $signed(laws[base + 32 + ((c - int'(laws[base][14:8]) + 128) % NUM_CHANNELS)][15:0]));
+          if (writes[c] != 1 || captured[c] !== want) bad++;
+        end
+        check(reasons == 0 && bad == 0,
+              $sformatf("law %0d with the trims disabled: reasons %b, %0d channels differ", law, reasons, bad));
+        trim_enable = 1'b1;
+        trim_override[position] = '0;
       end
     end
 

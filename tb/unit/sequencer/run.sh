@@ -71,7 +71,9 @@ declare -A scenarios=(
   [sequencer]="seq_full_rate_alternating seq_overrun_gap_and_window seq_underrun_then_fire seq_trigger_at_readiness
                force_during_control_resends reject_costs_one_event seq_reset_in_window reset_mid_stream_clean_restart
                seq_reset_in_issue_stages seq_stop_and_restart seq_reset_then_restart ownership_reject_then_reset
-               ownership_reset_during_cancel ownership_reset_trigger_counts"
+               ownership_reset_during_cancel ownership_reset_trigger_counts trim_burst_address_full_rate
+               trim_set_taken_at_entry_0 trim_kept_across_reset trim_entry_0_after_reset trim_restart_mid_pass
+               trim_follows_request_stopped trim_disabled_no_burst"
   [xcheck]="seq_xcheck_icarus"
 )
 passed=0

@@ -6,6 +6,7 @@ module tb_sequencer;
   localparam int CLOSE       = SO + 2 * WINDOW_SAMPLES + PAIR_LATENCY;
   localparam int LAW_BASE    = 24'h000800;
   localparam int TPL_BASE    = 24'h040000;
+  localparam int TRIM_BASE   = 24'h100000;
   localparam int NUM_LAWS    = 16;
   localparam int NUM_TPL     = 32;
   localparam int PERIOD      = 5000;     // 20,000 events/s
@@ -27,6 +28,9 @@ module tb_sequencer;
   logic [10:0] seq_length = 11'd7;
   logic [23:0] law_base = LAW_BASE, template_base = TPL_BASE;
   logic [15:0] mux_settle = 16'd100;
+  logic [23:5] trim_base = TRIM_BASE[23:5];
+  logic trim_set_request = 0, trim_enable_request = 0;
+  logic trim_taken_set, trim_taken_enable;
   localparam int SYNC_ALLOWANCE = 2;   // settling runs on past mux_settle by the force synchronizer's depth
   logic seq_we = 0; logic [9:0] seq_addr = 0; logic [11:0] seq_wdata = 0;
   logic trigger_q = 0;
@@ -35,7 +39,8 @@ module tb_sequencer;
   logic [23:0] pf_req_addr; logic [9:0] pf_req_len; logic [15:0] pf_data = 0;
   logic eng_start, eng_set, eng_mode; logic [6:0] eng_first_element; logic [31:0] eng_pitch;
   logic signed [47:0] eng_focal_x, eng_focal_z;
-  logic ap_we; logic [4:0] ap_index; logic [7:0] ap_gain; logic [1:0] ap_slot; logic signed [15:0] ap_trim;
+  logic ap_we; logic [4:0] ap_index; logic [7:0] ap_gain; logic [1:0] ap_slot;
+  logic eng_trim_enable, trim_we; logic [4:0] trim_index; logic signed [15:0] trim_data;
   logic eng_busy = 0, eng_done = 0; logic [3:0] eng_reject_reasons = 0; logic [63:0] eng_mux_select = 0;
   logic tw_en, tw_bank; logic [1:0] tw_slot; logic [8:0] tw_addr; logic [15:0] tw_data;
   logic sample_phase, window_active, event_set, window_enable; logic [10:0] sample_index;
@@ -84,7 +89,10 @@ module tb_sequencer;
                       "seq_trigger_at_readiness", "force_during_control_resends", "seq_reset_in_window",
                       "reset_mid_stream_clean_restart", "seq_reset_in_issue_stages", "seq_stop_and_restart",
                       "seq_reset_then_restart", "reject_costs_one_event", "ownership_reject_then_reset",
-                      "ownership_reset_during_cancel", "ownership_reset_trigger_counts"};
+                      "ownership_reset_during_cancel", "ownership_reset_trigger_counts",
+                      "trim_burst_address_full_rate", "trim_set_taken_at_entry_0", "trim_kept_across_reset",
+                      "trim_entry_0_after_reset", "trim_restart_mid_pass", "trim_follows_request_stopped",
+                      "trim_disabled_no_burst"};
   int errors_of [string];
   bit ran [string];
   string scenario = "setup";
@@ -153,7 +161,14 @@ module tb_sequencer;
     end
   end
 
+  // A trim word names its own set, sequence entry and aperture position.
+  function automatic logic [15:0] trim_word(int set, int entry, int position);
+    return {1'(set), 10'(entry), 5'(position)};
+  endfunction
+
   function automatic logic [15:0] mem_read(int addr);
+    if (addr >= TRIM_BASE && addr < TRIM_BASE + 2 * 32768)
+      return trim_word((addr - TRIM_BASE) / 32768, ((addr - TRIM_BASE) % 32768) / 32, (addr - TRIM_BASE) % 32);
     if (addr >= LAW_BASE && addr < LAW_BASE + 64 * NUM_LAWS)
       return law_rec[(addr - LAW_BASE) / 64][(addr - LAW_BASE) % 64];
     if (addr >= TPL_BASE && addr < TPL_BASE + 512 * NUM_TPL)
@@ -173,6 +188,7 @@ module tb_sequencer;
   bit streaming = 0, was_streaming = 0;
   bit ready_rand = 1;
   int sd_requests = 0;
+  int trim_bursts = 0, last_request_len = 0, last_request_addr = 0;
 
   // After a clk_dp reset the first request taken must be the law record of the resumed entry,
   // and none may be taken before the SDRAM side has raised pf_req_ready again.
@@ -195,7 +211,17 @@ module tb_sequencer;
       reset_seen = 0;
       if (flush_left > 0) flush_left--;
       if (pf_req_valid && pf_req_ready) begin
-        check(pf_req_len == 64 || pf_req_len == 512, $sformatf("request length %0d", pf_req_len));
+        check(pf_req_len == 64 || pf_req_len == 512 || pf_req_len == 32, $sformatf("request length %0d", pf_req_len));
+        if (pf_req_len == 32) begin
+          int entry;
+          entry = ((pf_req_addr - TRIM_BASE) % 32768) / 32;
+          trim_bursts++;
+          check(pf_req_addr >= TRIM_BASE && pf_req_addr < TRIM_BASE + 2 * 32768 && pf_req_addr % 32 == 0 &&
+                entry < seq_length && last_request_len == 64 && last_request_addr == LAW_BASE + 64 * seq[entry],
+                $sformatf("trim burst at %h after a %0d-word request at %h", pf_req_addr, last_request_len,
+                          last_request_addr));
+        end
+        last_request_len = pf_req_len; last_request_addr = pf_req_addr;
         if (first_after_reset) begin
           check(pf_req_len == 64 && pf_req_addr == 24'(LAW_BASE + 64 * seq[host_position]),
                 $sformatf("first request after the reset is %0d words at %h, expected the law record of entry %0d",
@@ -232,6 +258,12 @@ module tb_sequencer;
   int eng_left = 0, eng_law = -1;
   bit eng_cur_set;
   logic [31:0] ap_written;
+  logic [31:0] trim_written;
+  logic [15:0] trim_seen [32];
+  int trim_writes = 0;
+  // One entry per engine start: sequence entry, trim enable and set (-1 without trims)
+  typedef struct { int entry; bit enable; int set; int t; } preparation_t;
+  preparation_t preparations [$];
   logic [7:0]  ap_g [32];
   logic [1:0]  ap_s [32];
   int set_law [2] = '{-1, -1};   // -1 unknown, -2 being written
@@ -239,14 +271,19 @@ module tb_sequencer;
   always @(posedge clk) begin
     eng_done <= 1'b0;
     if (rst) begin
-      eng_busy <= 1'b0; eng_left = 0; ap_written = '0;
+      eng_busy <= 1'b0; eng_left = 0; ap_written = '0; trim_written = '0; trim_writes = 0;
       for (int s = 0; s < 2; s++) if (set_law[s] == -2) set_law[s] = -1;
     end else begin
       if (ap_we) begin
         check(!eng_busy, "aperture written while the engine is busy");
         ap_written[ap_index] = 1'b1;
         ap_g[ap_index] = ap_gain; ap_s[ap_index] = ap_slot;
-        check(ap_trim == 0, "trim not zero");
+      end
+      if (trim_we) begin
+        check(!eng_busy, "trim written while the engine is busy");
+        trim_written[trim_index] = 1'b1;
+        trim_seen[trim_index] = trim_data;
+        trim_writes++;
       end
       if (eng_start) begin
         int law;
@@ -266,6 +303,27 @@ module tb_sequencer;
                   $sformatf("aperture entry %0d of law %0d", i, law));
           end
         end
+        if (law >= 0 && law < NUM_LAWS) begin
+          preparation_t preparation;
+          preparation.entry = -1;
+          for (int k = 0; k < seq_length; k++) if (seq[k] == law) preparation.entry = k;
+          preparation.enable = eng_trim_enable;
+          preparation.set = -1;
+          preparation.t = cyc;
+          if (eng_trim_enable) begin
+            check(trim_written == '1 && trim_writes == 32, $sformatf("engine started after %0d trim words", trim_writes));
+            preparation.set = trim_seen[0][15];
+            preparation.entry = trim_seen[0][14:5];
+            check(seq[preparation.entry] == 12'(law), $sformatf("trims of entry %0d for law %0d", preparation.entry, law));
+            for (int i = 0; i < 32; i++)
+              check(trim_seen[i] == trim_word(preparation.set, preparation.entry, i),
+                    $sformatf("trim %0d of entry %0d is %h", i, preparation.entry, trim_seen[i]));
+          end else begin
+            check(trim_writes == 0, $sformatf("%0d trim words written with the trims disabled", trim_writes));
+          end
+          preparations.push_back(preparation);
+        end
+        trim_written = '0; trim_writes = 0;
         eng_busy <= 1'b1; eng_left = engine_cycles; eng_law = law; eng_cur_set = eng_set;
         set_law[eng_set] = -2;
         ap_written = '0;
@@ -883,6 +941,150 @@ module tb_sequencer;
                                                     expected_event, fired_before));
   endtask
 
+  // ================================================================
+  // TRIM SETS
+  // ================================================================
+
+  // Every preparation from index first on uses set before_set until the first one of
+  // entry 0 at or after index switch_from, and set after_set from there.
+  function automatic void expect_sets(string name, int first, int switch_from, int before_set, int after_set);
+    bit switched = 0;
+    int count = 0;
+    for (int k = first; k < preparations.size(); k++) begin
+      if (k >= switch_from && preparations[k].entry == 0) switched = 1;
+      check(preparations[k].enable && preparations[k].set == (switched ? after_set : before_set),
+            $sformatf("%s: preparation %0d of entry %0d used enable %0d set %0d, expected set %0d", name, k,
+                      preparations[k].entry, preparations[k].enable, preparations[k].set,
+                      switched ? after_set : before_set));
+      count++;
+    end
+    check(switched, $sformatf("%s: no preparation of entry 0 after the switch point", name));
+    $display("%-36s %0d preparations, set %0d then %0d from entry 0", name, count, before_set, after_set);
+  endfunction
+
+  task automatic fire_until_position(int position);
+    while (host_position != position) begin
+      fire_next();
+      wait_window_closed();
+    end
+  endtask
+
+  task automatic run_trim_sets();
+    int first, bursts, flip_at;
+
+    // Follow the request while stopped, and not during a reset or before the copy is back
+    begin_scenario("trim_follows_request_stopped");
+    stop_run();
+    seq_length = 11'd7;
+    for (int i = 0; i < 7; i++) write_seq(i, i == 3 ? REJECT_LAW : (3 * i + 1) % NUM_LAWS);
+    trim_enable_request = 1; trim_set_request = 1;
+    wait_cycles(3);
+    check(trim_taken_enable && trim_taken_set, "taken set does not follow the request while stopped");
+    rst = 1;
+    wait_cycles(5);
+    trim_set_request = 0;
+    wait_cycles(20);
+    check(trim_taken_set == 1, "taken set followed the request during a reset");
+    rst = 0;
+    wait_cycles(config_delay);
+    check(trim_taken_set == 1, "taken set followed the request before the configuration copy");
+    wait_cycles(4);
+    check(trim_taken_set == 0 && trim_taken_enable, "taken set does not follow the request after the reset");
+    trim_set_request = 1;
+    wait_cycles(3);
+    check(trim_taken_set == 1, "taken set does not follow a second request");
+
+    // Two passes at full rate on set 1, one burst per preparation at its entry's address
+    begin_scenario("trim_burst_address_full_rate");
+    first = preparations.size(); bursts = trim_bursts;
+    start_run();
+    wait_cycles(10);
+    for (int k = 0; k < 14; k++) trigger_in(PERIOD * (k + 1));
+    wait_cycles(PERIOD * 15);
+    expect_counts("trims at full rate", 14, 0, 0);
+    check(trim_bursts - bursts == preparations.size() - first && preparations.size() - first >= 14,
+          $sformatf("%0d trim bursts for %0d preparations", trim_bursts - bursts, preparations.size() - first));
+    for (int k = first; k < preparations.size(); k++)
+      check(preparations[k].enable && preparations[k].set == 1,
+            $sformatf("preparation of entry %0d on set %0d", preparations[k].entry, preparations[k].set));
+
+    // A flip in mid-pass is taken by the next preparation of entry 0
+    begin_scenario("trim_set_taken_at_entry_0");
+    fire_until_position(3);
+    flip_at = preparations.size();
+    trim_set_request = 0;
+    fire_until_position(2);
+    expect_sets("flip at entry 3", flip_at, flip_at, 1, 0);
+    check(trim_taken_set == 0, "TRIM_STATUS set not taken at entry 0");
+
+    // A reset in mid-pass keeps the taken set, and a flip before it waits for entry 0
+    begin_scenario("trim_kept_across_reset");
+    fire_until_position(4);
+    trim_set_request = 1;
+    wait_cycles(100);
+    flip_at = preparations.size();
+    do_reset(40);
+    check(trim_taken_set == 0, "taken set lost in the reset");
+    fire_until_position(3);
+    expect_sets("flip then reset at entry 4", flip_at, flip_at + 1, 0, 1);
+    check(preparations[flip_at].entry == 4, $sformatf("first preparation after the reset is entry %0d",
+                                                      preparations[flip_at].entry));
+
+    // Entry 0 prepared again after a reset with a flip during the reset uses the taken set
+    begin_scenario("trim_entry_0_after_reset");
+    fire_until_position(0);
+    wait_ready(host_fired);
+    flip_at = preparations.size();
+    check(preparations[flip_at - 1].entry == 0 && preparations[flip_at - 1].set == 1, "entry 0 not prepared on set 1");
+    rst = 1;
+    wait_cycles(20);
+    trim_set_request = 0;
+    wait_cycles(20);
+    rst = 0;
+    fire_until_position(1);
+    fire_until_position(0);
+    fire_until_position(1);
+    check(preparations[flip_at].entry == 0, "first preparation after the reset is not entry 0");
+    expect_sets("flip during a reset before entry 0", flip_at, flip_at + 1, 1, 0);
+
+    // A start while the sequencer is still stopping continues the pass on the taken set
+    begin_scenario("trim_restart_mid_pass");
+    fire_until_position(6);
+    fire_next();
+    wait_cycles(200);
+    flip_at = preparations.size();
+    host_run = 0;
+    wait_cycles(10);
+    check(running, "sequencer stopped before its window ended");
+    trim_set_request = 1;
+    wait_cycles(10);
+    host_run = 1;
+    wait_window_closed();
+    fire_until_position(1);
+    fire_until_position(0);
+    fire_until_position(1);
+    check(preparations[flip_at].entry == 0, $sformatf("first preparation after the restart is entry %0d",
+                                                      preparations[flip_at].entry));
+    expect_sets("restart in mid-pass before entry 0", flip_at, flip_at + 1, 0, 1);
+
+    // With the enable clear no trim word is read
+    begin_scenario("trim_disabled_no_burst");
+    stop_run();
+    trim_enable_request = 0;
+    wait_cycles(3);
+    check(!trim_taken_enable, "taken enable does not follow the request");
+    first = preparations.size(); bursts = trim_bursts;
+    start_run();
+    wait_cycles(10);
+    for (int k = 0; k < 9; k++) trigger_in(PERIOD * (k + 1));
+    wait_cycles(PERIOD * 10);
+    expect_counts("trims disabled", 9, 0, 0);
+    check(trim_bursts == bursts, $sformatf("%0d trim bursts with the trims disabled", trim_bursts - bursts));
+    check(preparations.size() - first >= 9, "preparations with the trims disabled not seen");
+    for (int k = first; k < preparations.size(); k++)
+      check(!preparations[k].enable, $sformatf("preparation of entry %0d with the trims enabled", preparations[k].entry));
+  endtask
+
   initial begin
     int base_fired, base_under, base_over, s_at, first_sent;
     int prep_max = 0, close_to_loaded_max = 0, close_to_ready_max = 0, slack_min = 1 << 30;
@@ -1116,6 +1318,7 @@ module tb_sequencer;
     run_reject_then_reset();
     run_reset_during_cancel();
     run_reset_trigger_counts();
+    run_trim_sets();
     stop_run();
     close_pins_window();
 
