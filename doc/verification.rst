@@ -18,7 +18,8 @@ Unit testbenches
 Bench                           What is compared
 =============================== =======================================================================
 ``tb/unit/tb_focal_law_engine`` Every law of ``tests/cases/engine/``. The calibration is written on
-                                clk_host, the aperture table (gain, slot, trim from the record) on clk,
+                                clk_host, the aperture table (gain and slot from the record) on clk,
+                                then the trims (words 32 to 63 of the law block) on their own strobe,
                                 then the law is started with its RESIDUAL_LIMIT from ``limits.hex`` and
                                 the delay set alternating. The reject reasons are compared on every law.
                                 For accepted laws the select and every channel's word, gain and slot are
@@ -35,6 +36,14 @@ Both benches also check a reset in the middle of the work followed by an access 
 cycle after it: a law whose aperture write starts on that cycle, and a delay write to the pair
 before the next window. The engine bench runs four accepted laws again with
 ``residual_limit = 0`` and expects the residual reason on each (DR-3).
+
+The engine bench then checks the correction range on cal[e] + trim_i. One aperture position
+of the first accepted law gets a trim that puts the sum at +2,048 and -2,048, where the law
+plays with that channel's word moved by the trim, and at +2,049 and -2,049, where the law is
+rejected for its correction alone. The same law with the trims disabled plays as with zero
+trims. Two changed copies of the engine were run once against it and failed: the trim left
+out of the sum (4 failures, all four range cases) and the check made inclusive at the limits
+(272 failures, both limit cases among them).
 
 Board models
 ------------

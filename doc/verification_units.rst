@@ -136,6 +136,31 @@ ownership_reset_trigger_counts          tb_sequencer Triggers in a reset and one
                                                      cycles after counts an underrun only from the cycle after
                                                      run is back. Four triggers before the resumed event is ready
                                                      count four underruns, and the event then fires.
+trim_burst_address_full_rate            tb_sequencer Two passes of seven entries at 20,000 events a second on
+                                                     set 1 with the trims enabled, no underrun. Every
+                                                     preparation has one 32-word burst right after its law
+                                                     record at TRIM_BASE + 32,768 set + 32 entry, and all 32
+                                                     trims reach the engine before its start and none while it
+                                                     is busy.
+trim_set_taken_at_entry_0               tb_sequencer A flip at entry 3 leaves entries 4 to 6 on the old set, and
+                                                     entry 0 and after take the new one.
+trim_kept_across_reset                  tb_sequencer A flip at entry 4, then a clk_dp reset. The resumed entries
+                                                     4 to 6 keep the taken set, and the next entry 0 takes the
+                                                     request.
+trim_entry_0_after_reset                tb_sequencer A reset with entry 0 prepared and a flip inside the reset.
+                                                     Entry 0, prepared again first after the release, and the
+                                                     rest of its pass use the taken set. The next entry 0 takes
+                                                     the request.
+trim_restart_mid_pass                   tb_sequencer Run cleared in the window of entry 6, a flip, and run set
+                                                     again before the sequencer has stopped. The pass continues
+                                                     at entry 0 on the taken set, and the following entry 0
+                                                     takes the request.
+trim_follows_request_stopped            tb_sequencer While stopped the taken set and enable follow the request
+                                                     within three cycles, but not during a clk_dp reset nor
+                                                     before the configuration copy is back after it.
+trim_disabled_no_burst                  tb_sequencer Nine events at full rate with the enable clear: no trim
+                                                     burst, no trim word written, and the engine started with
+                                                     its trim enable low.
 seq_xcheck_icarus                       tb_xcheck    No unknown control output after reset, in Icarus 13.
 ======================================= ============ ===========================================================
 
@@ -200,6 +225,17 @@ request_kept        pf_req_valid kept through the reset          reset_mid_strea
                                                                  ownership scenarios, seq_xcheck_icarus
 underrun_early      underruns counted before run is back         seq_reset_in_issue_stages,
                                                                  ownership_reset_trigger_counts
+trim_any_entry      request taken at every preparation           trim_set_taken_at_entry_0,
+                                                                 trim_kept_across_reset,
+                                                                 trim_entry_0_after_reset, trim_restart_mid_pass
+trim_reset_forgets  taken set not held by the reset              trim_entry_0_after_reset
+trim_stop_forgets   taken set not held by a stop                 trim_restart_mid_pass
+trim_follow_early   follow without a valid copy                  trim_follows_request_stopped,
+                                                                 trim_kept_across_reset, trim_entry_0_after_reset
+trim_set_zero       trim burst always from set 0                 five trim scenarios,
+                                                                 trim_burst_address_full_rate among them
+trim_start_early    engine start not held for the trims          six trim scenarios (engine started after 29 trim
+                                                                 words)
 =================== ============================================ ===============================================
 
 The four-state check was seen to fail with ``+no_table``, which leaves the sequence table

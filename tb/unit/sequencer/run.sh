@@ -32,6 +32,12 @@ if [ "${1:-}" = "--plant" ]; then
     reject_at_prepare)    edit="s/cnt_reject <= decide_valid \&\& slot_silent\[decide_slot\];/cnt_reject <= engine_state == ENGINE_WAIT \&\& eng_done \&\& eng_reject_reasons != 0;/" ;;
     request_kept)         edit="/if (rst) begin/{n;s/pf_req_valid   <= 1'b0;/pf_req_valid   <= pf_req_valid;/}" ;;
     underrun_early)       edit="s/cnt_underrun <= run_state == RUN_ACTIVE \&\& trigger_edge/cnt_underrun <= trigger_edge/" ;;
+    trim_any_entry)       edit="s/if (alloc_index == '0 \&\& !hold_taken) begin/if (!hold_taken) begin/" ;;
+    trim_reset_forgets)   edit="/if (rst) begin/{n;s/hold_taken <= 1'b1;/hold_taken <= 1'b0;/}" ;;
+    trim_stop_forgets)    edit="s/if (run_state == RUN_ACTIVE \&\& !run) hold_taken <= 1'b1;/if (1'b0) hold_taken <= 1'b1;/" ;;
+    trim_follow_early)    edit="s/if (run_state == RUN_IDLE \&\& !run \&\& config_valid) begin/if (run_state == RUN_IDLE \&\& !run) begin/" ;;
+    trim_set_zero)        edit="s/{8'd0, trim_taken_set, fetch_index}/{8'd0, 1'b0, fetch_index}/" ;;
+    trim_start_early)     edit="s/if (!eng_busy \&\& fetch_state == FETCH_LOAD) begin/if (!eng_busy) begin/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
   sed -i "$edit" "$rtl/event_sequencer.sv"
