@@ -106,8 +106,9 @@ time when a host write follows a read in the same row.
 Throughput
 ----------
 
-Per event the prefetch reads four 1,024-byte templates and one 128-byte law record,
-4,224 bytes, which is 84.5 MB/s at 20,000 events a second. The bus peak is
+Per event the prefetch reads four 1,024-byte templates, one 128-byte law record and,
+with the trims enabled, one 64-byte trim entry, 4,288 bytes, which is 85.8 MB/s at 20,000
+events a second. The bus peak is
 133.33 MHz x 2 bytes = 266.7 MB/s, and 70% of it is 186.7 MB/s.
 
 Between two requests in different rows the bus idles for 6 cycles (PRECHARGE, tRP,
@@ -120,13 +121,15 @@ Case                                          Bus cycles       Efficiency
 512-word template, one row                    512 + 6          98.8%
 64-word law record on an 8-word boundary      64 + 6           91.4%
 64-word law record, unaligned, crossing a row 64 + 6 + 6       84.2%
-One event (2,112 words, 5 rows, 2 refreshes)  2,112 + 30 + 30  97.2%
+32-word trim entry, one row                   32 + 6           84.2%
+One event (2,144 words, 6 rows, 2 refreshes)  2,144 + 36 + 30  97.0%
 ============================================= ================ ==========
 
-Every case is above 70%. An event's reads occupy the bus for about 2,172 cycles, which
-is 16.3 us of the 50 us event period, and the rest is left to refresh and the host. The
-consumer is the slower side: clk_dp takes one word per cycle, so the 2,112 words of an
-event reach the sequencer in 21.1 us, well within the 62 us preparation window.
+Every case is above 70%. An event's reads occupy the bus for about 2,210 cycles, which
+is 16.6 us of the 50 us event period, and the rest is left to refresh and the host. The
+consumer is the slower side: clk_dp takes one word per cycle, so the 2,144 words of an
+event reach the sequencer in 21.4 us, well within the 62 us preparation window. A trim
+entry is 32 words at a multiple of 32, so it never crosses a row.
 
 Prefetch FIFO
 -------------
@@ -139,7 +142,7 @@ cannot yet see. The FIFO therefore cannot overflow, whatever clk_dp does.
 
 The depth decides whether that check ever slows a stream. Words arrive at up to
 133.33 Mword/s and leave at 100 Mword/s, so during an event the level rises by at most
-2,112 x (1 - 100/133.33) = 528 words, plus at most 16 in flight. 1,024 words
+2,144 x (1 - 100/133.33) = 536 words, plus at most 16 in flight. 1,024 words
 (one DP16KD as 1,024 x 18) keeps that below the 1,008-word limit, so an event's
 stream never waits for room. If the sequencer asks for more than one event back to
 back, the stream slows to the clk_dp rate and no word is lost.

@@ -47,6 +47,7 @@ Unit                                     Count LUT4 est. LUT4 each LUT4 all EBR 
 Channel pair (Farrow, gain, FIR)         16    1,500     591       9,460    0        0   7           7
 Template bank replica and crossbar slice 8     1,100     98        788      8        8   0           0
 Focal-law delay engine                   1     4,500     3,313     3,313    2        2   4           4
+Focal-law engine with the trim (cf35f64)       4,500     3,373
 Event sequencer and prefetch             1     2,500     746       746      4        1   0           0
 SDRAM controller                         1     1,500     1,489     1,489    4        1   0           0
 Ethernet MAC and register protocol       1     3,000     2,582     2,582    8        1   0           0
@@ -61,6 +62,13 @@ Total before packing                           49,500              24,052   114 
 Added by nextpnr in packing                                        1,924
 Total after packing (TRELLIS_COMB)                                 25,976
 ======================================== ===== ========= ========= ======== ======== === =========== ======
+
+The row under the engine is the engine with the per-element trim, from ``make
+unit-resources`` on commit cf35f64. The same run on commit 7567871, the last without the
+trim, gave 3,304, so the trim adds 69 LUT4 (2.1%), within the tenth allowed. Most of it is
+the 32 by 16 trim table in distributed RAM and the adder of cal[e] + trim_i, which the
+release 1.0 netlist had removed because its trims were constant zero. The totals and the
+other rows are those of release 1.0.
 
 Because the netlist is optimized across unit boundaries, a LUT that joins two units
 counts towards the one it is named after. Between commits b57786d and d6b8e1d, whose RTL
@@ -364,11 +372,11 @@ preparation until the end of its window, or until it is discarded. Preparation o
 starts when window N-1 has ended (or N-1 was discarded), and must finish by trigger
 N+1.
 
-Preparation, in order: read the sequence entry, fetch the law record, start the delay
-engine, stream the four templates into the bank, and (after window N has ended) send
-the control frames of N+1 on all four connectors. The event becomes ready when the
-control frames have left every connector unforced and the multiplexer settling time
-(register ``mux_settle``) has passed. A forced safe frame (reference loss, interlock,
+Preparation, in order: read the sequence entry, fetch the law record and then the
+entry's 32 trim words, start the delay engine, stream the four templates into the bank,
+and (after window N has ended) send the control frames of N+1 on all four connectors.
+The event becomes ready when the control frames have left every connector unforced and
+the multiplexer settling time (register ``mux_settle``) has passed. A forced safe frame (reference loss, interlock,
 watchdog) during that time clears readiness and the control frames are sent again.
 
 A trigger that arrives during a window fires nothing and counts an overrun. A trigger
@@ -388,8 +396,10 @@ The rules below were settled with the ownership and preparation models (Murphi, 
 
 - One preparation runs at a time, in event order. The prefetch starts event E when no
   preparation is running and slot E mod 2 (bank and delay set together) is free.
-- The law record is read first, because it names the templates. The delay engine and
-  the template stream then run side by side, and the event is loaded when both are done.
+- The law record is read first, because it names the templates. The trim burst is
+  asked for right behind it, so its words arrive before any template word. The delay
+  engine and the template stream then run side by side, and the event is loaded when
+  both are done.
 - The control frames of E are sent only when E-1 has fired and its window has ended,
   that is, when E is the next event to fire and no window is open.
 - A control frame has left a connector when its last beat has passed the link output
@@ -432,6 +442,30 @@ Window end                   any   frees the slot and closes the window
   fire and comes out of the pad.
 - A trigger decided in the gap between the fire and the first sample (T_LAT) counts an
   overrun, because the window is open from the fire on.
+
+Trims
+-----
+
+With the taken trim enable set, the prefetch reads the entry's 32 trim words
+(``interface.rst``, "Trim sets") as one burst behind the law record, at
+``TRIM_BASE + 32,768 * set + 32 * entry`` with the taken set. The words go into the
+engine's aperture table on a strobe of their own, and the engine is started only after
+the last of them, so the trims are in place long before the final sum reads them (about
+600 cycles after the start). The engine's schedule and the time per law do not change.
+With the enable clear no trim word is read and the engine adds zero trims. The SDRAM
+traffic of an event grows from 4,224 to 4,288 bytes, 85.8 MB/s at 20,000 events a
+second (``sdram.rst``, "Throughput").
+
+The sequencer keeps the taken set and enable in two clk_dp registers that the clk_dp
+reset leaves alone (power-up value 0). TRIM_STATUS reads them through one two-flop
+synchronizer in clk_host for each bit. They change in two cases only:
+
+- The preparation of sequence entry 0 copies TRIM_CONTROL into them, unless it is the
+  first preparation after a clk_dp reset or after a stop. That preparation uses the
+  taken set whatever its entry, so a resumed or restarted pass ends on the set it began.
+- While run is 0 and the sequencer is stopped, they follow TRIM_CONTROL from each valid
+  configuration copy. The copy reads run as 0 until it is refreshed after a clk_dp
+  reset, so they do not follow in that time.
 
 Reference loss
 --------------
