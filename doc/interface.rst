@@ -296,9 +296,11 @@ are kept in clk_dp outside its reset, so a resumed pass keeps them.
 
 The host may write a trim set only when it is neither the requested set nor the taken
 set. After writing TRIM_CONTROL it writes no trim set until TRIM_STATUS equals the
-request, which takes at most one pass (51.2 ms for 1,024 entries at 20,000 events a
-second). A typical update is: write the free set, flip TRIM_CONTROL bit 0 to it, wait
-for TRIM_STATUS to follow, and the other set is then free.
+request. That takes at most one pass (51.2 ms for 1,024 entries at 20,000 events a
+second) after the flip has reached clk_dp, which can itself take one window (37.5 µs),
+because the configuration copy is held while a window plays. A typical update is: write
+the free set, flip TRIM_CONTROL bit 0 to it, wait for TRIM_STATUS to follow, and the other
+set is then free.
 
 The table gives the outcome wherever a trim write, a flip, a stop, a start and a reset
 meet.
@@ -313,8 +315,16 @@ Write to the taken or the requested set while  breaks the host rule. As for a la
 a sequence runs                                one event may get old or new data for each
                                                burst, and every event prepared after the
                                                write's reply gets the new data.
-Flip (TRIM_CONTROL write) while running        taken by the next preparation of entry 0. The
-                                               pass in progress ends on the taken set.
+Flip (TRIM_CONTROL write) while running        taken by the first preparation of entry 0
+                                               whose configuration copy holds it. A flip
+                                               that reaches clk_dp after that preparation's
+                                               copy waits for the next pass. The pass in
+                                               progress ends on the taken set.
+TRIM_BASE written while running                taken, like LAW_BASE, by the next
+                                               preparation's configuration copy, so the
+                                               preparations of one pass can read two bases.
+                                               The host writes TRIM_BASE with the sequence
+                                               stopped.
 Two flips within one pass                      only the request that stands at the next
                                                preparation of entry 0 is taken.
 Flip with the sequence stopped                 while run is 0 and STATUS running reads 0, the
@@ -323,6 +333,10 @@ Flip with the sequence stopped                 while run is 0 and STATUS running
 Stop (run cleared) in mid-pass                 the taken set is kept until STATUS running
                                                reads 0, and then follows the request.
 Start with the sequence stopped                entry 0 is prepared first and takes the request.
+                                               If the first configuration copy after a
+                                               clk_dp reset already carries the start, entry
+                                               0 is the first preparation after the release
+                                               and uses the taken set.
 Start written while STATUS running still       not a new start (see CONTROL). The run goes on
 reads 1                                        in mid-pass, and its first preparation uses the
                                                taken set whatever its entry.
