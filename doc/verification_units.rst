@@ -258,6 +258,7 @@ Watchdog trip after the last kick, 5 µs time-out        4.26 µs
 dp_reset command, rst_dp held                           140.7 ns
 Full rate, trigger after readiness, smallest margin     1,081 cycles
 Full rate, allocation to loaded, largest                2,364 cycles
+Full rate with trims, allocation to loaded, largest     2,385 cycles
 ======================================================= ===============================
 
 Decisions and gaps

@@ -1002,6 +1002,12 @@ module tb_sequencer;
     for (int k = 0; k < 14; k++) trigger_in(PERIOD * (k + 1));
     wait_cycles(PERIOD * 15);
     expect_counts("trims at full rate", 14, 0, 0);
+    begin
+      int longest = 0;
+      for (int e = 0; e < 14; e++)
+        if (loaded_of_event[e] - alloc_of_event[e] > longest) longest = loaded_of_event[e] - alloc_of_event[e];
+      $display("  trim budget: allocation to loaded max %0d cycles", longest);
+    end
     check(trim_bursts - bursts == preparations.size() - first && preparations.size() - first >= 14,
           $sformatf("%0d trim bursts for %0d preparations", trim_bursts - bursts, preparations.size() - first));
     for (int k = first; k < preparations.size(); k++)
