@@ -597,13 +597,16 @@ clk_dp reset:
 - The clk_host configuration is kept, and the sequencer takes a fresh copy after the
   release. The next event is the law after the last window that started, with its control
   frames sent again and its window at T_LAT from its trigger.
+- The taken trim set and enable are kept, and the first preparation after the release
+  uses them whatever its entry ("Trims").
 - hv_enable is low while the reference is lost (ref_good is low), not for a command or a
   clk_sdram reset.
 
 clk_host reset:
 
 - Every register returns to its reset value: run 0, WATCHDOG_TIMEOUT 0 (watchdog off),
-  the counters 0, the flash keys locked. hv_enable falls within four clk_osc cycles,
+  the counters 0, the flash keys locked, TRIM_BASE and TRIM_CONTROL 0. The taken trim set
+  follows TRIM_CONTROL only once the sequencer has stopped. hv_enable falls within four clk_osc cycles,
   because run clears. SEQ_TABLE, CAL_TABLE and the SDRAM contents are kept.
 - clk_dp keeps its configuration copy while clk_host is in reset and takes the reset
   values at the first copy after the release. The window open at that point plays to its
