@@ -479,6 +479,8 @@ Interlock to force                 pin       clk_host  sync_bit            ``int
 STATUS interlock_ok                pin       clk_host  sync_bit            ``interlock_ok -> u_host_regs.g_status[*].*``  8.0 ns destination   5.04
 STATUS running                     clk_dp    clk_host  sync_bit            ``u_sequencer.running ->                       8.0 ns destination   1.59
                                                                            u_host_regs.g_status[*].*``
+TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``u_sequencer.trim_taken_* ->                  8.0 ns destination   open
+                                                                           u_host_regs.u_trim_*_sync.*``
 STATUS safe_forced                 clk_dp    clk_host  sync_bit            ``g_link[*].u_link.rst_fields ->               8.0 ns destination   1.89
                                                                            u_host_regs.g_status[*].*``
 STATUS sdram_ready                 clk_sdram clk_host  sync_bit            ``u_sdram.init_done ->                         8.0 ns destination   1.88
@@ -547,6 +549,8 @@ Notes on the table:
   clk_host, and STATUS reference_ok, REF_LOSSES and the two hv_enable synchronizers are no
   longer crossings. The rows that changed carry no bound (``-``) until a full-size run of
   the rework has been checked.
+- TRIM_STATUS is the sequencer's taken set and enable, two registers that change at most
+  once a pass. Each has its own synchronizer.
 - The monitor start samples and length reach clk_host through up to 14 LUT levels. They
   are held from the end of the window until the next arm and read only after done, which
   is why their row uses the flag rule. It is the only row that needs more than one
