@@ -41,6 +41,16 @@ SDRAM_CLOCK_INVERTED = True
 SDRAM_CAPTURE_CYCLES = 4.5        # after the edge that launches READ; .5 is the falling edge
 DQ_DELAY_TAPS = 87
 
+# BUDGETS LISTED AS SHORT
+# Each was missed by three different attempts (io_timing.rst, RGMII transmit and RGMII
+# receive) and stands in the README's known issues. It passes at its listed margins or
+# better, fails when it gets worse, and fails once it closes, so that the listing is
+# taken off.
+LISTED_SHORT = {
+    "RGMII transmit at the PHY": (-0.15, -0.15),
+    "RGMII receive at the IDDRX1F, falling-edge bit": (-0.01, -0.27),
+}
+
 # Routed arcs before a routed design exists (the routing of commit 75ef194 where it had one)
 PLAN_ROUTES = {
     "txc_out": (0.0, 0.0), "txd_out": (0.0, 0.0),
@@ -245,17 +255,33 @@ def budgets(cells, routes, settings=None):
     ]
 
 
-def report(results, allowed=()):
+def listing(name, listed):
+    for key, limits in listed.items():
+        if name == key or name.startswith(key + ","):
+            return limits
+    return None
+
+
+def report(results, listed=None):
+    listed = LISTED_SHORT if listed is None else listed
     failures = []
     for budget in results:
         for line in budget.lines():
             print(line)
         negative = budget.setup < 0 or budget.hold < 0
-        if negative:
-            status = "known" if budget.name.split(",")[0] in allowed else "FAIL"
-            print(f"  {status}: negative margin")
-            if status == "FAIL":
+        limits = listing(budget.name, listed)
+        if limits is None:
+            if negative:
+                print("  FAIL: negative margin")
                 failures.append(budget.name)
+        elif not negative:
+            print("  FAIL: listed as short but met, take it off the list")
+            failures.append(budget.name + " (listed but met)")
+        elif budget.setup < limits[0] or budget.hold < limits[1]:
+            print(f"  FAIL: below its listed margins {limits[0]:+.2f} / {limits[1]:+.2f}")
+            failures.append(budget.name + " (below its listed margins)")
+        else:
+            print(f"  short, listed at {limits[0]:+.2f} / {limits[1]:+.2f} (known issue)")
     return failures
 
 

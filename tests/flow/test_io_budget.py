@@ -22,20 +22,41 @@ def test_plan_leaves_transmit_and_the_falling_edge_bit_negative():
     assert round(read.setup, 3) == 0.600 and round(read.hold, 3) == 0.616
 
 
-def test_check_fails_on_the_plan():
+def test_check_passes_the_plan_with_its_two_listed_budgets(capsys):
+    io_figures.check_budgets(dict(io_budget.PLAN_ROUTES), {})
+    assert capsys.readouterr().out.count("short, listed at") == 2
+
+
+def test_check_fails_on_the_plan_without_the_listing(monkeypatch):
+    monkeypatch.setattr(io_budget, "LISTED_SHORT", {})
     with pytest.raises(CrossingError, match="negative budget: RGMII transmit"):
+        io_figures.check_budgets(dict(io_budget.PLAN_ROUTES), {})
+
+
+def test_check_fails_on_a_listed_budget_below_its_margins(monkeypatch):
+    monkeypatch.setattr(io_budget, "TAP_SPREAD", 0.30)
+    with pytest.raises(CrossingError, match="RGMII transmit at the PHY, TXC delay 78 taps \\(below"):
+        io_figures.check_budgets(dict(io_budget.PLAN_ROUTES), {})
+
+
+def test_check_fails_on_listed_budgets_that_are_met(monkeypatch):
+    monkeypatch.setattr(io_budget, "TAP_SPREAD", 0.10)
+    monkeypatch.setattr(io_budget, "RGMII_DUTY", 0.005)
+    with pytest.raises(CrossingError, match="listed but met"):
         io_figures.check_budgets(dict(io_budget.PLAN_ROUTES), {})
 
 
 def test_check_passes_with_a_narrow_tap_spread_and_duty_cycle(monkeypatch):
     monkeypatch.setattr(io_budget, "TAP_SPREAD", 0.10)
     monkeypatch.setattr(io_budget, "RGMII_DUTY", 0.005)
+    monkeypatch.setattr(io_budget, "LISTED_SHORT", {})
     io_figures.check_budgets(dict(io_budget.PLAN_ROUTES), {})
 
 
 def test_long_dq_route_fails_the_read(monkeypatch):
     monkeypatch.setattr(io_budget, "TAP_SPREAD", 0.10)
     monkeypatch.setattr(io_budget, "RGMII_DUTY", 0.005)
+    monkeypatch.setattr(io_budget, "LISTED_SHORT", {})
     routes = dict(io_budget.PLAN_ROUTES, sdram_dq_to_di=(3.0, 3.2))
     with pytest.raises(CrossingError, match="SDRAM read capture"):
         io_figures.check_budgets(routes, {})
