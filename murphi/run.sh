@@ -41,6 +41,15 @@ replay             4  -
 replay             5  request executed twice
 replay             6  stale request executed
 replay             7  stale request executed
+trim_sets          0  -
+trim_sets          1  event of a pass played from another trim set
+trim_sets          2  invariant "no trim set read while the host writes it" failed
+trim_sets          3  invariant "no trim set read while the host writes it" failed
+trim_sets          4  invariant "no trim set read while the host writes it" failed
+trim_sets          5  event of a pass played from another trim set
+trim_sets          6  invariant "no trim set read while the host writes it" failed
+trim_sets          7  -
+trim_sets          8  event of a pass played from another trim set
 '
 
 run_one() {
