@@ -39,7 +39,6 @@ class EngineOptions:
     passes: int = 6                    # pass 1 seed, Newton passes, last pass residual and root
     seed_table: list = None
     skip_seed_check: bool = False
-    use_trim: bool = False
 
 
 @dataclass
@@ -113,7 +112,8 @@ def geometry(law):
     return squares
 
 
-def run_law(law, calibration, options=None):
+def run_law(law, calibration, options=None, trims=None):
+    """trims: per aperture position, from the event's trim set; None plays zero trims."""
     options = options or EngineOptions()
     table = options.seed_table or SEED_TABLE
     result = LawResult()
@@ -176,7 +176,9 @@ def run_law(law, calibration, options=None):
     if any(focal > FOCAL_MAX for focal in result.focal):
         result.reasons |= REJECT_FOCAL
 
-    trims = law.trims if options.use_trim else [0] * APERTURE
+    trims = [0] * APERTURE if trims is None else list(trims)
+    if len(trims) != APERTURE:
+        raise ValueError("a trim entry is 32 words")
     elements = [law.first_element + i for i in range(APERTURE)]
     result.corrections = [calibration[e] + trim for e, trim in zip(elements, trims)]
     if any(abs(c) > CORRECTION_LIMIT for c in result.corrections):
@@ -195,8 +197,9 @@ def run_law(law, calibration, options=None):
     return result
 
 
-def run_laws(laws, calibration, options=None):
-    return [run_law(law, calibration, options) for law in laws]
+def run_laws(laws, calibration, options=None, trims=None):
+    trims = trims or [None] * len(laws)
+    return [run_law(law, calibration, options, entry) for law, entry in zip(laws, trims)]
 
 
 def exact_roots(squares):

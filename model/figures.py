@@ -8,10 +8,11 @@ from pathlib import Path
 import numpy as np
 
 from . import datapath
-from .engine import (FOCAL_MAX, GEOMETRY_SCALE, REASON_NAMES, RESIDUAL_LIMIT, ROOT_SCALE, SEED_TABLE,
-                     EngineOptions, exact_delays_from_roots, exact_delays_physical, exact_roots, run_law)
-from .law import pack
-from .lawgen import SEED, accuracy_set
+from .engine import (CORRECTION_LIMIT, FOCAL_MAX, GEOMETRY_SCALE, PEDESTAL, REASON_NAMES, RESIDUAL_LIMIT,
+                     ROOT_SCALE, SEED_TABLE, EngineOptions, exact_delays_from_roots, exact_delays_physical,
+                     exact_roots, run_law)
+from .law import APERTURE, pack
+from .lawgen import SEED, accuracy_calibration, accuracy_set
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "model"
@@ -39,13 +40,16 @@ class DelayStats:
     largest_focal: int = 0
     seed_sources: Counter = field(default_factory=Counter)
     operands: dict = field(default_factory=dict)
+    at_limit: Counter = field(default_factory=Counter)             # accepted laws with cal + trim at +-2,048
 
 
 def delay_accuracy(laws, calibration=None, runner=run_law, options=None):
-    calibration = calibration or [0] * 128
+    """The delay error is taken on the delay words: word - pedestal - cal[e] - trim_i against the
+    exact focal delay of aperture position i."""
+    calibration = calibration or accuracy_calibration()
     stats = DelayStats()
     for generated in laws:
-        result = runner(generated.law, calibration, options)
+        result = runner(generated.law, calibration, options, generated.trims)
         stats.laws += 1
         for name, value in result.operand_max.items():
             stats.operands[name] = max(stats.operands.get(name, 0), value)
@@ -59,9 +63,17 @@ def delay_accuracy(laws, calibration=None, runner=run_law, options=None):
         stats.worst_residual = max(stats.worst_residual, max(result.residuals))
         stats.largest_focal = max(stats.largest_focal, max(result.focal))
 
+        elements = [generated.first_element + i for i in range(APERTURE)]
+        corrections = [calibration[e] + trim for e, trim in zip(elements, generated.trims)]
+        for total in (CORRECTION_LIMIT, -CORRECTION_LIMIT):
+            if total in corrections:
+                stats.at_limit[total] += 1
+
+        delivered = np.array([result.words[e % 32] - PEDESTAL - correction
+                              for e, correction in zip(elements, corrections)])
         exact = exact_delays_physical(generated.pitch_mm, generated.velocity, generated.first_element,
                                       generated.xf_mm, generated.zf_mm, generated.mode)
-        error = float(np.abs(np.asarray(result.focal) - exact).max())
+        error = float(np.abs(delivered - exact).max())
         if error > stats.worst_delay:
             stats.worst_delay, stats.worst_delay_label = error, generated.label
 
@@ -86,11 +98,24 @@ def check_delay_accuracy(stats, minimum_laws=10000):
     return failures
 
 
+def check_trim_limits(stats):
+    failures = []
+    for total in (CORRECTION_LIMIT, -CORRECTION_LIMIT):
+        if stats.at_limit[total] == 0:
+            failures.append(f"no accepted law with cal + trim = {total:+d}")
+    if stats.rejects["correction range"] == 0:
+        failures.append("no law rejected one step past the correction range")
+    return failures
+
+
 def write_accuracy_set(laws, directory=BUILD / "accuracy"):
     directory.mkdir(parents=True, exist_ok=True)
     with open(directory / "laws.hex", "w") as handle:
         for generated in laws:
             handle.write("".join(f"{word:04x}\n" for word in pack(generated.law)))
+    with open(directory / "trims.hex", "w") as handle:
+        for generated in laws:
+            handle.write("".join(f"{trim & 0xFFFF:04x}\n" for trim in generated.trims))
     with open(directory / "laws.csv", "w") as handle:
         handle.write("label,pitch_mm,velocity_mm_per_us,first_element,xf_mm,zf_mm,mode\n")
         for g in laws:
@@ -269,7 +294,10 @@ def main():
     for name, value in sorted(stats.operands.items()):
         if name != "S":
             print(f"engine operand {name:12s} {value:#011x}  {math.log2(value):.3f} bits")
+    print(f"accepted laws with cal + trim at +2048: {stats.at_limit[CORRECTION_LIMIT]}, "
+          f"at -2048: {stats.at_limit[-CORRECTION_LIMIT]}")
     print("delay check", check_delay_accuracy(stats) or "passed")
+    print("trim limit check", check_trim_limits(stats) or "passed")
 
     sample = laws[:2000]
     for label, options in (("seed table x1.6", EngineOptions(seed_table=corrupted_table())),

@@ -19,7 +19,6 @@ class Law:
     slots: list = field(default_factory=lambda: [0] * APERTURE)
     templates: list = field(default_factory=lambda: [0, 1, 2, 3])
     gains: list = field(default_factory=lambda: [128] * APERTURE)
-    trims: list = field(default_factory=lambda: [0] * APERTURE)
 
 
 def _unsigned(value, bits):
@@ -63,8 +62,6 @@ def pack(law):
 
     for i, gain in enumerate(law.gains):
         words[16 + i // 2] |= (gain & 0xFF) << (8 * (i % 2))
-    for i, trim in enumerate(law.trims):
-        words[32 + i] = _unsigned(trim, 16)
     return words
 
 
@@ -80,5 +77,4 @@ def unpack(words):
     law.slots = [(words[9 + i // 8] >> (2 * (i % 8))) & 3 for i in range(APERTURE)]
     law.templates = [words[13] & 0xFF, words[13] >> 8, words[14] & 0xFF, words[14] >> 8]
     law.gains = [(words[16 + i // 2] >> (8 * (i % 2))) & 0xFF for i in range(APERTURE)]
-    law.trims = [_signed(words[32 + i], 16) for i in range(APERTURE)]
     return law

@@ -1,10 +1,10 @@
 import math
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import numpy as np
 
-from .engine import FOCAL_MAX, GEOMETRY_SCALE, STEP_US, run_law
-from .law import APERTURE, MAX_FIRST_ELEMENT, MODE_FOCUS, MODE_VIRTUAL_SOURCE, Law
+from .engine import CORRECTION_LIMIT, FOCAL_MAX, GEOMETRY_SCALE, STEP_US, exact_delays_physical, run_law
+from .law import APERTURE, MAX_FIRST_ELEMENT, MODE_FOCUS, MODE_VIRTUAL_SOURCE, NUM_ELEMENTS, Law
 
 SEED = 20240611
 ACCURACY_LAWS = 11000
@@ -25,6 +25,7 @@ class GeneratedLaw:
     zf_mm: float
     mode: int
     law: Law
+    trims: list = field(default_factory=lambda: [0] * APERTURE)   # the event's trim entry
 
 
 def units_per_mm(velocity):
@@ -136,6 +137,55 @@ def random_laws(rng, count):
     return laws
 
 
+# TRIMS
+
+TRIM_SPREAD = 400               # steps either way for an ordinary trim
+CALIBRATION_SPREAD = 300
+
+
+def accuracy_calibration(seed=SEED):
+    rng = np.random.default_rng(seed + 20)
+    return [int(v) for v in rng.integers(-CALIBRATION_SPREAD, CALIBRATION_SPREAD + 1, NUM_ELEMENTS)]
+
+
+def extreme_positions(generated):
+    """Aperture positions of the largest and the smallest exact focal delay."""
+    exact = exact_delays_physical(generated.pitch_mm, generated.velocity, generated.first_element,
+                                  generated.xf_mm, generated.zf_mm, generated.mode)
+    return int(np.argmax(exact)), int(np.argmin(exact))
+
+
+def limit_trims(generated, calibration, rng, largest_total, smallest_total):
+    """Ordinary trims, with cal + trim set to the given totals at the positions of the largest and
+    the smallest delay (None leaves a position ordinary)."""
+    trims = [int(v) for v in rng.integers(-TRIM_SPREAD, TRIM_SPREAD + 1, APERTURE)]
+    for position, total in zip(extreme_positions(generated), (largest_total, smallest_total)):
+        if total is not None:
+            trims[position] = total - calibration[generated.first_element + position]
+    return trims
+
+
+# Every fifth law takes a correction of exactly +2,048 and -2,048 at its two extreme positions,
+# in turn one way round and the other. One law in fifty goes one step past the limit.
+LIMIT_TOTALS = {
+    0: (CORRECTION_LIMIT, -CORRECTION_LIMIT),
+    1: (-CORRECTION_LIMIT, CORRECTION_LIMIT),
+}
+BEYOND_TOTALS = {
+    2: (CORRECTION_LIMIT + 1, None),
+    3: (None, -CORRECTION_LIMIT - 1),
+}
+
+
+def assign_trims(laws, calibration, seed=SEED):
+    rng = np.random.default_rng(seed + 21)
+    for k, generated in enumerate(laws):
+        totals = BEYOND_TOTALS.get(k % 50) or LIMIT_TOTALS.get(k % 5) or (None, None)
+        generated.trims = limit_trims(generated, calibration, rng, *totals)
+    return laws
+
+
 def accuracy_set(seed=SEED, count=ACCURACY_LAWS):
     rng = np.random.default_rng(seed)
-    return review_laws(rng) + random_laws(rng, count)
+    laws = review_laws(rng) + random_laws(rng, count)
+    return assign_trims(laws, accuracy_calibration(seed), seed)

@@ -1,3 +1,5 @@
+from dataclasses import replace
+
 from model import engine, figures
 from model.engine import EngineOptions, run_law
 
@@ -18,21 +20,27 @@ def test_every_review_case_is_in_the_set(accuracy_laws):
 
 def test_rejects_are_counted(accuracy_stats):
     assert accuracy_stats.laws == accuracy_stats.accepted + sum(accuracy_stats.rejects.values())
-    assert set(accuracy_stats.rejects) <= {"geometry", "focal range"}
+    assert set(accuracy_stats.rejects) <= {"geometry", "focal range", "correction range"}
 
 
-def one_step_late(law, calibration, options=None):
-    result = run_law(law, calibration, options)
+def one_step_late(law, calibration, options=None, trims=None):
+    result = run_law(law, calibration, options, trims)
     if result.accepted:
-        result.focal = list(result.focal)
-        result.focal[7] += 1
+        result.words = list(result.words)
+        result.words[7] += 1
     return result
 
 
-def root_off(law, calibration, options=None):
-    result = run_law(law, calibration, options)
+def root_off(law, calibration, options=None, trims=None):
+    result = run_law(law, calibration, options, trims)
     result.roots = [root + 11 for root in result.roots]
     return result
+
+
+def trims_by_channel(law, calibration, options=None, trims=None):
+    """The trim of aperture position i added to channel i in place of element e0 + i's channel."""
+    channel_order = [trims[(c - law.first_element) % 32] for c in range(32)]
+    return run_law(law, calibration, options, channel_order)
 
 
 def test_delay_check_catches_a_wrong_delay(accuracy_laws):
@@ -45,6 +53,26 @@ def test_root_check_catches_a_root_error(accuracy_laws):
     stats = figures.delay_accuracy(accuracy_laws[:200], runner=root_off)
     failures = figures.check_delay_accuracy(stats, minimum_laws=0)
     assert any("root error" in f for f in failures) and not any("delay error" in f for f in failures)
+
+
+# TRIMS
+
+def test_trim_limits_are_in_the_set(accuracy_stats):
+    assert figures.check_trim_limits(accuracy_stats) == []
+    assert accuracy_stats.at_limit[2048] >= 1000 and accuracy_stats.at_limit[-2048] >= 1000
+    assert accuracy_stats.rejects["correction range"] > 0
+
+
+def test_delay_check_catches_a_trim_on_the_wrong_channel(accuracy_laws):
+    sample = [g for g in accuracy_laws[:400] if g.first_element % 32]
+    stats = figures.delay_accuracy(sample, runner=trims_by_channel)
+    assert any("delay error" in f for f in figures.check_delay_accuracy(stats, minimum_laws=0))
+
+
+def test_trim_limit_check_catches_a_set_without_limits(accuracy_laws):
+    sample = [replace(g, trims=[0] * 32) for g in accuracy_laws[:200]]
+    stats = figures.delay_accuracy(sample, calibration=[0] * 128)
+    assert len(figures.check_trim_limits(stats)) == 3
 
 
 def test_set_size_check():

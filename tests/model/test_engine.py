@@ -79,11 +79,29 @@ def test_correction_range_limit():
     assert run_law(law, calibration).reasons == engine.REJECT_CORRECTION
 
 
-def test_trim_read_as_zero():
+def test_trim_adds_to_the_calibration_by_aperture_position():
+    law = steered("x", 0.6, 3.24, 40, 0.0, 30.0).law
+    calibration = [e - 64 for e in range(128)]
+    trims = [3 * i - 40 for i in range(32)]
+    plain = run_law(law, calibration)
+    trimmed = run_law(law, calibration, trims=trims)
+    assert trimmed.corrections == [calibration[40 + i] + trims[i] for i in range(32)]
+    for i in range(32):
+        assert trimmed.words[(40 + i) % 32] == plain.words[(40 + i) % 32] + trims[i]
+
+
+def test_trim_range_is_checked_on_the_sum():
     law = steered("x", 0.6, 3.24, 0, 0.0, 30.0).law
-    law.trims = [100] * 32
-    assert run_law(law, [0] * 128).words == run_law(steered("x", 0.6, 3.24, 0, 0.0, 30.0).law, [0] * 128).words
-    assert run_law(law, [0] * 128, EngineOptions(use_trim=True)).corrections == [100] * 32
+    calibration = [0] * 128
+    calibration[0], calibration[31] = -2048, 2048
+    trims = [0] * 32
+    trims[0], trims[31] = 4096, -4096
+    result = run_law(law, calibration, trims=trims)
+    assert result.accepted and result.corrections[0] == 2048 and result.corrections[31] == -2048
+    trims[31] = -4097
+    assert run_law(law, calibration, trims=trims).reasons == engine.REJECT_CORRECTION
+    with pytest.raises(ValueError):
+        run_law(law, calibration, trims=[0] * 31)
 
 
 def near_field_law():
