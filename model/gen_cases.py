@@ -319,14 +319,68 @@ def engine_laws(rng):
     return cases
 
 
+# TRIMS OF THE ENGINE VECTORS
+# The engine bench reads the trim of aperture position i from word 32 + i of each law block,
+# so the vector file carries them where the law record keeps its reserved words.
+
+ENGINE_TRIM_SPREAD = 400
+
+
+def ordinary_trims(law, calibration, rng):
+    """Random trims that keep cal + trim inside the range, and zero on the out-of-range entries."""
+    trims = []
+    for i in range(APERTURE):
+        value = calibration[law.first_element + i]
+        if abs(value) > CORRECTION_LIMIT:
+            trims.append(0)
+        else:
+            low = max(-ENGINE_TRIM_SPREAD, -CORRECTION_LIMIT - value)
+            high = min(ENGINE_TRIM_SPREAD, CORRECTION_LIMIT - value)
+            trims.append(int(rng.integers(low, high + 1)))
+    return trims
+
+
+def trim_limit_cases(calibration, rng):
+    """(law, trims, label): cal + trim at +-2,048 and one step beyond on the nearest and the farthest
+    element of the largest-delay law, whose words then reach 0 and 86,015."""
+    cases = []
+    for first_element in (0, MAX_FIRST_ELEMENT):
+        law = largest_delay_law(first_element, rng=rng).law
+        focal = run_law(law, [0] * NUM_ELEMENTS).focal
+        nearest, farthest = focal.index(max(focal)), focal.index(min(focal))
+        for nearest_total, farthest_total in (
+            (CORRECTION_LIMIT, -CORRECTION_LIMIT), (-CORRECTION_LIMIT, CORRECTION_LIMIT),
+            (CORRECTION_LIMIT + 1, None), (-CORRECTION_LIMIT - 1, None),
+            (None, CORRECTION_LIMIT + 1), (None, -CORRECTION_LIMIT - 1),
+        ):
+            trims = ordinary_trims(law, calibration, rng)
+            parts = []
+            for name, position, total in (("nearest", nearest, nearest_total), ("farthest", farthest, farthest_total)):
+                if total is not None:
+                    trims[position] = total - calibration[first_element + position]
+                    parts.append(f"{name} element cal + trim {total:+,d} (trim {trims[position]:+,d})")
+            cases.append((law, trims, f"trim limits, e0={first_element}, " + ", ".join(parts)))
+
+    law = largest_delay_law(MAX_FIRST_ELEMENT, rng=rng).law
+    trims = ordinary_trims(law, calibration, rng)
+    trims[0], trims[31] = (1 << 15) - 1, -(1 << 15)
+    cases.append((law, trims, f"trims +32,767 and -32,768, e0={MAX_FIRST_ELEMENT}"))
+    return cases
+
+
 def write_engine(directory):
     calibration = engine_calibration(np.random.default_rng(SEED + 1))
-    cases = engine_laws(np.random.default_rng(SEED + 2))
+    trim_rng = np.random.default_rng(SEED + 6)
+    cases = [(law, limit, ordinary_trims(law, calibration, trim_rng), label)
+             for law, limit, label in engine_laws(np.random.default_rng(SEED + 2))]
+    cases += [(law, RESIDUAL_LIMIT, trims, label) for law, trims, label in trim_limit_cases(calibration, trim_rng)]
 
     law_rows, limit_rows, expected_rows = [], [], []
-    for law, limit, _ in cases:
-        result = run_law(law, calibration, EngineOptions(residual_limit=limit))
-        law_rows += [(word, 16) for word in pack(law)]
+    for law, limit, trims, _ in cases:
+        result = run_law(law, calibration, EngineOptions(residual_limit=limit), trims)
+        block = pack(law)
+        block[32:64] = [trim & 0xFFFF for trim in trims]
+        law_rows += [(word, 16) for word in block]
         limit_rows.append((limit, 16))
         select = sum(s << (2 * c) for c, s in enumerate(result.select))
         expected_rows.append(((result.reasons << 72) | select, 80))
@@ -339,7 +393,7 @@ def write_engine(directory):
     write_hex(directory / "limits.hex", limit_rows)
     write_hex(directory / "cal.hex", [(c, 16) for c in calibration])
     write_hex(directory / "expected.hex", expected_rows)
-    (directory / "labels.txt").write_text("".join(f"{label}\n" for _, _, label in cases))
+    (directory / "labels.txt").write_text("".join(f"{label}\n" for *_, label in cases))
     write_note(directory)
     return cases, calibration
 

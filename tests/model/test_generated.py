@@ -152,6 +152,47 @@ def test_engine_vectors_cover_every_reason():
     assert any(calibration)
 
 
+def signed16(value):
+    return value - (1 << 16) if value & 0x8000 else value
+
+
+def engine_trim_failures(directory):
+    """The trims at words 32 + i of the law blocks must reach cal + trim = +-2,048 in accepted laws
+    and +-2,049 in laws that only the correction range rejects, with the calibration itself in range."""
+    words = [int(v, 16) for v in read_hex(directory / "laws.hex")]
+    calibration = [signed16(int(v, 16)) for v in read_hex(directory / "cal.hex")]
+    expected = read_hex(directory / "expected.hex")
+    seen = set()
+    for k in range(len(words) // 64):
+        block = words[64 * k:64 * k + 64]
+        reasons = int(expected[33 * k], 16) >> 72
+        first = block[0] >> 8
+        for i in range(32):
+            trim, value = signed16(block[32 + i]), calibration[first + i]
+            if trim and abs(value) <= 2048:
+                total = value + trim
+                if abs(total) == 2048 and reasons == 0:
+                    seen.add(total)
+                if abs(total) == 2049 and reasons == 8:
+                    seen.add(total)
+    return [f"no trim case with cal + trim = {total:+d}" for total in (2048, -2048, 2049, -2049)
+            if total not in seen]
+
+
+def test_engine_vectors_carry_trims_at_the_limits():
+    assert engine_trim_failures(CASES / "engine") == []
+
+
+def test_trim_check_catches_zero_trims(build_dir):
+    copy = build_dir / "untrimmed" / "engine"
+    shutil.rmtree(copy.parent, ignore_errors=True)
+    shutil.copytree(CASES / "engine", copy)
+    lines = read_hex(copy / "laws.hex")
+    lines = ["0000" if k % 64 >= 32 else line for k, line in enumerate(lines)]
+    (copy / "laws.hex").write_text("\n".join(lines) + "\n")
+    assert len(engine_trim_failures(copy)) == 4
+
+
 # TOP-LEVEL REPLAY FROM THE FILES ALONE
 
 def replay_failures(directory):
