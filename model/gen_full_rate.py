@@ -4,8 +4,8 @@ from pathlib import Path
 
 import numpy as np
 
-from . import datapath, gen_cases, link
-from .engine import run_law
+from . import datapath, gen_cases, link, trims
+from .engine import CORRECTION_LIMIT, run_law
 from .law import APERTURE, MAX_FIRST_ELEMENT, MODE_FOCUS, MODE_VIRTUAL_SOURCE, NUM_ELEMENTS, pack
 from .lawgen import ANGLE_DEG, DEPTH_MM, PITCH_MM, SEED, VELOCITY, steered
 
@@ -18,6 +18,11 @@ LAW_BASE = 0x200000
 TEMPLATE_BASE = 0x080000
 MUX_SETTLE = 100
 TAPS = gen_cases.fir_taps([1.2, -0.3, 0.08])
+
+TRIM_BASE = 0x300000
+TRIM_PASSES = 2
+REG_TRIM_BASE = 0x0068
+REG_TRIM_CONTROL = 0x006C
 
 
 # TEMPLATE POOL
@@ -58,6 +63,36 @@ def law_set(rng, pool, calibration):
     return list(zip(numbers, laws))
 
 
+# TRIM SETS
+# Every 16th entry takes cal + trim = +2,048 at its largest delay and -2,048 at its smallest,
+# in set 1 one way round and in set 0 the other. The rest stay within 400 steps.
+
+def trim_entry(generated, calibration, rng, limits):
+    entry = gen_cases.ordinary_trims(generated.law, calibration, rng)
+    if limits:
+        focal = run_law(generated.law, calibration).focal
+        for position, total in zip((focal.index(max(focal)), focal.index(min(focal))), limits):
+            entry[position] = total - calibration[generated.first_element + position]
+    return entry
+
+
+def trim_sets(sequence, calibration):
+    rng = np.random.default_rng(SEED + 17)
+    sets = {0: [], 1: []}
+    for entry, (_, generated) in enumerate(sequence):
+        for trim_set in (0, 1):
+            limits = None
+            if entry % 16 == 0:
+                limits = (CORRECTION_LIMIT, -CORRECTION_LIMIT) if trim_set else (-CORRECTION_LIMIT, CORRECTION_LIMIT)
+            sets[trim_set].append(trim_entry(generated, calibration, rng, limits))
+    return sets
+
+
+def pass_controls(passes):
+    """TRIM_CONTROL of each pass: enabled, set 0 first, flipped at every pass boundary."""
+    return [trims.CONTROL_ENABLE | (p % 2) for p in range(passes)]
+
+
 # EVENTS
 
 def window_rows(law, result, pool):
@@ -69,11 +104,15 @@ def window_rows(law, result, pool):
     return [sum(int(v) << (12 * c) for c, v in enumerate(row)) for row in fields]
 
 
-def compared_events(events, first, every):
-    return sorted(set(range(min(first, events))) | set(range(0, events, every)))
+def compared_events(events, first, every, length=SEQUENCE):
+    """The first windows of every pass and every n-th window."""
+    starts = set()
+    for start in range(0, events, length):
+        starts |= set(range(start, min(start + first, events)))
+    return sorted(starts | set(range(0, events, every)))
 
 
-def write_cases(directory, events, first, every):
+def write_cases(directory, events, first, every, with_trims=False):
     rng = np.random.default_rng(SEED + 16)
     calibration = [int(v) for v in rng.integers(-200, 201, NUM_ELEMENTS)]
     pool = template_pool(rng)
@@ -95,12 +134,25 @@ def write_cases(directory, events, first, every):
     for number, generated in sequence:
         sdram += [(LAW_BASE + 64 * number + n, word) for n, word in enumerate(pack(generated.law))]
 
+    # Without trims the files are those of the first release, and every pass plays zero trims.
+    passes = -(-events // SEQUENCE)
+    controls = [0] * passes
+    sets = {0: [], 1: []}
+    if with_trims:
+        controls = pass_controls(passes)
+        sets = trim_sets(sequence, calibration)
+        registers += [(REG_TRIM_BASE, TRIM_BASE), (REG_TRIM_CONTROL, controls[0])]
+        sdram += trims.image(TRIM_BASE, sets)
+
     compared = compared_events(events, first, every)
     control_rows, window_lines = [], []
     for k in range(events):
         entry = k % SEQUENCE
         number, generated = sequence[entry]
-        result = run_law(generated.law, calibration)
+        control = controls[trims.pass_of(k, SEQUENCE)]
+        result = run_law(generated.law, calibration, trims=trims.event_trims(sets, control, entry))
+        if not result.accepted:
+            raise RuntimeError(f"event {k} is rejected with its trims")
         control_rows.append((0, 8))
         for connector in range(link.CONNECTORS):
             selects = result.select[8 * connector:8 * connector + 8]
@@ -116,9 +168,12 @@ def write_cases(directory, events, first, every):
                                                   for address, data in sdram])
     gen_cases.write_hex(directory / "controls.hex", control_rows)
     (directory / "windows.hex").write_text("".join(line + "\n" for line in window_lines))
+    meta = [len(registers), len(sdram), events, len(compared)]
+    if with_trims:
+        gen_cases.write_hex(directory / "passes.hex", [(control, 8) for control in controls])
+        meta.append(passes)
     # meta.hex goes last, because make takes it as the mark of a complete set
-    gen_cases.write_hex(directory / "meta.hex", [(len(registers), 32), (len(sdram), 32), (events, 32),
-                                                 (len(compared), 32)])
+    gen_cases.write_hex(directory / "meta.hex", [(value, 32) for value in meta])
     (directory / "labels.txt").write_text("".join(
         f"entry {i}: law {number}: templates {' '.join(map(str, g.law.templates))}: {g.label}, {g.pitch_mm:.3f} mm, "
         f"{g.velocity:.3f} mm/us, e0={g.first_element}, xf {g.xf_mm:.2f} mm, zf {g.zf_mm:.2f} mm\n"
@@ -129,15 +184,19 @@ def write_cases(directory, events, first, every):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=OUTPUT)
-    parser.add_argument("--events", type=int, default=SEQUENCE)
-    parser.add_argument("--first", type=int, default=16, help="windows compared from event 0")
-    parser.add_argument("--every", type=int, default=64, help="and every n-th window after them")
+    parser.add_argument("--events", type=int, default=None,
+                        help=f"events from entry 0, {SEQUENCE} or with --trims {TRIM_PASSES * SEQUENCE}")
+    parser.add_argument("--first", type=int, default=16, help="windows compared from the start of every pass")
+    parser.add_argument("--every", type=int, default=64, help="and every n-th window")
+    parser.add_argument("--trims", action="store_true",
+                        help="two trim sets in SDRAM, the set flipped at every pass boundary")
     arguments = parser.parse_args()
-    if arguments.events < 1 or arguments.every < 1:
+    events = arguments.events or (TRIM_PASSES * SEQUENCE if arguments.trims else SEQUENCE)
+    if events < 1 or arguments.every < 1:
         parser.error("--events and --every must be positive")
-    sequence, compared = write_cases(arguments.output, arguments.events, arguments.first, arguments.every)
-    print(f"{len(sequence)} laws, {arguments.events} events, {len(compared)} windows compared, "
-          f"written to {arguments.output}")
+    sequence, compared = write_cases(arguments.output, events, arguments.first, arguments.every, arguments.trims)
+    print(f"{len(sequence)} laws, {events} events, {len(compared)} windows compared, "
+          f"{'trims flipped at every pass' if arguments.trims else 'no trims'}, written to {arguments.output}")
 
 
 if __name__ == "__main__":
