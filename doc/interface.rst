@@ -288,17 +288,33 @@ as a signed 16-bit value in delay steps. The correction range check of the delay
 (``specification.rst``, "Focal-law delay arithmetic") applies to cal[e] + trim_i, so a
 trim that takes the sum beyond ±2,048 steps makes a silent event that REJECTS counts.
 
-The set that a pass of the sequence uses is taken once, by the preparation of sequence
-entry 0, from TRIM_CONTROL. Every event of that pass then reads the taken set, and
-TRIM_STATUS reports it. A pass that starts with the enable clear plays zero trims and
-reads no trim words, which gives the first release's output. The taken set and enable
-are kept in clk_dp outside its reset, so a resumed pass keeps them.
+The set that a pass of the sequence uses is taken from TRIM_CONTROL by the preparation of
+sequence entry 0, and every other event of the pass reads that set. A pass that starts
+with the enable clear plays zero trims and reads no trim words, which gives the first
+release's output.
 
-The host may write a trim set only when it is neither the requested set nor the taken
-set. After writing TRIM_CONTROL it writes no trim set until TRIM_STATUS equals the
-request, which takes at most one pass (51.2 ms for 1,024 entries at 20,000 events a
-second). A typical update is: write the free set, flip TRIM_CONTROL bit 0 to it, wait
-for TRIM_STATUS to follow, and the other set is then free.
+TRIM_STATUS reports the set and enable of the last window that started, not of the last
+preparation. The preparation of entry 0 can run while the last event of the previous
+pass waits for its trigger, and a clk_dp reset then discards both. The discarded event
+is prepared again with its own pass's set, so that set must stay protected until the
+new pass has fired its first window. The set in TRIM_STATUS is therefore the set of the
+pass in progress, and it is kept in clk_dp outside its reset, beside the sequence
+position. Whenever the sequencer starts, after a reset or a stop, its first preparation
+uses that kept set, unless it is for entry 0, which always takes the request.
+
+While the sequence is stopped, TRIM_STATUS follows the request. The copy is made only
+by a configuration snapshot taken while CONTROL run is 0 and clk_host reads STATUS
+running as 0. clk_dp's own copy of run must not be used for this, because it can still
+read 0 after a start that the host wrote while running read 1, and the pass would then
+go on with the other set.
+
+The host may write a trim set only when it is neither the requested set nor the set in
+TRIM_STATUS. After writing TRIM_CONTROL it writes no trim set, and does not write
+TRIM_CONTROL again, until TRIM_STATUS equals the request. That takes at most one pass and
+one event (51.25 ms for 1,024 entries at 20,000 events a second). A second flip before
+then can let the host write a set that a prepared pass already reads. A typical update
+is: write the free set, flip TRIM_CONTROL bit 0 to it, wait for TRIM_STATUS to follow,
+and the other set is then free.
 
 The table gives the outcome wherever a trim write, a flip, a stop, a start and a reset
 meet.
@@ -307,35 +323,41 @@ meet.
 Case                                           Outcome
 ============================================== ==============================================
 Write to the set that is neither requested     no preparation reads it, so the order is free.
-nor taken                                      The data is used from the pass that takes the
+nor in TRIM_STATUS                             The data is used from the pass that takes the
                                                set.
-Write to the taken or the requested set while  breaks the host rule. As for a law or template,
-a sequence runs                                one event may get old or new data for each
+Write to the requested set, or to the set in   breaks the host rule. As for a law or template,
+TRIM_STATUS, while a sequence runs             one event may get old or new data for each
                                                burst, and every event prepared after the
                                                write's reply gets the new data.
-Flip (TRIM_CONTROL write) while running        taken by the next preparation of entry 0. The
-                                               pass in progress ends on the taken set.
-Two flips within one pass                      only the request that stands at the next
-                                               preparation of entry 0 is taken.
+Flip (TRIM_CONTROL write) while running        taken by the next preparation of entry 0.
+                                               TRIM_STATUS follows when that event's window
+                                               starts. The pass in progress ends on its set.
+Second flip before TRIM_STATUS has followed    breaks the host rule. Only the request that
+                                               stands at the next preparation of entry 0 is
+                                               taken.
 Flip with the sequence stopped                 while run is 0 and STATUS running reads 0, the
-                                               taken set and enable follow the request, and
-                                               TRIM_STATUS shows it within 1 µs.
-Stop (run cleared) in mid-pass                 the taken set is kept until STATUS running
-                                               reads 0, and then follows the request.
+                                               next configuration snapshot makes TRIM_STATUS
+                                               follow the request.
+Stop (run cleared) in mid-pass                 TRIM_STATUS is kept until STATUS running reads
+                                               0, and then follows the request.
 Start with the sequence stopped                entry 0 is prepared first and takes the request.
 Start written while STATUS running still       not a new start (see CONTROL). The run goes on
 reads 1                                        in mid-pass, and its first preparation uses the
-                                               taken set whatever its entry.
-clk_dp reset in mid-pass (reference loss,      the taken set and enable are kept. The first
-dp_reset command, clk_sdram reset)             preparation after the release uses them, even
-                                               when it is for entry 0 and the request
-                                               differs.
-Flip during a clk_dp reset                     taken by the next preparation of entry 0 that
-                                               is not the first after the release.
+                                               kept set. TRIM_STATUS does not follow in
+                                               between.
+clk_dp reset in mid-pass (reference loss,      TRIM_STATUS and the set of the pass are kept.
+dp_reset command, clk_sdram reset)             The first preparation after the release uses
+                                               them, or takes the request if it is for entry
+                                               0.
+clk_dp reset after entry 0 of the next pass    both prepared events are discarded. The last
+was prepared but before the last event of the  entry of the old pass is prepared again with
+old pass fired                                 the old set, which TRIM_STATUS still shows, and
+                                               entry 0 takes the request again.
+Flip during a clk_dp reset                     taken by the next preparation of entry 0.
 clk_host reset                                 TRIM_BASE and TRIM_CONTROL return to 0, run
                                                clears and the sequence stops after its open
-                                               window. The taken set is kept until the
-                                               sequencer has stopped and then follows the
-                                               request (set 0, disabled).
-Power-on                                       taken set 0, disabled.
+                                               window. TRIM_STATUS is kept until the sequencer
+                                               has stopped and then follows the request (set
+                                               0, disabled).
+Power-on                                       TRIM_STATUS set 0, disabled.
 ============================================== ==============================================
