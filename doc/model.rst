@@ -12,6 +12,8 @@ Module                    Contents
 ``law.py``                law record fields, pack and unpack
 ``engine.py``             integer geometry, seed table, six passes, delays, rejects,
                           rotation onto channels, exact focal delays in floating point
+``trims.py``              trim set addresses and SDRAM image, the trims an event plays,
+                          expected engine results of a run whose passes change set
 ``datapath.py``           template reads, Farrow Horner steps, gain, FIR, rounding
 ``link.py``               CRC-16, control payload, sample, safe and control frames,
                           stretch, receiver decoder
@@ -19,7 +21,8 @@ Module                    Contents
 ``gen_tables.py``         ``rtl/generated/rsqrt_seed_table.svh``
 ``gen_cases.py``          ``tests/cases/engine``, ``pair`` and ``top_short``
 ``gen_rewrite.py``        ``tests/cases/top_rewrite``, the template rewrite case
-``gen_full_rate.py``      the 1,024-law full-rate set, written to ``build/`` at run time
+``gen_full_rate.py``      the 1,024-law full-rate set, written to ``build/`` at run time,
+                          with trim sets behind ``--trims``
 ``figures.py``            the accuracy figures below
 ========================= ==================================================================
 
@@ -69,22 +72,49 @@ the focus 0.87 mm in front of the last aperture element, found by bisection on z
 Deep or steep laws in slow media exceed 2^18 steps (81.9 µs) of path and are geometry
 rejects. They are counted and left out of the accuracy figure.
 
+Trims
+~~~~~
+
+The engine takes the trims of an event as 32 values in aperture order, which the
+prefetch reads from the event's trim set (``interface.rst``, "Trim sets"). The law
+record no longer carries them, and its words 32 to 63 are written as zero and ignored
+on reading. ``model/trims.py`` lays out a trim set image at TRIM_BASE + 32,768 set +
+32 entry + i, and ``expected_events`` gives the engine result of every event of a run
+from the law of each entry and the TRIM_CONTROL value that each pass takes at entry 0.
+The generators build their expected frames with it.
+
+The accuracy set has a calibration of ±300 steps per element and a trim entry per law,
+each drawn from its own seed so that the laws stay as they were:
+
+- Every trim is within ±400 steps.
+- Every fifth law has cal + trim of exactly +2,048 at the position of its largest exact
+  delay and -2,048 at its smallest, and the law after it the other way round.
+- One law in fifty has cal + trim of +2,049 at its largest delay, and another -2,049 at
+  its smallest. They are correction range rejects.
+
+The delay bar is taken on the delay words. For aperture position i of element e on
+channel e mod 32, the error is word - 2,048 - cal[e] - trim_i against the exact focal
+delay of position i, so a trim added to the wrong position, channel or sign fails it.
+
 Results
 -------
 
-Every figure below comes from one run of ``python3 -m model.figures``. The operand
-bounds are also checked by ``tests/model``.
+Every figure below comes from one run of ``python3 -m model.figures`` on commit 950f102,
+which added the trims. The operand bounds are also checked by ``tests/model``. Before the
+trims the set had zero calibration and 10,800 accepted laws, with the same worst errors.
 
 ============================================ ================= ====================
 Figure                                       Result            Bar or budget
 ============================================ ================= ====================
-Laws run, accepted                           11,278, 10,800    10,000 accepted
-Geometry rejects, other rejects              478, 0            counted
+Laws run, accepted                           11,278, 10,367    10,000 accepted
+Geometry rejects, correction range rejects   478, 433          counted
+Accepted laws with cal + trim at +2,048      4,317             present
+Accepted laws with cal + trim at -2,048      4,317             present
 Worst \|delay error\| against exact          0.5045 step       0.6 step
 Worst \|root error\|                         0.0039 step       0.04 step
 Worst delay error from geometry rounding     0.0065 step
 Worst residual \|U - 2^35\|                  9                 4,096
-Seeds refused by the check                   3,443 of 345,600
+Seeds refused by the check                   3,319 of 331,744
 Interpolation error, Z / 24                  -48.99 dB         -40 dB
 Cubic Lagrange error alone                   -49.03 dB
 ============================================ ================= ====================
@@ -190,7 +220,9 @@ passes only if the check reports a failure.
 =========================================== ==================================================
 Check                                       Injected fault
 =========================================== ==================================================
-Delay error within 0.6 step                 one focal part per law made one step late
+Delay error within 0.6 step                 one delay word per law made one step late
+Delay error with trims                      the trim of position i added on channel i
+Trims at both limits and beyond             every trim and the calibration set to zero
 Root error within 0.04 step                 every root raised by 11 units of 2^-8 step
 At least 10,000 accepted laws               a count of 9,999
 Residual rejects a bad root                 the limit raised to 2^40 with three passes
@@ -208,6 +240,9 @@ Frame decoder                               strobe 1 on the fourth beat
 Committed vectors equal the generator       one bit of ``pair/expected.hex`` flipped
 Vector file shapes                          last line of ``engine/laws.hex`` removed
 Top-level replay from its own files         one gain byte of law 3 changed in ``sdram.hex``
+Engine vectors reach the trim limits        the trim words of ``engine/laws.hex`` zeroed
+Trim set image layout                       sets 0 and 1 swapped
+Full-rate replay with trims                 the second pass given set 0 in ``passes.hex``
 Seed table include                          entry 40 raised by one
 =========================================== ==================================================
 
@@ -228,11 +263,13 @@ rules are repeated in ``test_vectors.rst``.
 - Residual rejects cannot be reached at the reset limit, so the engine vectors carry a
   per-law RESIDUAL_LIMIT in ``limits.hex``.
 - Register data in ``top_short/registers.hex`` is sign-extended to 32 bits.
+- Law record words 32 to 63 are reserved. The model ignores them, so a record with
+  non-zero words there plays as if they were zero.
 - The focal depth of a generated law is zf, not the path length along the beam.
 
 What was not run
 ----------------
 
-The model has not yet been compared with any RTL. The engine, pair and top-level
-testbenches that read these vectors are outside this package. The full 1,024-law
-sequence run is not modelled here.
+The engine bench (``make -C tb engine``) passed 1,155 checks on the 383 laws of the
+vectors with trims. The top-level vectors and the full-rate set with ``--trims`` have not
+been run on RTL, because the prefetch does not read trim sets yet.
