@@ -4,8 +4,10 @@ Protocol models
 Two protocols are main jobs of their units, so we checked them in Murphi before any RTL
 was written. Bank and delay-set ownership is shared by the prefetch, the delay engine
 and event playback, and is modelled twice: once as messages and once as the sequencer's
-preparation pipeline, cycle by cycle. The register protocol's replay and ordering rules
-are modelled over a network that loses, duplicates and reorders packets.
+preparation pipeline, cycle by cycle. The two trim sets of the second release share
+that ownership with the host and have a small model of their own. The register
+protocol's replay and ordering rules are modelled over a network that loses, duplicates
+and reorders packets.
 
 Each model is the smallest at which requests collide. Fields that mean nothing in the
 current state are undefined, so idle records do not multiply the states. Each rule that
@@ -25,16 +27,17 @@ model reports an error, if a variant is not caught with its own message, or if a
 a state count or a verdict is missing. A time-out of 300 s counts as a failure. Outputs
 go to ``build/murphi/``, with a summary in ``summary.txt``.
 
-The figures below come from one ``make -C murphi`` with rumur 2025.02.02 (Debian
-package) on the 15-core build machine. The whole run takes about 4 minutes, most of it
-compiling the generated C.
+The figures below come from one ``make model`` on commit 3f01845 with rumur 2025.02.02
+(Debian package) on the 15-core build machine. The whole run took 4 min 15 s, most of it
+compiling the generated C, against the 5 minutes allowed.
 
 =================== ========= ======= ==========================================
 Model               States    Seconds Result
 =================== ========= ======= ==========================================
-ownership           423,928   22.6    no error, liveness proved, no deadlock
+ownership           423,928   19.6    no error, liveness proved, no deadlock
 prefetch_pipeline   8,371     0.6     no error, liveness proved, no deadlock
-replay              616,299   21.9    no error, liveness proved, no deadlock
+replay              616,299   19.7    no error, liveness proved, no deadlock
+trim_sets           6,762     0.0     no error, liveness proved, no deadlock
 =================== ========= ======= ==========================================
 
 Deadlock detection is rumur's ``stuck`` mode (a state with no enabled rule). Each model
@@ -131,6 +134,64 @@ Found and decided:
 - A trigger decided in the cycle that readiness is written counts an underrun, and one
   cycle later it fires. Both cases are reachable in the model and hold.
 
+Trim sets
+---------
+
+``murphi/trim_sets.m`` follows the trim sets through a sequence of two entries, so entry 1
+is both the middle and the end of a pass. Its processes are the host, which sets and
+clears run, flips TRIM_CONTROL and uploads into a set in two steps (start and reply),
+the configuration snapshot into clk_dp, the sequencer with its stop, the preparation,
+whose trim burst is read in two steps, the trigger and window end, and the clk_dp reset
+with its release. At most two events are prepared or playing, as the banks and delay
+sets allow, and one preparation runs at a time. Run, the request and the position
+reach clk_dp only through the snapshot, and clk_dp holds their reset values from the
+release until the first snapshot. A path has at most two resets.
+
+The rule in the model is the one in ``interface.rst`` ("Trim sets"): entry 0's
+preparation takes the request, every other preparation uses its pass's set, TRIM_STATUS
+is the set of the last window started and is kept through the reset, every start uses
+the kept set, TRIM_STATUS follows the request only on a snapshot taken with run and
+STATUS running low in clk_host, and the host writes a set only when it is neither
+requested nor in TRIM_STATUS, and neither writes nor flips again after a flip until
+TRIM_STATUS follows.
+
+Checks:
+
+- No preparation reads a trim set while the host writes it (an invariant over the two
+  steps of each).
+- Every event of a pass plays the set of the pass's entry 0.
+- Events fire in sequence order.
+- TRIM_STATUS can always reach the request (liveness), and no state is stuck.
+
+Left out: the enable (it travels with the set), the trim contents, the banks, delay sets
+and control frames (the ownership model has them), the window-start notice (counted at
+the fire, as the release waits for it), the clk_host reset, a clk_sdram reset (it
+reaches the sequencer as a clk_dp reset), and the time taken by each step. The host sees
+STATUS running and TRIM_STATUS without delay, and a synchronizer's delay only keeps it
+waiting longer.
+
+Found and decided:
+
+- TRIM_STATUS must be the set of the last window started, not the set taken at entry 0's
+  preparation, which is how the rule was first written (variant 5, 19 steps). Entry 0 of
+  the next pass can be prepared while the last event of the old pass waits for its
+  trigger. A reset then discards both, and the old event is prepared again after the
+  release with the new set, so the pass ends on the other set. The host had also seen
+  TRIM_STATUS change and could write the old set.
+- After the flip the host must not flip again until TRIM_STATUS follows (variant 6). A
+  second flip back makes the request equal TRIM_STATUS again while a prepared pass reads
+  the set of the first flip, and the host writes it.
+- The follow while stopped must be decided in clk_host from run and STATUS running as the
+  host sees them, and carried by the snapshot (variant 8, 19 steps). On clk_dp's own copy
+  of run, a start written while STATUS running still reads 1 can arrive after the
+  sequencer has stopped and followed the request, and the pass goes on in its middle
+  with the other set.
+- Before the first snapshot after a release, clk_dp holds run at 0 and the request at 0.
+  The model lets nothing follow them, which the snapshot rule above already ensures.
+- Whether the first preparation after a start at entry 0 takes the request or uses the
+  kept set makes no difference (variant 7 holds). We keep the simpler rule that entry 0
+  always takes the request, so a start with the sequence stopped takes it too.
+
 Register protocol replay
 ------------------------
 
@@ -207,4 +268,12 @@ replay 4                 cache matched on the number only                       
 replay 5                 no quiet time after a device reset                              request executed twice                                    11
 replay 6                 session is the host nonce only                                  stale request executed                                    11
 replay 7                 session is the device count only                                stale request executed                                    10
+trim_sets 1              first preparation after a start takes the request               event of a pass played from another trim set              14
+trim_sets 2              host writes the requested set                                   no trim set read while the host writes it                 6
+trim_sets 3              host writes the set in TRIM_STATUS                              no trim set read while the host writes it                 6
+trim_sets 4              TRIM_STATUS lost in the clk_dp reset (back to set 0)            no trim set read while the host writes it                 13
+trim_sets 5              TRIM_STATUS taken at entry 0's preparation                      event of a pass played from another trim set              19
+trim_sets 6              host flips again before TRIM_STATUS has followed                no trim set read while the host writes it                 7
+trim_sets 7              first preparation after a start uses the kept set at entry 0    holds
+trim_sets 8              TRIM_STATUS follows on clk_dp's copy of run                     event of a pass played from another trim set              19
 ======================== =============================================================== ========================================================= =====

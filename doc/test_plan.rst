@@ -120,6 +120,42 @@ before its reset bridge (no scenario hit it), and a flash command cut by a clk_h
 the top level. The power-on scenarios start the simulation; a
 reconfiguration in the middle of a run cannot be made without restarting it.
 
+Trim sets
+---------
+
+These cases need the trim set reads of the second release and are not yet in the
+testbench. Each one loads both trim sets with different values and TRIM_BASE, sets
+TRIM_CONTROL to 0x2 (set 0 enabled), uses a short sequence of eight entries, and checks
+every window against the model with the set of its pass (``model/trims.py``), and
+TRIM_STATUS after each step.
+
+=================================== ========================= ==========================================================================================
+Case                                Source                    Stimulus and expected result
+=================================== ========================= ==========================================================================================
+trim_flip_reset_at_pass_end         trim_sets 5               Flip to set 1 during pass 0. A reference loss after entry 0 of pass 1 has been prepared
+                                                              and before the trigger of entry 7 of pass 0. TRIM_STATUS reads 0 until the first window
+                                                              of pass 1 starts. Entry 7 of pass 0 plays set 0, every event of pass 1 plays set 1.
+trim_flip_reset_mid_pass            trim_sets 1, 4, DR-14     Flip to set 1 at entry 3 of pass 0, then a reference loss of 1 ms at entry 5 (and the same
+                                                              with a host dp_reset and with a clk_sdram lock loss). TRIM_STATUS reads 0 through the
+                                                              reset, the pass resumes with set 0, and pass 1 plays set 1.
+trim_flip_during_reset              DR-14                     Flip to set 1 while clk_dp is in reset in mid-pass. The rest of the pass plays set 0, the
+                                                              next pass plays set 1.
+trim_restart_while_running          trim_sets 8               Clear run in mid-pass with a flip pending, and set it again while STATUS running still
+                                                              reads 1, in turn on every cycle until running falls. The pass goes on with its set, and
+                                                              TRIM_STATUS does not change before the next pass.
+trim_stop_start                     Trim sets table           Clear run in mid-pass, wait for STATUS running 0, flip. TRIM_STATUS follows within
+                                                              1 µs. Set run: entry 0 plays the new set.
+trim_upload_flip_upload             trim_sets 2, 3, DR-15     While the sequence runs: upload set 1 (64 KiB over the RGMII host), flip to it, poll until
+                                                              TRIM_STATUS reads 1, upload set 0 again, flip back. Every pass plays one set, and the
+                                                              pass after each flip plays the uploaded data.
+trim_second_flip_refused_by_host    trim_sets 6               Host model check: a host driver that flips twice within one pass is flagged by the
+                                                              testbench's host rule monitor, which also flags a write to the requested set or the set
+                                                              in TRIM_STATUS.
+trim_limits                         Trim sets, DR-10          A sequence whose trims put cal + trim at +2,048 and -2,048 (words 86,015 and 0) fires;
+                                                              one at +2,049 is silent and counted in REJECTS.
+trim_disabled                       Trim sets                 TRIM_CONTROL 0x0: windows equal the first release's, and no trim word is read.
+=================================== ========================= ==========================================================================================
+
 Register protocol
 -----------------
 
