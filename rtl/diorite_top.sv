@@ -175,7 +175,7 @@ module diorite_top #(
   logic [6:0]  cal_addr;
   logic signed [15:0] cal_data;
   logic        window_active;
-  logic        dp_config_valid, dp_run;
+  logic        dp_run;
   logic [10:0] dp_seq_length;
   logic [23:0] dp_law_base, dp_template_base;
   logic [15:0] dp_mux_settle, dp_residual_limit;
@@ -183,8 +183,8 @@ module diorite_top #(
   logic [31:0] dp_resume_event;
   logic [9:0]  dp_resume_index;
   logic [23:5] dp_trim_base;
-  logic        dp_trim_set, dp_trim_enable;
-  logic [1:0]  dp_trim_taken;
+  logic        dp_trim_set, dp_trim_enable, dp_trim_follow;
+  logic [1:0]  dp_trim_status;
   logic cnt_fired, cnt_underrun, cnt_overrun, cnt_reject, cnt_abort;
   logic sdram_init_done;
   logic [7:0] status_async;
@@ -217,10 +217,10 @@ module diorite_top #(
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata,
     .seq_we, .seq_addr, .seq_wdata, .cal_we, .cal_addr, .cal_data,
     .dp_reset_cmd, .monitor_arm, .watchdog_timeout, .watchdog_kick, .host_run,
-    .clk_dp, .rst_dp, .dp_hold(window_active), .dp_config_valid, .dp_run,
+    .clk_dp, .rst_dp, .dp_hold(window_active), .dp_run,
     .dp_seq_length, .dp_law_base, .dp_template_base, .dp_mux_settle, .dp_fir_taps,
     .dp_residual_limit, .dp_resume_event, .dp_resume_index,
-    .dp_trim_base, .dp_trim_set, .dp_trim_enable, .dp_trim_taken,
+    .dp_trim_base, .dp_trim_set, .dp_trim_enable, .dp_trim_follow, .dp_trim_status,
     .cnt_fired, .cnt_underrun, .cnt_overrun, .cnt_reject, .cnt_abort,
     .clk_osc, .rst_osc, .ref_loss_pulse,
     .status_async,
@@ -385,7 +385,7 @@ module diorite_top #(
 
   event_sequencer #(.START_OFFSET(START_OFFSET), .SAMPLE_LATENCY(TIMING_DELAY)) u_sequencer (
     .clk(clk_dp), .rst(rst_dp),
-    .run(dp_run), .config_valid(dp_config_valid),
+    .run(dp_run), .trim_follow(dp_trim_follow),
     .resume_event(dp_resume_event), .resume_index(dp_resume_index),
     .seq_length(dp_seq_length), .law_base(dp_law_base),
     .template_base(dp_template_base), .mux_settle(dp_mux_settle),
@@ -403,7 +403,7 @@ module diorite_top #(
     .ctl_req, .ctl_payload, .ctl_sent,
     .safe_forced(safe_forced_dp),
     .running(sequencer_running),
-    .trim_taken_set(dp_trim_taken[0]), .trim_taken_enable(dp_trim_taken[1]),
+    .trim_status_set(dp_trim_status[0]), .trim_status_enable(dp_trim_status[1]),
     .cnt_fired, .cnt_underrun, .cnt_overrun, .cnt_reject, .cnt_abort
   );
 

@@ -10,7 +10,7 @@ module event_sequencer
 
   // RUN CONTROL AND CONFIGURATION
   input  logic              run,
-  input  logic              config_valid,
+  input  logic              trim_follow,      // snapshot taken with the sequence stopped
   input  logic [31:0]       resume_event,
   input  logic [9:0]        resume_index,
   input  logic [10:0]       seq_length,
@@ -84,8 +84,8 @@ module event_sequencer
 
   // STATUS AND COUNTER PULSES
   output logic              running,
-  output logic              trim_taken_set,
-  output logic              trim_taken_enable,
+  output logic              trim_status_set,
+  output logic              trim_status_enable,
   output logic              cnt_fired,
   output logic              cnt_underrun,
   output logic              cnt_overrun,
@@ -135,6 +135,8 @@ module event_sequencer
   logic [9:0]        slot_index  [2];
   logic              slot_silent [2];
   logic [63:0]       slot_select [2];
+  logic              slot_trim_set    [2];
+  logic              slot_trim_enable [2];
 
   logic [31:0]       next_prep;
   logic [9:0]        prep_index;
@@ -166,6 +168,8 @@ module event_sequencer
   logic        alloc_slot;
   logic [31:0] alloc_event;
   logic [9:0]  alloc_index;
+  logic        alloc_trim_set;
+  logic        alloc_trim_enable;
 
   always_ff @(posedge clk_host) begin
     if (seq_we) sequence_table[seq_addr] <= seq_wdata;
@@ -218,6 +222,8 @@ module event_sequencer
   logic          fetch_slot;
   logic [11:0]   fetch_law;
   logic [9:0]    fetch_index;
+  logic          fetch_trim_set;
+  logic          fetch_trim_enable;
   logic          law_asked;
   logic          trim_asked;
   logic          trim_due;
@@ -240,7 +246,7 @@ module event_sequencer
   logic [15:0]   slot_word;
 
   assign fetch_busy    = fetch_state != FETCH_IDLE;
-  assign trim_due      = trim_taken_enable && !trim_asked;
+  assign trim_due      = fetch_trim_enable && !trim_asked;
   assign word_taken    = pf_data_valid && words_due != 0;
   assign request_taken = pf_req_valid && pf_req_ready;
   assign fetch_loaded  = fetch_state == FETCH_LOAD && engine_state == ENGINE_DONE && template_word[11];
@@ -266,7 +272,7 @@ module event_sequencer
     end else if ((fetch_state == FETCH_LAW || fetch_state == FETCH_TRIM) && trim_due &&
                  (!pf_req_valid || pf_req_ready)) begin
       pf_req_valid   <= 1'b1;
-      pf_req_addr    <= {trim_base + {8'd0, trim_taken_set, fetch_index}, 5'd0};
+      pf_req_addr    <= {trim_base + {8'd0, fetch_trim_set, fetch_index}, 5'd0};
       pf_req_len     <= 10'(NUM_CHANNELS);
       trim_asked     <= 1'b1;
     end else if ((fetch_state == FETCH_LOAD || fetch_state == FETCH_TRIM) && !trim_due && !template_asked[2] &&
@@ -322,16 +328,19 @@ module event_sequencer
     if (rst) begin
       fetch_state <= FETCH_IDLE;
       fetch_slot  <= 1'b0;
+      fetch_trim_enable <= 1'b0;
     end else begin
       case (fetch_state)
         FETCH_IDLE:
           if (alloc_valid && run_state == RUN_ACTIVE) begin
-            fetch_state <= FETCH_LAW;
-            fetch_slot  <= alloc_slot;
+            fetch_state       <= FETCH_LAW;
+            fetch_slot        <= alloc_slot;
+            fetch_trim_set    <= alloc_trim_set;
+            fetch_trim_enable <= alloc_trim_enable;
           end
         FETCH_LAW:
           if (word_taken && law_word == 6'(LAW_WORDS - 1)) begin
-            if (trim_taken_enable) fetch_state <= FETCH_TRIM;
+            if (fetch_trim_enable) fetch_state <= FETCH_TRIM;
             else                   fetch_state <= FETCH_LOAD;
           end
         FETCH_TRIM:
@@ -376,7 +385,7 @@ module event_sequencer
   assign gain_word       = gain_words[ap_count[4:1]];
   assign slot_word       = record_slots[ap_count[4:3]];
   assign eng_set         = fetch_slot;
-  assign eng_trim_enable = trim_taken_enable;
+  assign eng_trim_enable = fetch_trim_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -592,6 +601,8 @@ module event_sequencer
             slot_owner[s] <= alloc_event;
             slot_law[s]   <= table_law;
             slot_index[s] <= alloc_index;
+            slot_trim_set[s]    <= alloc_trim_set;
+            slot_trim_enable[s] <= alloc_trim_enable;
           end
         SLOT_PREP:
           if (fetch_loaded && fetch_slot == 1'(s)) slot_state[s] <= SLOT_LOADED;
@@ -651,38 +662,40 @@ module event_sequencer
     end
   end
 
-  // TRIM SET
-  // The taken set and enable stay out of the clk_dp reset, like the sequence position
-  // in clk_host, so a pass resumed after a reset keeps its set. hold_taken makes the
-  // first preparation after a reset or after a stop use them even at entry 0. Following
-  // the request waits for a valid configuration copy, because the copy reads run as 0
-  // after a reset.
-  logic hold_taken;
+  // TRIM SETS
+  // Both sets stay out of the clk_dp reset. Every start prepares from the set of the last
+  // window started, because a reset can discard entry 0 of the next pass together with the
+  // last event of the old one, and that event must be prepared again on the old set.
+  logic pass_trim_set, pass_trim_enable;   // set of the pass being prepared
 
   initial begin
-    trim_taken_set    = 1'b0;
-    trim_taken_enable = 1'b0;
-    hold_taken        = 1'b0;
+    pass_trim_set      = 1'b0;
+    pass_trim_enable   = 1'b0;
+    trim_status_set    = 1'b0;
+    trim_status_enable = 1'b0;
   end
 
+  assign alloc_trim_set    = alloc_index == '0 ? trim_set_request    : pass_trim_set;
+  assign alloc_trim_enable = alloc_index == '0 ? trim_enable_request : pass_trim_enable;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_taken <= 1'b1;
-    end else begin
-      if (alloc_valid && run_state == RUN_ACTIVE) begin
-        if (alloc_index == '0 && !hold_taken) begin
-          trim_taken_set    <= trim_set_request;
-          trim_taken_enable <= trim_enable_request;
-        end
-        hold_taken <= 1'b0;
+    if (!rst) begin
+      if (run_state == RUN_IDLE && run) begin
+        pass_trim_set    <= trim_status_set;
+        pass_trim_enable <= trim_status_enable;
+      end else if (alloc_valid && run_state == RUN_ACTIVE) begin
+        pass_trim_set    <= alloc_trim_set;
+        pass_trim_enable <= alloc_trim_enable;
       end
 
-      if (run_state == RUN_ACTIVE && !run) hold_taken <= 1'b1;
-
-      if (run_state == RUN_IDLE && !run && config_valid) begin
-        trim_taken_set    <= trim_set_request;
-        trim_taken_enable <= trim_enable_request;
-        hold_taken        <= 1'b0;
+      // The follow also waits for RUN_IDLE, because STATUS running reaches clk_host late
+      // and reads 0 for a few cycles after a start and after a clk_host reset.
+      if (decide_valid) begin
+        trim_status_set    <= slot_trim_set[decide_slot];
+        trim_status_enable <= slot_trim_enable[decide_slot];
+      end else if (run_state == RUN_IDLE && trim_follow) begin
+        trim_status_set    <= trim_set_request;
+        trim_status_enable <= trim_enable_request;
       end
     end
   end

@@ -33,7 +33,6 @@ module host_regs #(
   input  logic              clk_dp,
   input  logic              rst_dp,
   input  logic              dp_hold,          // no update while high (a window is playing)
-  output logic              dp_config_valid,
   output logic              dp_run,
   output logic [10:0]       dp_seq_length,
   output logic [23:0]       dp_law_base,
@@ -46,7 +45,8 @@ module host_regs #(
   output logic [23:5]       dp_trim_base,
   output logic              dp_trim_set,
   output logic              dp_trim_enable,
-  input  logic [1:0]        dp_trim_taken,    // bit 0 set, bit 1 enable
+  output logic              dp_trim_follow,   // one-cycle pulse
+  input  logic [1:0]        dp_trim_status,   // bit 0 set, bit 1 enable
 
   // COUNTER EVENTS, CLK_DP AND CLK_OSC PULSES
   input  logic              cnt_fired,
@@ -166,13 +166,10 @@ module host_regs #(
   wire  [15:0] write_word = {write_addr_q, 2'b00};
   wire         write_now  = write_q && !rst_host;
 
-  logic run_start_q;
-
   always_ff @(posedge clk_host) begin
     write_q      <= access_write;   // access_write is low in reset
     write_addr_q <= reg_addr[15:2];
     write_data_q <= reg_wdata;
-    run_start_q  <= access_write && request_word == 16'h0008 && reg_wdata[0] && !run;
   end
 
   // WRITE STROBES
@@ -231,7 +228,10 @@ module host_regs #(
     end
   end
 
-  assign run_start     = run_start_q && !rst_host;
+  // A start counts only while STATUS running reads 0, and it is decided in the cycle that
+  // sets run, from the same status bit as the snapshot's stopped flag. A start written while
+  // running still reads 1 keeps the counters and the position, so the pass goes on.
+  assign run_start     = write_control && strobe_data[0] && !run && !status[0] && !rst_host;
   assign host_run      = run;
   // The command pulses leave from registers, because the units they reach (the
   // reset control, the monitor and the watchdog) sit far from the register file.
@@ -286,8 +286,8 @@ module host_regs #(
   // TRIM_STATUS
   // Each bit has its own synchronizer. The pair changes at most once a pass, and a read
   // that catches one bit before the other never equals a request that was not taken.
-  sync_bit u_trim_set_sync    (.clk(clk_host), .rst(rst_host), .d(dp_trim_taken[0]), .q(trim_status[0]));
-  sync_bit u_trim_enable_sync (.clk(clk_host), .rst(rst_host), .d(dp_trim_taken[1]), .q(trim_status[1]));
+  sync_bit u_trim_set_sync    (.clk(clk_host), .rst(rst_host), .d(dp_trim_status[0]), .q(trim_status[0]));
+  sync_bit u_trim_enable_sync (.clk(clk_host), .rst(rst_host), .d(dp_trim_status[1]), .q(trim_status[1]));
 
   // COUNTERS
   // The toggles of pulse_sync are never reset, so the fire notice is kept out of
@@ -420,11 +420,13 @@ module host_regs #(
   // answers with a toggle, and clk_dp captures snapshot only after the answer has
   // passed its synchronizer. snapshot is therefore stable for at least two clk_dp
   // cycles before it is sampled, which bounds the routed delay of these paths.
-  localparam int SNAP_W = 1 + 11 + 24 + 24 + 16 + 54 + 16 + 32 + 10 + 19 + 2;
+  localparam int SNAP_W = 1 + 11 + 24 + 24 + 16 + 54 + 16 + 32 + 10 + 19 + 3;
 
   logic [SNAP_W-1:0] snapshot;
   logic request_dp, request_host, acknowledge_host, acknowledge_dp, acknowledge_seen;
   logic request_host_seen;
+  logic dp_config_valid;
+  logic stopped_copy;
 
   // The clk_host side of the handshake takes no reset, as in pulse_sync. A reset that cleared
   // acknowledge_host would answer a request with a copy made before the reset, and one that
@@ -441,7 +443,8 @@ module host_regs #(
     if (!rst_host && request_host != request_host_seen) begin
       request_host_seen <= request_host;
       snapshot          <= {run, seq_length, law_base, template_base, mux_settle, fir_taps, residual_limit,
-                            counters[0], sequence_position, trim_base, trim_enable, trim_set};
+                            counters[0], sequence_position, trim_base, trim_enable, trim_set,
+                            !run && !status[0]};
       acknowledge_host  <= ~acknowledge_host;
     end
   end
@@ -469,19 +472,28 @@ module host_regs #(
       dp_trim_base      <= '0;
       dp_trim_enable    <= 1'b0;
       dp_trim_set       <= 1'b0;
+      stopped_copy      <= 1'b0;
     end else if (acknowledge_dp != acknowledge_seen) begin
       acknowledge_seen <= acknowledge_dp;
       if (!dp_hold || !dp_config_valid) begin
         {dp_run_copy, dp_seq_length, dp_law_base, dp_template_base, dp_mux_settle, dp_fir_taps,
          dp_residual_limit, dp_resume_event, dp_resume_index, dp_trim_base, dp_trim_enable,
-         dp_trim_set} <= snapshot;
+         dp_trim_set, stopped_copy} <= snapshot;
         dp_config_valid <= 1'b1;
+      end else begin
+        stopped_copy <= 1'b0;
       end
       request_dp <= ~request_dp;
-    end else if (request_dp == acknowledge_seen && !dp_config_valid) begin
-      request_dp <= ~request_dp;
+    end else begin
+      stopped_copy <= 1'b0;
+      if (request_dp == acknowledge_seen && !dp_config_valid) request_dp <= ~request_dp;
     end
   end
+
+  // TRIM_STATUS follows the request only on a snapshot that clk_host took with run at 0 and
+  // STATUS running read as 0. clk_dp's own copy of run can read 0 after a start that was
+  // written while running still read 1, and the pass would then go on with the other set.
+  assign dp_trim_follow = stopped_copy;
 
   assign dp_run = dp_run_copy && dp_config_valid;
 

@@ -63,7 +63,7 @@ module tb_monitor;
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata,
     .seq_we(), .seq_addr(), .seq_wdata(), .cal_we(), .cal_addr(), .cal_data(),
     .dp_reset_cmd(), .monitor_arm, .watchdog_timeout(), .watchdog_kick(), .host_run(),
-    .clk_dp, .rst_dp, .dp_hold(1'b0), .dp_config_valid(), .dp_run(),
+    .clk_dp, .rst_dp, .dp_hold(1'b0), .dp_run(),
     .dp_seq_length(), .dp_law_base(), .dp_template_base(), .dp_mux_settle(), .dp_fir_taps(),
     .dp_residual_limit(), .dp_resume_event(), .dp_resume_index(),
     .cnt_fired(1'b0), .cnt_underrun(1'b0), .cnt_overrun(1'b0), .cnt_reject(1'b0), .cnt_abort(1'b0),

@@ -32,11 +32,13 @@ if [ "${1:-}" = "--plant" ]; then
     reject_at_prepare)    edit="s/cnt_reject <= decide_valid \&\& slot_silent\[decide_slot\];/cnt_reject <= engine_state == ENGINE_WAIT \&\& eng_done \&\& eng_reject_reasons != 0;/" ;;
     request_kept)         edit="/if (rst) begin/{n;s/pf_req_valid   <= 1'b0;/pf_req_valid   <= pf_req_valid;/}" ;;
     underrun_early)       edit="s/cnt_underrun <= run_state == RUN_ACTIVE \&\& trigger_edge/cnt_underrun <= trigger_edge/" ;;
-    trim_any_entry)       edit="s/if (alloc_index == '0 \&\& !hold_taken) begin/if (!hold_taken) begin/" ;;
-    trim_reset_forgets)   edit="/if (rst) begin/{n;s/hold_taken <= 1'b1;/hold_taken <= 1'b0;/}" ;;
-    trim_stop_forgets)    edit="s/if (run_state == RUN_ACTIVE \&\& !run) hold_taken <= 1'b1;/if (1'b0) hold_taken <= 1'b1;/" ;;
-    trim_follow_early)    edit="s/if (run_state == RUN_IDLE \&\& !run \&\& config_valid) begin/if (run_state == RUN_IDLE \&\& !run) begin/" ;;
-    trim_set_zero)        edit="s/{8'd0, trim_taken_set, fetch_index}/{8'd0, 1'b0, fetch_index}/" ;;
+    trim_any_entry)       edit="s/assign alloc_trim_set    = alloc_index == '0 ? trim_set_request    : pass_trim_set;/assign alloc_trim_set    = trim_set_request;/" ;;
+    trim_status_lost)     edit="/^    if (!rst) begin\$/{N;s/^    if (!rst) begin\n      if (run_state == RUN_IDLE \&\& run) begin/    if (rst) trim_status_set <= 1'b0; else begin\n      if (run_state == RUN_IDLE \&\& run) begin/}" ;;
+    trim_start_request)   edit="s/pass_trim_set    <= trim_status_set;/pass_trim_set    <= trim_set_request;/" ;;
+    trim_start_pass_set)  edit="s/pass_trim_set    <= trim_status_set;/pass_trim_set    <= pass_trim_set;/" ;;
+    trim_status_at_prep)  edit="s/trim_status_set    <= slot_trim_set\[decide_slot\];/trim_status_set    <= pass_trim_set;/" ;;
+    trim_follow_run_copy) edit="s/end else if (run_state == RUN_IDLE \&\& trim_follow) begin/end else if (run_state == RUN_IDLE \&\& !run) begin/" ;;
+    trim_set_zero)        edit="s/{8'd0, fetch_trim_set, fetch_index}/{8'd0, 1'b0, fetch_index}/" ;;
     trim_start_early)     edit="s/if (!eng_busy \&\& fetch_state == FETCH_LOAD) begin/if (!eng_busy) begin/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
@@ -78,7 +80,8 @@ declare -A scenarios=(
                force_during_control_resends reject_costs_one_event seq_reset_in_window reset_mid_stream_clean_restart
                seq_reset_in_issue_stages seq_stop_and_restart seq_reset_then_restart ownership_reject_then_reset
                ownership_reset_during_cancel ownership_reset_trigger_counts trim_burst_address_full_rate
-               trim_set_taken_at_entry_0 trim_kept_across_reset trim_entry_0_after_reset trim_restart_mid_pass
+               trim_set_taken_at_entry_0 trim_kept_across_reset trim_reset_after_entry_0_prepared
+               trim_entry_0_after_reset trim_restart_mid_pass trim_follow_only_stopped_snapshot
                trim_follows_request_stopped trim_disabled_no_burst"
   [xcheck]="seq_xcheck_icarus"
 )

@@ -30,7 +30,8 @@ module tb_sequencer;
   logic [15:0] mux_settle = 16'd100;
   logic [23:5] trim_base = TRIM_BASE[23:5];
   logic trim_set_request = 0, trim_enable_request = 0;
-  logic trim_taken_set, trim_taken_enable;
+  logic trim_status_set, trim_status_enable;
+  logic trim_follow = 0;
   localparam int SYNC_ALLOWANCE = 2;   // settling runs on past mux_settle by the force synchronizer's depth
   logic seq_we = 0; logic [9:0] seq_addr = 0; logic [11:0] seq_wdata = 0;
   logic trigger_q = 0;
@@ -91,7 +92,8 @@ module tb_sequencer;
                       "seq_reset_then_restart", "reject_costs_one_event", "ownership_reject_then_reset",
                       "ownership_reset_during_cancel", "ownership_reset_trigger_counts",
                       "trim_burst_address_full_rate", "trim_set_taken_at_entry_0", "trim_kept_across_reset",
-                      "trim_entry_0_after_reset", "trim_restart_mid_pass", "trim_follows_request_stopped",
+                      "trim_reset_after_entry_0_prepared", "trim_entry_0_after_reset", "trim_restart_mid_pass",
+                      "trim_follow_only_stopped_snapshot", "trim_follows_request_stopped",
                       "trim_disabled_no_burst"};
   int errors_of [string];
   bit ran [string];
@@ -262,11 +264,12 @@ module tb_sequencer;
   logic [15:0] trim_seen [32];
   int trim_writes = 0;
   // One entry per engine start: sequence entry, trim enable and set (-1 without trims)
-  typedef struct { int entry; bit enable; int set; int t; } preparation_t;
+  typedef struct { int entry; bit enable; int set; int t; int event_number; } preparation_t;
   preparation_t preparations [$];
   logic [7:0]  ap_g [32];
   logic [1:0]  ap_s [32];
   int set_law [2] = '{-1, -1};   // -1 unknown, -2 being written
+  int trim_of_event [int];        // set of each event's last preparation, -1 with the trims disabled
 
   always @(posedge clk) begin
     eng_done <= 1'b0;
@@ -310,6 +313,7 @@ module tb_sequencer;
           preparation.enable = eng_trim_enable;
           preparation.set = -1;
           preparation.t = cyc;
+          preparation.event_number = dut.slot_owner[eng_set];
           if (eng_trim_enable) begin
             check(trim_written == '1 && trim_writes == 32, $sformatf("engine started after %0d trim words", trim_writes));
             preparation.set = trim_seen[0][15];
@@ -322,6 +326,7 @@ module tb_sequencer;
             check(trim_writes == 0, $sformatf("%0d trim words written with the trims disabled", trim_writes));
           end
           preparations.push_back(preparation);
+          trim_of_event[preparation.event_number] = preparation.enable ? preparation.set : -1;
         end
         trim_written = '0; trim_writes = 0;
         eng_busy <= 1'b1; eng_left = engine_cycles; eng_law = law; eng_cur_set = eng_set;
@@ -355,20 +360,29 @@ module tb_sequencer;
   // HOST EMULATION: RUN, CONFIGURATION COPY
   // ================================================================
 
+  // Run reaches the sequencer only through snapshots, one every config_period cycles, and
+  // the first one config_delay cycles after a reset. The stopped flag is computed as
+  // host_regs does, from run and from running as clk_host sees it three cycles late.
   bit host_run = 0;
-  bit config_valid = 0;
-  int config_delay = 8, config_left = 0;
+  bit config_valid = 0, run_copy = 0;
+  int config_delay = 8, config_period = 6, config_left = 0;
+  logic [2:0] running_host = '0;
   int n_fired = 0, n_underrun = 0, n_overrun = 0, n_reject = 0, n_abort = 0;
 
-  assign run = host_run && config_valid;
+  assign run = run_copy && config_valid;
   assign resume_event = host_fired;
   assign resume_index = 10'(host_position);
 
   always @(posedge clk) begin
+    running_host <= {running_host[1:0], running};
+    trim_follow  <= 1'b0;
     if (rst) begin
-      config_valid <= 0; config_left = config_delay;
+      config_valid <= 0; run_copy <= 0; config_left = config_delay;
     end else if (config_left > 0) config_left--;
-    else config_valid <= 1;
+    else begin
+      config_valid <= 1; run_copy <= host_run; config_left = config_period;
+      trim_follow  <= !host_run && !running_host[2];
+    end
   end
 
   task automatic write_seq(int index, int law);
@@ -378,7 +392,7 @@ module tb_sequencer;
   endtask
 
   task automatic start_run();
-    host_fired = 0; host_position = 0;
+    host_fired = 0; host_position = 0; pass_trim = -2;
     n_fired = 0; n_underrun = 0; n_overrun = 0; n_reject = 0; n_abort = 0;
     host_run = 1;
   endtask
@@ -654,6 +668,39 @@ module tb_sequencer;
         prev_state[s] = dut.slot_state[s];
       end
       underrun_d = cnt_underrun; overrun_d = cnt_overrun;
+    end
+  end
+
+  // TRIM SET OF EVERY WINDOW
+  // Every event of a pass plays the set of the pass's entry 0, and TRIM_STATUS shows the set
+  // of the last window started from the cycle after its fire.
+  int pass_trim = -2;          // -2 until an entry 0 fires
+  int status_due = -3;         // -3 when no check is due
+  int pass_breaks = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      status_due = -3;
+    end else begin
+      if (status_due != -3)
+        check(trim_status_enable == (status_due >= 0) && (status_due < 0 || trim_status_set == 1'(status_due)),
+              $sformatf("TRIM_STATUS enable %0d set %0d after a window of set %0d", trim_status_enable,
+                        trim_status_set, status_due));
+      status_due = -3;
+      if (dut.decide_valid) begin
+        int event_number, entry, set;
+        event_number = dut.slot_owner[dut.decide_slot];
+        entry = dut.slot_index[dut.decide_slot];
+        set = trim_of_event.exists(event_number) ? trim_of_event[event_number] : -2;
+        check(set != -2, $sformatf("event %0d fired without a recorded preparation", event_number));
+        if (entry == 0) pass_trim = set;
+        else if (pass_trim != -2 && set != pass_trim) begin
+          pass_breaks++;
+          fail($sformatf("event %0d of entry %0d played set %0d in a pass of set %0d", event_number, entry,
+                         set, pass_trim));
+        end
+        status_due = set;
+      end
     end
   end
 
@@ -969,36 +1016,50 @@ module tb_sequencer;
     end
   endtask
 
+  task automatic wait_preparation_of_entry(int entry, int limit = 20000);
+    int t = 0, known;
+    known = preparations.size();
+    while (t < limit) begin
+      for (int k = known; k < preparations.size(); k++) if (preparations[k].entry == entry) return;
+      step(); t++;
+    end
+    fail($sformatf("no preparation of entry %0d", entry));
+  endtask
+
+  task automatic wait_copies(int copies);
+    wait_cycles(copies * (config_period + 1) + 1);
+  endtask
+
   task automatic run_trim_sets();
     int first, bursts, flip_at;
 
-    // Follow the request while stopped, and not during a reset or before the copy is back
+    // Follow the request while stopped, and not during a reset or before the first snapshot
     begin_scenario("trim_follows_request_stopped");
     stop_run();
     seq_length = 11'd7;
     for (int i = 0; i < 7; i++) write_seq(i, i == 3 ? REJECT_LAW : (3 * i + 1) % NUM_LAWS);
     trim_enable_request = 1; trim_set_request = 1;
-    wait_cycles(3);
-    check(trim_taken_enable && trim_taken_set, "taken set does not follow the request while stopped");
+    wait_copies(2);
+    check(trim_status_enable && trim_status_set, "TRIM_STATUS does not follow the request while stopped");
     rst = 1;
     wait_cycles(5);
     trim_set_request = 0;
     wait_cycles(20);
-    check(trim_taken_set == 1, "taken set followed the request during a reset");
+    check(trim_status_set == 1, "TRIM_STATUS followed the request during a reset");
     rst = 0;
     wait_cycles(config_delay);
-    check(trim_taken_set == 1, "taken set followed the request before the configuration copy");
-    wait_cycles(4);
-    check(trim_taken_set == 0 && trim_taken_enable, "taken set does not follow the request after the reset");
+    check(trim_status_set == 1, "TRIM_STATUS followed the request before the first snapshot");
+    wait_copies(1);
+    check(trim_status_set == 0 && trim_status_enable, "TRIM_STATUS does not follow the request after the reset");
     trim_set_request = 1;
-    wait_cycles(3);
-    check(trim_taken_set == 1, "taken set does not follow a second request");
+    wait_copies(2);
+    check(trim_status_set == 1, "TRIM_STATUS does not follow a second request");
 
     // Two passes at full rate on set 1, one burst per preparation at its entry's address
     begin_scenario("trim_burst_address_full_rate");
     first = preparations.size(); bursts = trim_bursts;
     start_run();
-    wait_cycles(10);
+    wait_cycles(20);
     for (int k = 0; k < 14; k++) trigger_in(PERIOD * (k + 1));
     wait_cycles(PERIOD * 15);
     expect_counts("trims at full rate", 14, 0, 0);
@@ -1014,74 +1075,129 @@ module tb_sequencer;
       check(preparations[k].enable && preparations[k].set == 1,
             $sformatf("preparation of entry %0d on set %0d", preparations[k].entry, preparations[k].set));
 
-    // A flip in mid-pass is taken by the next preparation of entry 0
+    // A flip in mid-pass is taken by the next preparation of entry 0, and TRIM_STATUS
+    // follows only when that event's window starts
     begin_scenario("trim_set_taken_at_entry_0");
     fire_until_position(3);
     flip_at = preparations.size();
     trim_set_request = 0;
+    fire_until_position(6);
+    wait_preparation_of_entry(0);
+    wait_cycles(20);
+    check(trim_status_set == 1, "TRIM_STATUS followed at the preparation of entry 0");
     fire_until_position(2);
     expect_sets("flip at entry 3", flip_at, flip_at, 1, 0);
-    check(trim_taken_set == 0, "TRIM_STATUS set not taken at entry 0");
+    check(trim_status_set == 0, "TRIM_STATUS does not follow the window of entry 0");
 
-    // A reset in mid-pass keeps the taken set, and a flip before it waits for entry 0
+    // A reset in mid-pass after a flip keeps the pass on its set until entry 0
     begin_scenario("trim_kept_across_reset");
     fire_until_position(4);
     trim_set_request = 1;
     wait_cycles(100);
     flip_at = preparations.size();
     do_reset(40);
-    check(trim_taken_set == 0, "taken set lost in the reset");
+    check(trim_status_set == 0, "TRIM_STATUS lost in the reset");
     fire_until_position(3);
-    expect_sets("flip then reset at entry 4", flip_at, flip_at + 1, 0, 1);
+    expect_sets("flip then reset at entry 4", flip_at, flip_at, 0, 1);
     check(preparations[flip_at].entry == 4, $sformatf("first preparation after the reset is entry %0d",
                                                       preparations[flip_at].entry));
 
-    // Entry 0 prepared again after a reset with a flip during the reset uses the taken set
+    // A reset after entry 0 of the next pass is prepared but before the old pass's last
+    // event fires. That event is prepared again on the old set, entry 0 on the new one.
+    begin_scenario("trim_reset_after_entry_0_prepared");
+    trim_set_request = 0;
+    fire_until_position(5);
+    fire_next();
+    wait_window_closed();
+    check(host_position == 6, "not at the last entry of the pass");
+    wait_preparation_of_entry(0);
+    flip_at = preparations.size();
+    check(preparations[flip_at - 1].set == 0, "entry 0 not prepared on the new set before the reset");
+    check(trim_status_set == 1, "TRIM_STATUS moved before entry 0's window");
+    do_reset(40);
+    check(trim_status_set == 1, "TRIM_STATUS not kept through the reset");
+    fire_until_position(1);
+    check(preparations[flip_at].entry == 6, $sformatf("first preparation after the reset is entry %0d",
+                                                      preparations[flip_at].entry));
+    expect_sets("reset between entry 0 and entry 6", flip_at, flip_at, 1, 0);
+    check(trim_status_set == 0, "TRIM_STATUS does not follow entry 0's window");
+
+    // A flip during a reset: a mid-pass resume keeps the pass's set, and entry 0 takes the
+    // request, even as the first preparation after the release
     begin_scenario("trim_entry_0_after_reset");
+    fire_until_position(3);
+    rst = 1;
+    wait_cycles(20);
+    trim_set_request = 1;
+    wait_cycles(20);
+    rst = 0;
+    flip_at = preparations.size();
+    fire_until_position(1);
+    check(preparations[flip_at].entry == 3, "first preparation after the reset is not entry 3");
+    expect_sets("flip during a reset at entry 3", flip_at, flip_at, 0, 1);
     fire_until_position(0);
     wait_ready(host_fired);
-    flip_at = preparations.size();
-    check(preparations[flip_at - 1].entry == 0 && preparations[flip_at - 1].set == 1, "entry 0 not prepared on set 1");
+    check(preparations[preparations.size() - 1].entry == 0 && preparations[preparations.size() - 1].set == 1,
+          "entry 0 not prepared on set 1");
     rst = 1;
     wait_cycles(20);
     trim_set_request = 0;
     wait_cycles(20);
     rst = 0;
-    fire_until_position(1);
-    fire_until_position(0);
+    flip_at = preparations.size();
     fire_until_position(1);
     check(preparations[flip_at].entry == 0, "first preparation after the reset is not entry 0");
-    expect_sets("flip during a reset before entry 0", flip_at, flip_at + 1, 1, 0);
+    expect_sets("flip during a reset before entry 0", flip_at, flip_at, 1, 0);
 
-    // A start while the sequencer is still stopping continues the pass on the taken set
+    // A start written while running still reads 1 continues the pass on its set, and
+    // TRIM_STATUS does not follow in between
     begin_scenario("trim_restart_mid_pass");
-    fire_until_position(6);
+    fire_until_position(3);
     fire_next();
     wait_cycles(200);
     flip_at = preparations.size();
     host_run = 0;
-    wait_cycles(10);
+    wait_copies(2);
     check(running, "sequencer stopped before its window ended");
     trim_set_request = 1;
     wait_cycles(10);
     host_run = 1;
     wait_window_closed();
+    check(trim_status_set == 0, "TRIM_STATUS followed across a continuing start");
     fire_until_position(1);
-    fire_until_position(0);
-    fire_until_position(1);
-    check(preparations[flip_at].entry == 0, $sformatf("first preparation after the restart is entry %0d",
+    check(preparations[flip_at].entry == 4, $sformatf("first preparation after the restart is entry %0d",
                                                       preparations[flip_at].entry));
-    expect_sets("restart in mid-pass before entry 0", flip_at, flip_at + 1, 0, 1);
+    expect_sets("continuing start at entry 4", flip_at, flip_at, 0, 1);
+
+    // The continuing start reaches clk_dp after the sequencer has stopped, so clk_dp's own
+    // copy of run reads 0 while it is idle. Only the stopped snapshot may move TRIM_STATUS.
+    begin_scenario("trim_follow_only_stopped_snapshot");
+    fire_until_position(3);
+    trim_set_request = 0;
+    fire_next();
+    wait_cycles(200);
+    flip_at = preparations.size();
+    host_run = 0;
+    while (dut.run_state != 0) step();
+    host_run = 1;
+    check(running_host[2], "clk_host already reads the sequencer as stopped");
+    wait_copies(2);
+    check(trim_status_set == 1, "TRIM_STATUS followed while the host had started again");
+    fire_until_position(1);
+    check(preparations[flip_at].entry == 4, $sformatf("first preparation after the start is entry %0d",
+                                                      preparations[flip_at].entry));
+    expect_sets("start while stopping at entry 4", flip_at, flip_at, 1, 0);
+    check(pass_breaks == 0, $sformatf("%0d windows played another set than their pass", pass_breaks));
 
     // With the enable clear no trim word is read
     begin_scenario("trim_disabled_no_burst");
     stop_run();
     trim_enable_request = 0;
-    wait_cycles(3);
-    check(!trim_taken_enable, "taken enable does not follow the request");
+    wait_copies(2);
+    check(!trim_status_enable, "TRIM_STATUS enable does not follow the request");
     first = preparations.size(); bursts = trim_bursts;
     start_run();
-    wait_cycles(10);
+    wait_cycles(20);
     for (int k = 0; k < 9; k++) trigger_in(PERIOD * (k + 1));
     wait_cycles(PERIOD * 10);
     expect_counts("trims disabled", 9, 0, 0);

@@ -11,14 +11,14 @@ module tb_xcheck;
 
   logic frame_align, pf_req_valid, eng_start, ap_we, tw_en, window_active, window_enable, ctl_req, running;
   logic cnt_fired, cnt_underrun, cnt_overrun, cnt_reject, cnt_abort, event_set, sample_phase, eng_set;
-  logic trim_we, eng_trim_enable, trim_taken_set, trim_taken_enable;
+  logic trim_we, eng_trim_enable, trim_status_set, trim_status_enable;
   logic [10:0] sample_index;
   logic [23:0] pf_req_addr;
   logic [9:0] pf_req_len;
   logic [3:0][79:0] ctl_payload;
 
   event_sequencer #(.START_OFFSET(41)) dut (
-    .clk(clk), .rst(rst), .run(run), .config_valid(1'b1), .resume_event(32'd0), .resume_index(10'd0),
+    .clk(clk), .rst(rst), .run(run), .trim_follow(1'b0), .resume_event(32'd0), .resume_index(10'd0),
     .seq_length(11'd1), .law_base(24'h000800), .template_base(24'h040000), .mux_settle(16'd10),
     .trim_base(19'h00100), .trim_set_request(1'b1), .trim_enable_request(1'b1),
     .clk_host(clk_host), .seq_we(seq_we), .seq_addr(10'd0), .seq_wdata(12'd3),
@@ -33,7 +33,7 @@ module tb_xcheck;
     .sample_phase(sample_phase), .window_active(window_active), .sample_index(sample_index),
     .event_set(event_set), .window_enable(window_enable),
     .ctl_req(ctl_req), .ctl_payload(ctl_payload), .ctl_sent(ctl_sent), .safe_forced(1'b0), .running(running),
-    .trim_taken_set(trim_taken_set), .trim_taken_enable(trim_taken_enable),
+    .trim_status_set(trim_status_set), .trim_status_enable(trim_status_enable),
     .cnt_fired(cnt_fired), .cnt_underrun(cnt_underrun), .cnt_overrun(cnt_overrun),
     .cnt_reject(cnt_reject), .cnt_abort(cnt_abort));
 
@@ -78,8 +78,8 @@ module tb_xcheck;
   integer errors = 0, cycles = 0, fired = 0;
   wire [25:0] controls = {frame_align, pf_req_valid, eng_start, ap_we, tw_en, window_active, window_enable, ctl_req,
                           running, cnt_fired, cnt_underrun, cnt_overrun, cnt_reject, cnt_abort, event_set,
-                          sample_phase, eng_set, sample_index[10:6], trim_we, eng_trim_enable, trim_taken_set,
-                          trim_taken_enable};
+                          sample_phase, eng_set, sample_index[10:6], trim_we, eng_trim_enable, trim_status_set,
+                          trim_status_enable};
   // Icarus 13 returns 1 from $isunknown on a concatenation of these ports even when every bit is
   // known, so each bus is tested on its own.
   always @(posedge clk) if (!rst) begin
