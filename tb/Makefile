@@ -109,6 +109,30 @@ $(BUILD)/results/trigger_planted.result: $(BUILD)/attempt/$(TOP_BIN)
 	@cd $(ROOT) && $(RUN) $@ "fail:cycles after the last trigger capture, expected 64" $(BUILD)/$(TOP_BIN) \
 	  +verilator+quiet +test=trigger_launch_ends +delayg_tap_ps=50
 
+# TRIM SETS
+# The trim scenarios put each event together from windows that the model writes for every
+# sequence entry and trim state. A set that can't be written leaves those scenarios without
+# a result, which counts as a failure.
+TRIM_CASES := $(BUILD)/cases/top_trim/meta.hex
+
+$(TRIM_CASES): $(wildcard $(ROOT)/model/*.py)
+	@mkdir -p $(dir $@)
+	cd $(ROOT) && python3 -m model.gen_trim_cases --output $(dir $@) >$(BUILD)/trim_cases.log 2>&1 \
+	  || (rm -f $@; tail -n 20 $(BUILD)/trim_cases.log; false)
+
+$(BUILD)/results/top_trim_%.result: $(BUILD)/attempt/$(TOP_BIN) $(TRIM_CASES)
+	@cd $(ROOT) && $(RUN) $@ pass $(BUILD)/$(TOP_BIN) +verilator+quiet +test=trim_$* +trim_cases=$(dir $(TRIM_CASES))
+
+# the trim-disabled run with the enable set must fail on the windows that the trims move
+$(BUILD)/results/trim_enable_planted.result: $(BUILD)/attempt/$(TOP_BIN)
+	@cd $(ROOT) && $(RUN) $@ "fail:frames differ" $(BUILD)/$(TOP_BIN) +verilator+quiet \
+	  +test=trim_disabled_first_release +trim_enable_planted
+
+# the reset scenario expecting the request after each release, as before DR-14, must fail
+$(BUILD)/results/trim_request_planted.result: $(BUILD)/attempt/$(TOP_BIN) $(TRIM_CASES)
+	@cd $(ROOT) && $(RUN) $@ "fail:frames differ" $(BUILD)/$(TOP_BIN) +verilator+quiet \
+	  +test=trim_reset_mid_pass +trim_request_planted +trim_cases=$(dir $(TRIM_CASES))
+
 # the unit scenarios against a reference with one value changed must fail on that value
 WRONG_TESTS         := mdio encoders monitor
 WRONG_MARK_mdio     := PHY register 2 reads
@@ -149,7 +173,7 @@ UNIT_RESULTS  := engine pair pair_planted
 MODEL_RESULTS := decoder decoder_corrupt sdram $(addprefix sdram_,$(SDRAM_PLANTS))
 TOP_RESULTS   := $(addprefix top_,$(TOP_TESTS)) rewrite_planted trigger_planted top_flash_planted \
                  ethernet_planted $(addprefix wrong_,$(WRONG_TESTS)) reset_open_port_planted \
-                 reset_no_hold_planted safe_time_planted
+                 reset_no_hold_planted safe_time_planted trim_enable_planted trim_request_planted
 
 engine:  ; @rm -rf $(BUILD)/results/engine.result $(BUILD)/attempt; $(MAKE) --no-print-directory $(BUILD)/results/engine.result
 pair:    ; @rm -rf $(BUILD)/results/pair*.result $(BUILD)/attempt; $(MAKE) --no-print-directory $(BUILD)/results/pair.result $(BUILD)/results/pair_planted.result

@@ -462,6 +462,7 @@ module tb_top;
   `include "ownership.svh"
   `include "ethernet.svh"
   `include "resets.svh"
+  `include "trim.svh"
 
   // RUN
   // Each scenario has its own initial block. One block holding them all grew past the size at
