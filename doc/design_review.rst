@@ -229,3 +229,46 @@ Found in the build flow
      - ``flow/globals.py`` plan check and ``flow/io_figures.py`` routed check in every
        ``make pnr`` (passes on commit 75ef194, seed 2). ``tests/flow/test_globals.py``,
        in which the plan must fail on run F's buffer order (``make model-test``).
+
+Second release
+--------------
+
+The second release adds the per-event, per-element trim. Its architecture was reviewed in
+the same way, and the rows below are the trim cases. The fixes are in ``interface.rst``
+("Trim sets").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A clk_dp reset in mid-pass lost the set that the pass took. A pass on set 0, a flip
+       to set 1 at entry 300 and a reference loss at entry 600 resumed near entry 623 on
+       the reloaded request, set 1, while TRIM_STATUS still read 0, and the host could
+       write set 1 while it was read. The same after a dp_reset command, a restart in
+       mid-pass, and a flip during the reset.
+     - medium
+     - The taken set is kept with the sequence position outside the clk_dp reset, and
+       every preparation after a reset or a restart uses it, never the request.
+     - ``murphi/trim_sets.m``. Top-level ``trim_reset_mid_pass`` (reference loss and
+       dp_reset, resumed at entry 0 and at entry 2), ``trim_flip_during_reset``,
+       ``trim_stop_start``, every event of each pass checked against one set, and the
+       planted run ``trim_request_planted``, which must fail.
+   * - DR-15
+     - The host rule "write only the set that is not active" had no safe reading. With
+       active read as requested, a host that flipped at entry 300 rewrote the old set while
+       entries 301 to 1,023 still read it. With active read as TRIM_STATUS, a second upload
+       into the requested set (about 94 ms for 64 KiB) was overtaken by the sequence at
+       entry 24 of the next pass.
+     - medium
+     - A set may be written only when it is neither the requested nor the taken set.
+       After a flip the host waits until TRIM_STATUS equals the request, at most one pass
+       (51.2 ms at 1,024 entries).
+     - The rule in ``interface.rst`` and in ``murphi/trim_sets.m``. Top-level
+       ``trim_host_rule`` (upload, flip, wait, upload the other set while the sequence
+       runs) and the upload into the free set in ``trim_flip_pass``.

@@ -149,6 +149,84 @@ replay_cache_mismatch               replay 3 and 4            A repeat of last w
                                                               discarded.
 =================================== ========================= ==========================================================================================
 
+Trim sets
+---------
+
+These top-level scenarios (``tb/top/trim.svh``) check the trim sets of ``interface.rst``
+("Trim sets") and the correction range of ``specification.rst``. Their sequence has four
+entries, and ``python3 -m model.gen_trim_cases`` writes each entry's window for five trim
+states: trim disabled, and versions a and b of each set. Versions a are in SDRAM before the
+run, and versions b are what the host writes while the sequence runs. The bench puts
+each event together from the state that its pass must use, so a window from the other set,
+or a pass that mixes sets, fails on its frames. Every two states of one entry differ on
+every channel, and every gain is non-zero.
+
+The scenarios fire each event with a trigger of their own and write a flip only while no
+preparation runs, with events N and N+1 prepared. The first pass that takes the flip is
+then the one whose entry 0 is the first at or after N+2. After every event, TRIM_STATUS
+must show the set of the pass that the last prepared event belongs to.
+
+The entries carry these correction sums (cal + trim) on the aperture positions farthest
+from and nearest to the focal point or virtual source:
+
+===== ========================== ================== ================== ===================
+Entry Law                        Set 0, version a   Set 1, version a   Set 1, version b
+===== ========================== ================== ================== ===================
+0     largest delay, e0=0        -2,048 and +2,048  +2,048 and -2,048  inside the range
+      (words 0 and 86,015)
+1     virtual source, e0=96      +2,048 and -2,048  -2,049 farthest,   inside the range
+                                                    rejected
+2     steered focus, e0=48       +2,049 nearest,    -2,048 and +2,048  inside the range
+                                 rejected
+3     steered focus, e0=20       inside the range   inside the range   +2,049 and -2,049,
+                                                                       rejected
+===== ========================== ================== ================== ===================
+
+=============================== ===================== ==============================================================
+Scenario                        Source                Stimulus and expected result
+=============================== ===================== ==============================================================
+``trim_range_limits``           correction range      One pass on set 0 and one on set 1. Every window matches the
+                                                      model on all 32 channels, the two rejected entries run silent
+                                                      and REJECTS is 2. TRIM_STATUS reads 0 at power-on, and
+                                                      TRIM_BASE reads bits 4:0 as zero.
+``trim_flip_pass``              Trim sets             A flip written just before the preparation of entry 0 is taken
+                                                      by that pass, and one written just after it by the next. The
+                                                      host writes version b of the free set while events play, and
+                                                      the pass that takes the set plays it. Two flips within one pass
+                                                      leave the set that stands at entry 0. Then a sequence of length
+                                                      1, where every event takes the request.
+``trim_reset_mid_pass``         DR-14                 A flip, then a reset in window 3 (the first preparation after
+                                                      the release is entry 0) and one in window 5 (entry 2). The
+                                                      resumed events keep the taken set and TRIM_STATUS stays on it
+                                                      until pass 2. Once for a reference loss, once for dp_reset.
+``trim_flip_during_reset``      DR-14                 A flip written while rst_dp is high, in window 1, is taken by
+                                                      pass 1. A second one, in window 7, where the first preparation
+                                                      after the release is entry 0, is taken only by pass 3. Both
+                                                      reset kinds.
+``trim_stop_start``             DR-14, CONTROL        Run cleared and set again in window 3 and in window 5 after a
+                                                      flip, with STATUS running still 1. The run goes on with the
+                                                      taken set. A full stop lets the taken set follow the request,
+                                                      and flips while stopped show in TRIM_STATUS within 1 µs.
+``trim_host_rule``              DR-15                 Through the pins: upload the free set, flip, poll TRIM_STATUS
+                                                      until it equals the request (within one pass), upload the other
+                                                      set while the sequence runs, flip again. Three passes, every
+                                                      event checked.
+``trim_disabled_first_release`` Trim sets             The short run's vectors (the first release's output), once with
+                                                      no trim register written and once with trims in both sets, set
+                                                      1 requested and the enable clear. Both match bit for bit.
+=============================== ===================== ==============================================================
+
+Two planted runs keep these checks honest. ``trim_enable_planted`` runs
+``trim_disabled_first_release`` with the enable set and must fail on its frames.
+``trim_request_planted`` runs ``trim_reset_mid_pass`` with the bench expecting the request
+after each release, as in DR-14's failing case, and must fail on its frames.
+
+Not covered at the top level: a clk_sdram reset in mid-pass (the interface lists it with
+the clk_dp resets), a clk_host reset with the trim sets in use, and a write that breaks the
+host rule, whose outcome is that of any SDRAM write that meets a preparation. Whether a
+preparation of entry 0 that a reset discards has taken the set is not stated, so no
+scenario flips between that preparation and the reset.
+
 Where the cases run
 -------------------
 
