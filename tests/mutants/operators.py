@@ -35,6 +35,7 @@ CHECKS = {
     "rtl/safety_ctrl.sv": "tb:unit-link",
     "rtl/ref_monitor.sv": "tb:unit-link",
     "rtl/host_proto.sv": "tb:unit-host_proto",
+    "rtl/event_sequencer.sv": "tb:top-trim_range_limits",
 }
 
 
