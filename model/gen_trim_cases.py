@@ -3,9 +3,9 @@ from pathlib import Path
 
 import numpy as np
 
-from . import datapath, gen_cases, link
-from .engine import CORRECTION_LIMIT, EngineOptions, run_law
-from .law import APERTURE, MODE_FOCUS, MODE_VIRTUAL_SOURCE, NUM_ELEMENTS, Law, pack
+from . import datapath, gen_cases, link, trims
+from .engine import CORRECTION_LIMIT, run_law
+from .law import APERTURE, MODE_VIRTUAL_SOURCE, NUM_ELEMENTS, pack
 from .lawgen import SEED, largest_delay_law, make_law, steered
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -14,7 +14,6 @@ OUTPUT = ROOT / "build" / "tb" / "cases" / "top_trim"
 LAW_BASE = 0x040000
 TEMPLATE_BASE = 0x100000
 TRIM_BASE = 0x180000
-SET_WORDS = 32768
 MUX_SETTLE = 150
 TAPS = gen_cases.fir_taps([1.15, -0.2, 0.05])
 EVENTS = 32                     # the checker's event numbers
@@ -70,8 +69,8 @@ def far_near(law, calibration):
 
 
 def trim_sets(rng, sequence, calibration):
-    """trims[state][entry] is the list of 32 trims, or zeros for OFF."""
-    trims = [[[0] * APERTURE for _ in sequence]]
+    """sets[state][entry] is the list of 32 trims, zeros for OFF."""
+    states = [[[0] * APERTURE for _ in sequence]]
     for state in range(1, STATES):
         per_entry = []
         for entry, (_, generated) in enumerate(sequence):
@@ -82,13 +81,12 @@ def trim_sets(rng, sequence, calibration):
                 position = far if name == "far" else near
                 values[position] = total - calibration[law.first_element + position]
             per_entry.append(values)
-        trims.append(per_entry)
-    return trims
+        states.append(per_entry)
+    return states
 
 
-def evaluate(law, calibration, trims, state):
-    traced = Law(**{**law.__dict__, "trims": trims})
-    return run_law(traced, calibration, EngineOptions(use_trim=state != OFF))
+def evaluate(law, calibration, entry_trims, state):
+    return run_law(law, calibration, trims=None if state == OFF else entry_trims)
 
 
 def window(law, result, templates):
@@ -105,13 +103,13 @@ def write_cases(directory):
     calibration = [int(v) for v in rng.integers(-200, 201, NUM_ELEMENTS)]
     sequence = trim_sequence(rng)
     templates = gen_cases.top_templates(np.random.default_rng(SEED + 21))
-    trims = trim_sets(rng, sequence, calibration)
+    sets = trim_sets(rng, sequence, calibration)
 
     # WINDOWS
     results, outputs = {}, {}
     for entry, (_, generated) in enumerate(sequence):
         for state in range(STATES):
-            result = evaluate(generated.law, calibration, trims[state][entry], state)
+            result = evaluate(generated.law, calibration, sets[state][entry], state)
             results[entry, state] = result
             outputs[entry, state] = window(generated.law, result, templates)
 
@@ -134,7 +132,7 @@ def write_cases(directory):
         far, near = far_near(law, calibration)
         for name, total in limits.items():
             position = far if name == "far" else near
-            if calibration[law.first_element + position] + trims[state][entry][position] != total:
+            if calibration[law.first_element + position] + sets[state][entry][position] != total:
                 raise SystemExit(f"entry {entry} {STATE_NAMES[state]}: {name} sum differs from {total}")
 
     window_rows = []
@@ -166,9 +164,7 @@ def write_cases(directory):
     registers += [(gen_cases.REG_CAL_TABLE + 4 * e, value) for e, value in enumerate(calibration)]
 
     def trim_words(state):
-        base = TRIM_BASE + SET_WORDS * STATE_SET[state]
-        return [(base + 32 * entry + i, trims[state][entry][i])
-                for entry in range(len(sequence)) for i in range(APERTURE)]
+        return trims.image(TRIM_BASE, {STATE_SET[state]: sets[state]})
 
     # Law records keep words 32 to 63 at zero.
     sdram = []

@@ -4,7 +4,6 @@
 // the state that its pass must use. A flip is written only while no preparation runs, so
 // the first pass that takes it is known from the event count alone.
 
-localparam logic [15:0] REG_SEQ_LENGTH   = 16'h0010;
 localparam logic [15:0] REG_TRIM_BASE    = 16'h0068;
 localparam logic [15:0] REG_TRIM_CONTROL = 16'h006C;
 localparam logic [15:0] REG_TRIM_STATUS  = 16'h0070;
@@ -37,6 +36,7 @@ int         trim_fired  = 0;              // events fired in the run, aborted on
 int         pass_state  [TRIM_EVENTS];
 logic [1:0] pass_status [TRIM_EVENTS];
 int         request_state;                // windows of the request, for the planted run
+int         flip_pass;                    // first pass that takes the last flip
 logic [1:0] request_status;
 
 // VECTORS
@@ -120,6 +120,19 @@ task automatic expect_trim_status(input logic [1:0] value, input string what);
   check(status == 32'(value), $sformatf("%s: TRIM_STATUS %0h, expected %0h", what, status, value));
 endtask
 
+// While stopped, TRIM_STATUS follows the request at the next configuration snapshot.
+task automatic wait_trim_status(input logic [1:0] value, input string what);
+  logic [31:0] status = '1;
+  real start = $realtime;
+  while (status != 32'(value) && $realtime - start < 20_000.0) reg_read(REG_TRIM_STATUS, status);
+  check(status == 32'(value), $sformatf("%s: TRIM_STATUS %0h, expected %0h within 20 us", what, status, value));
+endtask
+
+// TRIM_STATUS shows the pass of the last window started.
+task automatic expect_pass_status(input string what);
+  if (trim_fired > 0) expect_trim_status(pass_status[(trim_fired - 1) / trim_length], what);
+endtask
+
 // Until the preparations of the next two events have ended, so that the next one starts
 // only when a window has ended.
 task automatic trim_wait_idle(input string what);
@@ -131,15 +144,12 @@ task automatic trim_wait_idle(input string what);
                   dut.u_sequencer.next_prep));
 endtask
 
-// The last event prepared belongs to the pass whose status must show.
 task automatic trim_step(input int count = 1, input bit read_status = 1'b1);
   repeat (count) begin
     play_next();
     trim_fired++;
     trim_wait_idle($sformatf("after event %0d", trim_fired - 1));
-    if (read_status)
-      expect_trim_status(pass_status[(trim_fired + 1) / trim_length],
-                         $sformatf("event %0d prepared", trim_fired + 1));
+    if (read_status) expect_pass_status($sformatf("after event %0d", trim_fired - 1));
   end
 endtask
 
@@ -152,19 +162,30 @@ task automatic trim_flip(input logic [1:0] request, input int state);
         $sformatf("flip to %0h written before the preparation of event %0d", request, next));
   request_state  = state;
   request_status = request;
+  flip_pass      = pass;
   trim_plan(pass, state, request);
 endtask
+
+// The sequencer starts again at event trim_fired. Its pass keeps its set unless that event
+// is entry 0, which takes the request. The planted run expects the request for the pass in
+// progress, as in the failing case of DR-14.
+function automatic void trim_resumed();
+  if ($test$plusargs("trim_request_planted"))
+    trim_plan(trim_fired / trim_length, request_state, request_status);
+  else
+    trim_plan((trim_fired + trim_length - 1) / trim_length, request_state, request_status);
+endfunction
 
 // A new start at event 0, with every pass on `state` until a flip.
 task automatic trim_start(input logic [1:0] request, input int state);
   reg_write(REG_TRIM_CONTROL, 32'(request));
+  wait_trim_status(request, "request written while stopped");
   trim_fired     = 0;
   request_state  = state;
   request_status = request;
   trim_plan(0, state, request);
   start_run();
   trim_wait_idle("after the start");
-  expect_trim_status(request, "after the start");
 endtask
 
 task automatic trim_stop();
@@ -205,32 +226,32 @@ task automatic scenario_trim_range_limits();
 endtask
 
 // trim_flip_pass: flips on either side of the preparation of entry 0, an upload into the
-// free set while the sequence runs, two flips in one pass, then a sequence of length 1
+// free set while the sequence runs, a second flip before TRIM_STATUS has followed, then a
+// sequence of length 1
 task automatic scenario_trim_flip_pass();
   int first_played;
   trim_configure();
   first_played = played();
   trim_start(TRIM_SET0, SET0_A);
 
-  // just before entry 0 of pass 1, then just after entry 0 of pass 1 (taken by pass 2)
+  // just before entry 0 of pass 1
   trim_step(2);
   trim_flip(TRIM_SET1, SET1_A);
-  trim_step();
-  trim_flip(TRIM_SET0, SET0_A);
+  trim_step(3);
 
-  // set 1 is neither requested nor taken once pass 2 has taken set 0
-  trim_step(5);
+  // set 0 is free, and the flip lands just after entry 0 of pass 2, so pass 3 takes it
   fork
-    trim_upload(1);
+    trim_upload(0);
     trim_step(2, 1'b0);
   join
-  trim_flip(TRIM_SET1, SET1_B);
+  trim_flip(TRIM_SET0, SET0_B);
+  trim_step(6);
 
-  // back and forth within pass 3, so pass 4 keeps set 1
-  trim_step(3);
-  reg_write(REG_TRIM_CONTROL, 32'(TRIM_SET0));
+  // Away and back within pass 3 breaks the host rule, so no set is written meanwhile. Pass 4
+  // takes the request that stands at its entry 0.
+  trim_flip(TRIM_SET1, SET1_A);
   trim_step();
-  trim_flip(TRIM_SET1, SET1_B);
+  trim_flip(TRIM_SET0, SET0_B);
   trim_step(6);
   trim_stop();
   expect_played(first_played, 20, "five passes");
@@ -241,11 +262,11 @@ task automatic scenario_trim_flip_pass();
   reg_write(REG_SEQ_LENGTH, 32'd1);
   trim_length = 1;
   first_played = played();
-  trim_start(TRIM_SET0, SET0_A);
+  trim_start(TRIM_SET0, SET0_B);
   trim_step(2);
-  trim_flip(TRIM_SET1, SET1_B);
+  trim_flip(TRIM_SET1, SET1_A);
   trim_step(3);
-  trim_flip(TRIM_SET0, SET0_A);
+  trim_flip(TRIM_SET0, SET0_B);
   trim_step(4);
   trim_stop();
   expect_played(first_played, 9, "sequence of length 1");
@@ -254,21 +275,21 @@ task automatic scenario_trim_flip_pass();
 endtask
 
 // RESETS IN A PASS
-// The reset of reset_by, placed 15 us into the window of the next event. The planted run
-// expects the resumed events to take the request, as the design stood before DR-14.
+// The reset of reset_by, placed 15 us into the window of the next event.
 task automatic trim_reset_in_window(input bit reference, input string what);
   trigger_pulse(8);
   trim_fired++;
   wait_us(15.0);
-  if ($test$plusargs("trim_request_planted")) trim_plan(trim_fired / trim_length, request_state, request_status);
   reset_by(reference);
+  trim_resumed();
   expect_resume(trim_fired, what);
   trim_wait_idle(what);
-  expect_trim_status(pass_status[(trim_fired + 1) / trim_length], {what, ", after the release"});
+  expect_pass_status({what, ", after the release"});
 endtask
 
 // The reset as in reset_by, with TRIM_CONTROL written while rst_dp is still high.
-task automatic trim_reset_with_flip(input bit reference, input logic [1:0] request, input string what);
+task automatic trim_reset_with_flip(input bit reference, input logic [1:0] request, input int state,
+                                    input string what);
   bit during;
   trigger_pulse(8);
   trim_fired++;
@@ -292,13 +313,17 @@ task automatic trim_reset_with_flip(input bit reference, input logic [1:0] reque
     transition = 1'b0;
   end
   check(during, $sformatf("%s: TRIM_CONTROL written while clk_dp is in reset", what));
+  request_state  = state;
+  request_status = request;
+  trim_resumed();
   expect_resume(trim_fired, what);
   trim_wait_idle(what);
-  expect_trim_status(pass_status[(trim_fired + 1) / trim_length], {what, ", after the release"});
+  expect_pass_status({what, ", after the release"});
 endtask
 
-// trim_reset_mid_pass: after a flip, a reset whose first preparation is entry 0, then one
-// whose first preparation is entry 2. Both keep the taken set until pass 2.
+// trim_reset_mid_pass: a flip, a reset whose first preparation is entry 0, which takes the
+// flip, then a second flip and a reset whose first preparation is entry 2, which keeps the
+// set of its pass
 task automatic scenario_trim_reset_mid_pass();
   trim_configure();
   u_checker.allow_skip = 1'b1;
@@ -311,6 +336,7 @@ task automatic scenario_trim_reset_mid_pass();
     trim_flip(TRIM_SET1, SET1_A);
     trim_reset_in_window(reference, {what, " in window 3"});
     trim_step();
+    trim_flip(TRIM_SET0, SET0_A);
     trim_reset_in_window(reference, {what, " in window 5"});
     trim_step(6);
     trim_stop();
@@ -321,7 +347,7 @@ task automatic scenario_trim_reset_mid_pass();
 endtask
 
 // trim_flip_during_reset: a flip during a reset in mid-pass, taken by the next pass, then a
-// flip during a reset whose first preparation is entry 0, taken one pass later
+// flip during a reset whose first preparation is entry 0, taken by that entry
 task automatic scenario_trim_flip_during_reset();
   trim_configure();
   u_checker.allow_skip = 1'b1;
@@ -331,16 +357,43 @@ task automatic scenario_trim_flip_during_reset();
     first_played = played();
     trim_start(TRIM_SET0, SET0_A);
     trim_step();
-    trim_plan(1, SET1_A, TRIM_SET1);
-    trim_reset_with_flip(reference, TRIM_SET1, {what, " in window 1"});
+    trim_reset_with_flip(reference, TRIM_SET1, SET1_A, {what, " in window 1"});
     trim_step(5);
-    trim_plan(3, SET0_A, TRIM_SET0);
-    trim_reset_with_flip(reference, TRIM_SET0, {what, " in window 7"});
+    trim_reset_with_flip(reference, TRIM_SET0, SET0_A, {what, " in window 7"});
     trim_step(8);
     trim_stop();
     expect_played(first_played, 14, what);
     expect_counters(16, 0, 0, 2);
     expect_counter("REJECTS", REG_REJECTS, silent_events(0, 15));
+  end
+endtask
+
+// trim_flip_reset_at_pass_end: a flip taken by entry 0 of pass 1, then a reset after that
+// preparation and before the trigger of entry 3 of pass 0, which discards both. Entry 3
+// must play set 0 again, and TRIM_STATUS must read set 0 until the first window of pass 1
+// starts.
+task automatic scenario_trim_flip_reset_at_pass_end();
+  trim_configure();
+  u_checker.allow_skip = 1'b1;
+  for (int reference = 0; reference < 2; reference++) begin
+    int first_played;
+    string what = reset_name(reference);
+    first_played = played();
+    trim_start(TRIM_SET0, SET0_A);
+    trim_step();
+    trim_flip(TRIM_SET1, SET1_A);
+    trim_step(2);
+    expect_trim_status(TRIM_SET0, {what, ": entry 0 of pass 1 prepared, before the reset"});
+
+    reset_by(reference);
+    trim_resumed();
+    expect_resume(trim_fired, what);
+    trim_wait_idle(what);
+    expect_trim_status(TRIM_SET0, {what, ": entry 3 of pass 0 prepared again"});
+    trim_step(5);
+    trim_stop();
+    expect_played(first_played, 8, what);
+    expect_counters(8, 0, 0, 0);
   end
 endtask
 
@@ -354,10 +407,11 @@ task automatic trim_stop_start_in_window(input string what);
   reg_read(REG_STATUS, status);
   reg_write(REG_CONTROL, 32'h1);
   check(status[0], $sformatf("%s: STATUS running reads 1 when run is set again", what));
+  trim_resumed();
   wait_no_window(60.0);
   wait_us(2.0);
   trim_wait_idle(what);
-  expect_trim_status(pass_status[(trim_fired + 1) / trim_length], what);
+  expect_pass_status(what);
 endtask
 
 // trim_stop_start: run cleared and set again in mid-pass after a flip, once where the next
@@ -371,20 +425,19 @@ task automatic scenario_trim_stop_start();
   trim_flip(TRIM_SET1, SET1_A);
   trim_stop_start_in_window("restart in window 3");
   trim_step();
+  trim_flip(TRIM_SET0, SET0_A);
   trim_stop_start_in_window("restart in window 5");
   trim_step(7);
-  trim_flip(TRIM_SET0, SET0_A);
+  trim_flip(TRIM_SET1, SET1_A);
 
-  // the pass in progress ends at the stop, and the taken set then follows the request
+  // the pass in progress ends at the stop, and TRIM_STATUS then follows the request
   trim_stop();
   expect_played(first_played, 13, "restarts in mid-pass");
-  expect_trim_status(TRIM_SET0, "stopped after a flip");
-  reg_write(REG_TRIM_CONTROL, 32'h1);
-  wait_us(1.0);
-  expect_trim_status(2'b01, "set 1 disabled, written while stopped");
-  reg_write(REG_TRIM_CONTROL, 32'(TRIM_SET1));
-  wait_us(1.0);
-  expect_trim_status(TRIM_SET1, "set 1 enabled, written while stopped");
+  wait_trim_status(TRIM_SET1, "stopped after a flip");
+  reg_write(REG_TRIM_CONTROL, 32'h0);
+  wait_trim_status(2'b00, "set 0 disabled, written while stopped");
+  reg_write(REG_TRIM_CONTROL, 32'(TRIM_SET0));
+  wait_trim_status(TRIM_SET0, "set 0 enabled, written while stopped");
 
   first_played = played();
   trim_start(TRIM_SET1, SET1_A);
@@ -394,7 +447,9 @@ task automatic scenario_trim_stop_start();
 endtask
 
 // trim_host_rule: upload into the free set, flip, wait for TRIM_STATUS, then upload into
-// the other set while the sequence runs, every access through the pins
+// the other set while the sequence runs, every access through the pins. TRIM_STATUS follows
+// when the first window of the pass that took the flip starts, at most one pass and the two
+// events prepared ahead after the flip.
 task automatic scenario_trim_host_rule();
   int first_played;
   int steps;
@@ -418,14 +473,16 @@ task automatic scenario_trim_host_rule();
       steps++;
       reg_read(REG_TRIM_STATUS, status);
     end
-    check(status[1:0] == request && steps <= TRIM_ENTRIES,
+    check(status[1:0] == request && steps <= TRIM_ENTRIES + 2,
           $sformatf("TRIM_STATUS %0h equals the request %0h after %0d events", status, request, steps));
   end
-  trim_step(12 - trim_fired);
+
+  // to the end of the pass that took the last flip
+  trim_step((flip_pass + 1) * trim_length - trim_fired);
   trim_stop();
-  expect_played(first_played, 12, "three passes");
-  expect_counters(12, 0, 0, 0);
-  expect_counter("REJECTS", REG_REJECTS, silent_events(0, 11));
+  expect_played(first_played, trim_fired, "three passes");
+  expect_counters(trim_fired, 0, 0, 0);
+  expect_counter("REJECTS", REG_REJECTS, silent_events(0, trim_fired - 1));
 endtask
 
 // trim_disabled_first_release: the short run's vectors, once with no trim register written
@@ -442,8 +499,7 @@ task automatic scenario_trim_disabled();
             u_sdram.poke(TRIM_BASE + 24'(32768 * s + 32 * entry + i), -16'(1 + (i + entry + s) % 9));
       reg_write(REG_TRIM_BASE, 32'(TRIM_BASE));
       reg_write(REG_TRIM_CONTROL, 32'(request));
-      wait_us(1.0);
-      expect_trim_status(request, "request written while stopped");
+      wait_trim_status(request, "request written while stopped");
     end
     start_run();
     for (int k = 0; k < event_count; k++) play_next();
@@ -460,4 +516,5 @@ endtask
 `SCENARIO("trim_flip_during_reset", scenario_trim_flip_during_reset, 0, 6000)
 `SCENARIO("trim_stop_start", scenario_trim_stop_start, 0, 6000)
 `SCENARIO("trim_host_rule", scenario_trim_host_rule, 1, 6000)
+`SCENARIO("trim_flip_reset_at_pass_end", scenario_trim_flip_reset_at_pass_end, 0, 6000)
 `SCENARIO("trim_disabled_first_release", scenario_trim_disabled, 0, 3000)
