@@ -253,12 +253,15 @@ the same way, and the rows below are the trim cases. The fixes are in ``interfac
        write set 1 while it was read. The same after a dp_reset command, a restart in
        mid-pass, and a flip during the reset.
      - medium
-     - The taken set is kept with the sequence position outside the clk_dp reset, and
-       every preparation after a reset or a restart uses it, never the request.
+     - The set of the pass in progress (TRIM_STATUS, the set of the last window started) is
+       kept with the sequence position outside the clk_dp reset. The first preparation
+       after a reset or a restart uses it, and only entry 0 takes the request. The trim
+       set model added that TRIM_STATUS must not follow at entry 0's preparation.
      - ``murphi/trim_sets.m``. Top-level ``trim_reset_mid_pass`` (reference loss and
        dp_reset, resumed at entry 0 and at entry 2), ``trim_flip_during_reset``,
-       ``trim_stop_start``, every event of each pass checked against one set, and the
-       planted run ``trim_request_planted``, which must fail.
+       ``trim_flip_reset_at_pass_end``, ``trim_stop_start``, every event of each pass
+       checked against one set, and the planted run ``trim_request_planted``, which
+       must fail.
    * - DR-15
      - The host rule "write only the set that is not active" had no safe reading. With
        active read as requested, a host that flipped at entry 300 rewrote the old set while
@@ -266,9 +269,9 @@ the same way, and the rows below are the trim cases. The fixes are in ``interfac
        into the requested set (about 94 ms for 64 KiB) was overtaken by the sequence at
        entry 24 of the next pass.
      - medium
-     - A set may be written only when it is neither the requested nor the taken set.
-       After a flip the host waits until TRIM_STATUS equals the request, at most one pass
-       (51.2 ms at 1,024 entries).
+     - A set may be written only when it is neither the requested set nor the set in
+       TRIM_STATUS. After a flip the host writes no set and no flip until TRIM_STATUS
+       equals the request.
      - The rule in ``interface.rst`` and in ``murphi/trim_sets.m``. Top-level
        ``trim_host_rule`` (upload, flip, wait, upload the other set while the sequence
        runs) and the upload into the free set in ``trim_flip_pass``.

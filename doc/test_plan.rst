@@ -123,11 +123,8 @@ reconfiguration in the middle of a run cannot be made without restarting it.
 Trim sets
 ---------
 
-These cases need the trim set reads of the second release and are not yet in the
-testbench. Each one loads both trim sets with different values and TRIM_BASE, sets
-TRIM_CONTROL to 0x2 (set 0 enabled), uses a short sequence of eight entries, and checks
-every window against the model with the set of its pass (``model/trims.py``), and
-TRIM_STATUS after each step.
+These cases come from the trim set model and the rules of ``interface.rst`` ("Trim sets").
+The top-level scenarios that run them are described after the table.
 
 =================================== ========================= ==========================================================================================
 Case                                Source                    Stimulus and expected result
@@ -143,8 +140,8 @@ trim_flip_during_reset              DR-14                     Flip to set 1 whil
 trim_restart_while_running          trim_sets 8               Clear run in mid-pass with a flip pending, and set it again while STATUS running still
                                                               reads 1, in turn on every cycle until running falls. The pass goes on with its set, and
                                                               TRIM_STATUS does not change before the next pass.
-trim_stop_start                     Trim sets table           Clear run in mid-pass, wait for STATUS running 0, flip. TRIM_STATUS follows within
-                                                              1 µs. Set run: entry 0 plays the new set.
+trim_stop_start                     Trim sets table           Clear run in mid-pass, wait for STATUS running 0, flip. TRIM_STATUS follows at the
+                                                              next configuration snapshot. Set run: entry 0 plays the new set.
 trim_upload_flip_upload             trim_sets 2, 3, DR-15     While the sequence runs: upload set 1 (64 KiB over the RGMII host), flip to it, poll until
                                                               TRIM_STATUS reads 1, upload set 0 again, flip back. Every pass plays one set, and the
                                                               pass after each flip plays the uploaded data.
@@ -155,6 +152,85 @@ trim_limits                         Trim sets, DR-10          A sequence whose t
                                                               one at +2,049 is silent and counted in REJECTS.
 trim_disabled                       Trim sets                 TRIM_CONTROL 0x0: windows equal the first release's, and no trim word is read.
 =================================== ========================= ==========================================================================================
+
+The top-level scenarios are in ``tb/top/trim.svh``. Their sequence has four entries, and
+``python3 -m model.gen_trim_cases`` writes each entry's window for five trim states into
+``build/tb/cases/top_trim/`` when the bench runs: trim disabled, and versions a and b of
+each set. Versions a are in SDRAM before the run, and versions b are what the host writes
+while the sequence runs. The bench puts each event together from the state that its pass
+must use, so a window from the other set, or a pass that mixes sets, fails on its frames.
+Every two states of one entry differ on every channel, and every gain is non-zero.
+
+The scenarios fire each event with a trigger of their own and write a flip only while no
+preparation runs, with events N and N+1 prepared. The first pass that takes the flip is
+then the one whose entry 0 is the first at or after N+2. After a reset or a restart at
+event N, the pass of N keeps its set unless N is entry 0, which takes the request. After
+every event, TRIM_STATUS must show the set of the pass of the last window started.
+
+The entries carry these correction sums (cal + trim) on the aperture positions farthest
+from and nearest to the focal point or virtual source. Version b of set 0 keeps every sum
+inside the range.
+
+===== ========================== ================== ================== ===================
+Entry Law                        Set 0, version a   Set 1, version a   Set 1, version b
+===== ========================== ================== ================== ===================
+0     largest delay, e0=0        -2,048 and +2,048  +2,048 and -2,048  inside the range
+      (words 0 and 86,015)
+1     virtual source, e0=96      +2,048 and -2,048  -2,049 farthest,   inside the range
+                                                    rejected
+2     steered focus, e0=48       +2,049 nearest,    -2,048 and +2,048  inside the range
+                                 rejected
+3     steered focus, e0=20       inside the range   inside the range   +2,049 and -2,049,
+                                                                       rejected
+===== ========================== ================== ================== ===================
+
+=============================== ==========================================================================
+Scenario                        Stimulus and expected result
+=============================== ==========================================================================
+``trim_range_limits``           One pass on set 0 and one on set 1. Every window matches the model on all
+                                32 channels, the two rejected entries run silent and REJECTS is 2.
+                                TRIM_STATUS reads 0 at power-on, and TRIM_BASE reads bits 4:0 as zero.
+``trim_flip_pass``              A flip written just before the preparation of entry 0 is taken by that
+                                pass, and one written just after it by the next. The host writes version b
+                                of the free set while events play, and the pass that takes the set plays
+                                it. A second flip before TRIM_STATUS follows, with no set written, leaves
+                                the request that stands at entry 0. Then a sequence of length 1, where
+                                every event takes the request.
+``trim_reset_mid_pass``         A flip and a reset in window 3, whose first preparation is entry 0 and
+                                takes the flip. A second flip and a reset in window 5, where the resumed
+                                entries 2 and 3 keep the set of their pass and TRIM_STATUS stays on it.
+                                Reference loss and dp_reset.
+``trim_flip_during_reset``      A flip written while rst_dp is high in window 1 is taken by pass 1. A
+                                second one in window 7, where the first preparation after the release is
+                                entry 0, is taken by that entry. Both reset kinds.
+``trim_flip_reset_at_pass_end`` A reset after entry 0 of pass 1 was prepared and before entry 3 of pass 0
+                                fired. Entry 3 plays set 0 again, pass 1 plays set 1, and TRIM_STATUS
+                                reads 0 until window 4 starts. Both reset kinds.
+``trim_stop_start``             Run cleared and set again 10 µs into window 3 and window 5 after a flip,
+                                with STATUS running still 1. Entry 0 takes the request, and entries 2 and
+                                3 keep their pass's set. A full stop lets TRIM_STATUS follow the request,
+                                including two flips while stopped, and a start plays the new set.
+``trim_host_rule``              Through the pins: upload the free set, flip, poll TRIM_STATUS until it
+                                equals the request, upload the other set while the sequence runs, flip
+                                again. TRIM_STATUS must follow within one pass and the two events prepared
+                                ahead. Every event checked.
+``trim_disabled_first_release`` The short run's vectors (the first release's output), once with no trim
+                                register written and once with trims in both sets, set 1 requested and the
+                                enable clear. Both match bit for bit.
+=============================== ==========================================================================
+
+Two planted runs keep these checks honest. ``trim_enable_planted`` runs
+``trim_disabled_first_release`` with the enable set and must fail on its frames.
+``trim_request_planted`` runs ``trim_reset_mid_pass`` with the bench expecting the request
+for the pass in progress after each release, as in the failing case of DR-14, and must
+fail on its frames.
+
+Not covered at the top level: a clk_sdram reset in mid-pass, a clk_host reset with the
+trim sets in use, a write that breaks the host rule (whose outcome is that of any SDRAM
+write that meets a preparation), the restart swept over every cycle until STATUS running
+falls (the scenario restarts 10 µs into the window), the host rule monitor of
+trim_second_flip_refused_by_host, and uploads of a whole 64 KiB set (the scenarios write
+the 128 words of the four entries).
 
 Register protocol
 -----------------
@@ -184,84 +260,6 @@ replay_open_while_running           replay rule               An open-session du
 replay_cache_mismatch               replay 3 and 4            A repeat of last with the right number but the wrong nonce, or the wrong count, is
                                                               discarded.
 =================================== ========================= ==========================================================================================
-
-Trim sets
----------
-
-These top-level scenarios (``tb/top/trim.svh``) check the trim sets of ``interface.rst``
-("Trim sets") and the correction range of ``specification.rst``. Their sequence has four
-entries, and ``python3 -m model.gen_trim_cases`` writes each entry's window for five trim
-states: trim disabled, and versions a and b of each set. Versions a are in SDRAM before the
-run, and versions b are what the host writes while the sequence runs. The bench puts
-each event together from the state that its pass must use, so a window from the other set,
-or a pass that mixes sets, fails on its frames. Every two states of one entry differ on
-every channel, and every gain is non-zero.
-
-The scenarios fire each event with a trigger of their own and write a flip only while no
-preparation runs, with events N and N+1 prepared. The first pass that takes the flip is
-then the one whose entry 0 is the first at or after N+2. After every event, TRIM_STATUS
-must show the set of the pass that the last prepared event belongs to.
-
-The entries carry these correction sums (cal + trim) on the aperture positions farthest
-from and nearest to the focal point or virtual source:
-
-===== ========================== ================== ================== ===================
-Entry Law                        Set 0, version a   Set 1, version a   Set 1, version b
-===== ========================== ================== ================== ===================
-0     largest delay, e0=0        -2,048 and +2,048  +2,048 and -2,048  inside the range
-      (words 0 and 86,015)
-1     virtual source, e0=96      +2,048 and -2,048  -2,049 farthest,   inside the range
-                                                    rejected
-2     steered focus, e0=48       +2,049 nearest,    -2,048 and +2,048  inside the range
-                                 rejected
-3     steered focus, e0=20       inside the range   inside the range   +2,049 and -2,049,
-                                                                       rejected
-===== ========================== ================== ================== ===================
-
-=============================== ===================== ==============================================================
-Scenario                        Source                Stimulus and expected result
-=============================== ===================== ==============================================================
-``trim_range_limits``           correction range      One pass on set 0 and one on set 1. Every window matches the
-                                                      model on all 32 channels, the two rejected entries run silent
-                                                      and REJECTS is 2. TRIM_STATUS reads 0 at power-on, and
-                                                      TRIM_BASE reads bits 4:0 as zero.
-``trim_flip_pass``              Trim sets             A flip written just before the preparation of entry 0 is taken
-                                                      by that pass, and one written just after it by the next. The
-                                                      host writes version b of the free set while events play, and
-                                                      the pass that takes the set plays it. Two flips within one pass
-                                                      leave the set that stands at entry 0. Then a sequence of length
-                                                      1, where every event takes the request.
-``trim_reset_mid_pass``         DR-14                 A flip, then a reset in window 3 (the first preparation after
-                                                      the release is entry 0) and one in window 5 (entry 2). The
-                                                      resumed events keep the taken set and TRIM_STATUS stays on it
-                                                      until pass 2. Once for a reference loss, once for dp_reset.
-``trim_flip_during_reset``      DR-14                 A flip written while rst_dp is high, in window 1, is taken by
-                                                      pass 1. A second one, in window 7, where the first preparation
-                                                      after the release is entry 0, is taken only by pass 3. Both
-                                                      reset kinds.
-``trim_stop_start``             DR-14, CONTROL        Run cleared and set again in window 3 and in window 5 after a
-                                                      flip, with STATUS running still 1. The run goes on with the
-                                                      taken set. A full stop lets the taken set follow the request,
-                                                      and flips while stopped show in TRIM_STATUS within 1 µs.
-``trim_host_rule``              DR-15                 Through the pins: upload the free set, flip, poll TRIM_STATUS
-                                                      until it equals the request (within one pass), upload the other
-                                                      set while the sequence runs, flip again. Three passes, every
-                                                      event checked.
-``trim_disabled_first_release`` Trim sets             The short run's vectors (the first release's output), once with
-                                                      no trim register written and once with trims in both sets, set
-                                                      1 requested and the enable clear. Both match bit for bit.
-=============================== ===================== ==============================================================
-
-Two planted runs keep these checks honest. ``trim_enable_planted`` runs
-``trim_disabled_first_release`` with the enable set and must fail on its frames.
-``trim_request_planted`` runs ``trim_reset_mid_pass`` with the bench expecting the request
-after each release, as in DR-14's failing case, and must fail on its frames.
-
-Not covered at the top level: a clk_sdram reset in mid-pass (the interface lists it with
-the clk_dp resets), a clk_host reset with the trim sets in use, and a write that breaks the
-host rule, whose outcome is that of any SDRAM write that meets a preparation. Whether a
-preparation of entry 0 that a reset discards has taken the set is not stated, so no
-scenario flips between that preparation and the reset.
 
 Where the cases run
 -------------------
@@ -300,6 +298,15 @@ replay_quiet_time                   ``replay_quiet_time``                       
 replay_open_repeat                  ``replay_open_repeat``                         host_proto, same name
 replay_open_while_running           ``replay_open_while_running``                  host_proto, same name
 replay_cache_mismatch               ``replay_cache_mismatch``                      host_proto, same name
+trim_flip_reset_at_pass_end         ``trim_flip_reset_at_pass_end``                \-
+trim_flip_reset_mid_pass            ``trim_reset_mid_pass``                        sequencer ``trim_kept_across_reset``
+trim_flip_during_reset              ``trim_flip_during_reset``                     \-
+trim_restart_while_running          ``trim_stop_start``, one point in the window   sequencer ``trim_restart_mid_pass``
+trim_stop_start                     ``trim_stop_start``                            sequencer ``trim_follows_request_stopped``
+trim_upload_flip_upload             ``trim_host_rule``, ``trim_flip_pass``         \-
+trim_second_flip_refused_by_host    \-                                             \-
+trim_limits                         ``trim_range_limits``                          engine bench, correction range laws
+trim_disabled                       ``trim_disabled_first_release``                sequencer ``trim_disabled_no_burst``
 =================================== ============================================== ==================================================
 
 At the top level, ownership_reset_in_issue, ownership_reset_half_issued,
