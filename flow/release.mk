@@ -146,13 +146,14 @@ xcheck: release-tools $(XCHECK)/tb_xcheck.vvp
 	@grep -E 'samples|simulated|passed' $(XCHECK)/xcheck.log
 
 # FULL-RATE RUN
-# FULL_RATE_EVENTS shortens the run. The vectors always hold all 1,024 events.
+# FULL_RATE_EVENTS shortens the run. The vectors hold two passes of the 1,024-law
+# sequence, with the trim set flipped between them.
 FULL_RATE := $(RELEASE)/full_rate
-FULL_RATE_EVENTS ?= 1024
+FULL_RATE_EVENTS ?= 2048
 FULL_RATE_FLAGS ?=
 
 $(FULL_RATE)/cases/meta.hex: model/gen_full_rate.py $(wildcard model/*.py)
-	python3 -m model.gen_full_rate --output $(@D)
+	python3 -m model.gen_full_rate --trims --output $(@D)
 
 $(FULL_RATE)/obj/Vtb_full_rate: $(RTL) $(HEADERS) $(PRIMITIVES) $(TB_MODELS) tb/top/backdoor.svh \
                                 tb/release/full_rate_checker.sv tb/release/tb_full_rate.sv | release-tools

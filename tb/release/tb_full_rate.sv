@@ -3,7 +3,9 @@ module tb_full_rate;
 
   localparam int T_LAT          = 64;
   localparam int NOMINAL_PERIOD = 2500;   // reference cycles between triggers
-  localparam int MAX_EVENTS     = 1024;
+  localparam int MAX_EVENTS     = 2048;
+  localparam int SEQUENCE       = 1024;
+  localparam int FLIP_EVENT     = 512;    // of every pass, about 25 ms from either boundary
 
   // REGISTERS
   localparam logic [15:0] REG_CONTROL      = 16'h0008;
@@ -13,6 +15,8 @@ module tb_full_rate;
   localparam logic [15:0] REG_OVERRUNS     = 16'h0048;
   localparam logic [15:0] REG_REJECTS      = 16'h004C;
   localparam logic [15:0] REG_ABORTS       = 16'h0050;
+  localparam logic [15:0] REG_TRIM_CONTROL = 16'h006C;
+  localparam logic [15:0] REG_TRIM_STATUS  = 16'h0070;
 
   // BOARD CLOCKS AND TRIGGER
   logic clk_ref, clk_osc, rgmii_rxc;
@@ -63,7 +67,7 @@ module tb_full_rate;
     .dq(sdram_dq)
   );
 
-  full_rate_checker #(.T_LAT(T_LAT), .MAX_EVENTS(MAX_EVENTS)) u_checker (
+  full_rate_checker #(.T_LAT(T_LAT), .MAX_EVENTS(MAX_EVENTS), .MAX_COMPARED(96)) u_checker (
     .fe_clk({fe_d_clk, fe_c_clk, fe_b_clk, fe_a_clk}),
     .fe_strobe({fe_d_strobe, fe_c_strobe, fe_b_strobe, fe_a_strobe}),
     .fe_data({fe_d_data, fe_c_data, fe_b_data, fe_a_data}),
@@ -98,9 +102,32 @@ module tb_full_rate;
     $finish;
   endtask
 
+  // TRIM FLIPS
+  // TRIM_STATUS shows the set of the pass in progress from its first window on. The next
+  // pass's set is written in the middle of the pass, far from both preparations of entry 0.
+  task automatic expect_trim_status(input int pass, input string what);
+    logic [31:0] status;
+    backdoor_reg_read(REG_TRIM_STATUS, status);
+    check(status == 32'(pass_controls[pass][1:0]),
+          $sformatf("pass %0d %s: TRIM_STATUS %0h, expected %0h", pass, what, status, pass_controls[pass][1:0]));
+  endtask
+
+  initial begin
+    wait (passes > 0 && events > 0);
+    for (int pass = 0; pass + 1 < passes && (pass + 1) * SEQUENCE < events; pass++) begin
+      wait (u_checker.least_event() >= pass * SEQUENCE + FLIP_EVENT);
+      expect_trim_status(pass, "before the flip");
+      backdoor_reg_write(REG_TRIM_CONTROL, 32'(pass_controls[pass + 1][7:0]));
+      $display("[%0t] pass %0d: TRIM_CONTROL %0h written for pass %0d", $time, pass, pass_controls[pass + 1][7:0],
+               pass + 1);
+    end
+  end
+
   // RUN
   string       cases_dir;
-  logic [31:0] meta [4];
+  logic [31:0] meta [5];
+  logic [8:0]  pass_controls [MAX_EVENTS / SEQUENCE];   // TRIM_CONTROL of each pass, or none
+  int          passes;
   int          events;
   int          period;
   int          idle_us;
@@ -122,6 +149,16 @@ module tb_full_rate;
           $sformatf("%0d events asked, %0d in the vectors", events, meta[2]));
     u_checker.load(cases_dir, meta[2], meta[3], loaded);
     check(loaded, "vectors loaded");
+
+    // A set with trims has a fifth meta line and the TRIM_CONTROL value of every pass.
+    passes = 0;
+    if (meta[4] != '1) begin
+      passes = meta[4];
+      foreach (pass_controls[p]) pass_controls[p] = {1'b1, 8'h0};
+      $readmemh({cases_dir, "/passes.hex"}, pass_controls);
+      check(passes >= 1 && passes <= MAX_EVENTS / SEQUENCE && !pass_controls[passes - 1][8],
+            $sformatf("TRIM_CONTROL of %0d passes loaded", passes));
+    end
     backdoor_sdram({cases_dir, "/sdram.hex"}, meta[1], applied);
     check(applied == meta[1] && applied > 0, $sformatf("%0d SDRAM words loaded", applied));
     if (failed != 0) finish_run();
@@ -156,6 +193,7 @@ module tb_full_rate;
     #(45000.0);
 
     check(u_trigger.sent == events, $sformatf("%0d triggers sent", u_trigger.sent));
+    if (passes > 0) expect_trim_status((events - 1) / SEQUENCE, "after the last window");
     check(u_checker.complete_windows() == events,
           $sformatf("%0d of %0d windows on every connector", u_checker.complete_windows(), events));
     check(u_checker.compared_windows() == u_checker.compared_before(events) && u_checker.compared_windows() > 0,
