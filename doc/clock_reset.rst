@@ -463,7 +463,7 @@ Watchdog trip to hv_enable         clk_host  clk_osc   sync_bit            ``* -
 Run to hv_enable                   clk_host  clk_osc   sync_bit            ``host_run -> u_safety.run_sync.*``            40.0 ns destination  2.63
 STATUS running                     clk_dp    clk_host  sync_bit            ``u_sequencer.running ->                       8.0 ns destination   1.59
                                                                            u_host_regs.g_status[*].*``
-TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``u_sequencer.trim_taken_* ->                  8.0 ns destination   open
+TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``u_sequencer.trim_status_* ->                 8.0 ns destination   open
                                                                            u_host_regs.u_trim_*_sync.*``
 STATUS safe_forced                 clk_dp    clk_host  sync_bit            ``g_link[*].u_link.rst_fields ->               8.0 ns destination   1.89
                                                                            u_host_regs.g_status[*].*``
@@ -524,9 +524,13 @@ Notes on the table:
 - The MDIO pin is an instantiated BB in ``diorite_top``, and nextpnr names the pin's
   input net after the BB output, so the row matches ``mdio_in`` rather than phy_mdio.
 - STATUS running comes from the sequencer's ``running`` register with no LUT on the way.
-- TRIM_STATUS is the sequencer's taken set and enable, two registers that change at most
-  once a pass. Each has its own synchronizer. Its bound is open, because no routed design
-  with the trim has been checked yet.
+- TRIM_STATUS is the set and enable of the last window started, two sequencer registers
+  that change at a fire or, with the sequence stopped, on a snapshot. Each has its own
+  synchronizer. Its bound is open, because no routed design with the trim has been
+  checked yet.
+- The snapshot's stopped flag (run 0 and STATUS running read as 0) is computed in
+  clk_host and travels inside the configuration snapshot, so it is covered by that row and
+  needs none of its own.
 - Synthesis removes the acknowledge synchronizers of the counter and REF_LOSSES
   ``pulse_sync`` cells, because their busy outputs are unused.
 - ``safety_ctrl`` and ``host_regs`` both synchronize interlock_ok into clk_host. Synthesis

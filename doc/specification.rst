@@ -446,9 +446,9 @@ Window end                   any   frees the slot and closes the window
 Trims
 -----
 
-With the taken trim enable set, the prefetch reads the entry's 32 trim words
+With the event's trim enable set, the prefetch reads the entry's 32 trim words
 (``interface.rst``, "Trim sets") as one burst behind the law record, at
-``TRIM_BASE + 32,768 * set + 32 * entry`` with the taken set. The words go into the
+``TRIM_BASE + 32,768 * set + 32 * entry`` with the event's set. The words go into the
 engine's aperture table on a strobe of their own, and the engine is started only after
 the last of them, so the trims are in place long before the final sum reads them (about
 600 cycles after the start). The engine's schedule and the time per law do not change.
@@ -456,16 +456,31 @@ With the enable clear no trim word is read and the engine adds zero trims. The S
 traffic of an event grows from 4,224 to 4,288 bytes, 85.8 MB/s at 20,000 events a
 second (``sdram.rst``, "Throughput").
 
-The sequencer keeps the taken set and enable in two clk_dp registers that the clk_dp
-reset leaves alone (power-up value 0). TRIM_STATUS reads them through one two-flop
-synchronizer in clk_host for each bit. They change in two cases only:
+Each set below is a set bit with its enable. The sequencer keeps two of them in clk_dp
+registers that the clk_dp reset leaves alone (power-up value 0), and the ownership table
+holds one more per slot:
 
-- The preparation of sequence entry 0 copies TRIM_CONTROL into them, unless it is the
-  first preparation after a clk_dp reset or after a stop. That preparation uses the
-  taken set whatever its entry, so a resumed or restarted pass ends on the set it began.
-- While run is 0 and the sequencer is stopped, they follow TRIM_CONTROL from each valid
-  configuration copy. The copy reads run as 0 until it is refreshed after a clk_dp
-  reset, so they do not follow in that time.
+=========== ======================================================================
+Set         Written
+=========== ======================================================================
+pass set    at every start (after a reset or a stop) from the status set, and at
+            every allocation with the set that the allocation gives its event
+slot set    at the allocation of the slot's event. Entry 0 takes TRIM_CONTROL from
+            the configuration copy, every other entry the pass set.
+status set  at every fire, from the slot of the event that fires. While the sequencer
+            is idle, from TRIM_CONTROL on a snapshot whose stopped flag is set.
+=========== ======================================================================
+
+TRIM_STATUS reads the status set through one two-flop synchronizer in clk_host for each
+bit. An event discarded by a reset is prepared again from the status set, which is the
+set of its own pass, because the window that started last belongs to that pass.
+
+clk_host sets the stopped flag of a snapshot when run is 0 and STATUS running reads 0.
+A write that sets run counts as a new start (counters and sequence position cleared) only
+when STATUS running reads 0 in the cycle that sets run, the same cycle and bit that the
+snapshot uses. A start written while STATUS running still reads 1 leaves the position and
+EVENTS_FIRED as they are, so the sequencer resumes the pass at the entry after the last
+window started.
 
 Reference loss
 --------------
@@ -597,15 +612,15 @@ clk_dp reset:
 - The clk_host configuration is kept, and the sequencer takes a fresh copy after the
   release. The next event is the law after the last window that started, with its control
   frames sent again and its window at T_LAT from its trigger.
-- The taken trim set and enable are kept, and the first preparation after the release
-  uses them whatever its entry ("Trims").
+- The trim status set is kept, and the first preparation after the release uses it,
+  unless it is for entry 0, which takes TRIM_CONTROL ("Trims").
 - hv_enable is low while the reference is lost (ref_good is low), not for a command or a
   clk_sdram reset.
 
 clk_host reset:
 
 - Every register returns to its reset value: run 0, WATCHDOG_TIMEOUT 0 (watchdog off),
-  the counters 0, the flash keys locked, TRIM_BASE and TRIM_CONTROL 0. The taken trim set
+  the counters 0, the flash keys locked, TRIM_BASE and TRIM_CONTROL 0. TRIM_STATUS
   follows TRIM_CONTROL only once the sequencer has stopped. hv_enable falls within four clk_osc cycles,
   because run clears. SEQ_TABLE, CAL_TABLE and the SDRAM contents are kept.
 - clk_dp keeps its configuration copy while clk_host is in reset and takes the reset

@@ -36,7 +36,10 @@ Benches
 - ``tb_sequencer`` runs ``event_sequencer`` with the real ``frame_timer`` and four ``link_tx``, an
   SDRAM prefetch responder with random stalls, a delay engine stub that takes 10 µs a law,
   and the template banks. Every window is checked for its law, delay set, bank contents,
-  control frame payloads, counters and ownership.
+  control frame payloads, counters and ownership, and with the trims for the set of its
+  pass's entry 0 and for TRIM_STATUS in the cycle after its fire. Run reaches the
+  sequencer through snapshots every seven cycles, whose stopped flag is computed from run
+  and from running delayed by three cycles, as host_regs does.
 - ``tb_xcheck`` is the Icarus four-state run. From an unknown power-up state it checks that
   no control output, request address or control payload is unknown in any cycle after the
   reset, through one prepared and fired event.
@@ -143,21 +146,31 @@ trim_burst_address_full_rate            tb_sequencer Two passes of seven entries
                                                      trims reach the engine before its start and none while it
                                                      is busy.
 trim_set_taken_at_entry_0               tb_sequencer A flip at entry 3 leaves entries 4 to 6 on the old set, and
-                                                     entry 0 and after take the new one.
+                                                     entry 0 and after take the new one. TRIM_STATUS keeps the
+                                                     old set while entry 0 waits for its trigger.
 trim_kept_across_reset                  tb_sequencer A flip at entry 4, then a clk_dp reset. The resumed entries
-                                                     4 to 6 keep the taken set, and the next entry 0 takes the
-                                                     request.
-trim_entry_0_after_reset                tb_sequencer A reset with entry 0 prepared and a flip inside the reset.
-                                                     Entry 0, prepared again first after the release, and the
-                                                     rest of its pass use the taken set. The next entry 0 takes
+                                                     4 to 6 keep the set of the pass, and the next entry 0 takes
                                                      the request.
-trim_restart_mid_pass                   tb_sequencer Run cleared in the window of entry 6, a flip, and run set
+trim_reset_after_entry_0_prepared       tb_sequencer A flip, then a clk_dp reset after entry 0 of the next pass
+                                                     is prepared and before entry 6 of the old pass fires. Entry
+                                                     6 is prepared again on the old set, which TRIM_STATUS still
+                                                     shows, and entry 0 on the new one.
+trim_entry_0_after_reset                tb_sequencer A flip inside a reset in mid-pass keeps the pass on its set
+                                                     until entry 0. A flip inside a reset with entry 0 prepared
+                                                     is taken by entry 0, prepared again first after the
+                                                     release.
+trim_restart_mid_pass                   tb_sequencer Run cleared in the window of entry 3, a flip, and run set
                                                      again before the sequencer has stopped. The pass continues
-                                                     at entry 0 on the taken set, and the following entry 0
-                                                     takes the request.
-trim_follows_request_stopped            tb_sequencer While stopped the taken set and enable follow the request
-                                                     within three cycles, but not during a clk_dp reset nor
-                                                     before the configuration copy is back after it.
+                                                     at entry 4 on its set, TRIM_STATUS does not follow, and
+                                                     entry 0 takes the request.
+trim_follow_only_stopped_snapshot       tb_sequencer Run cleared in the window of entry 3 after a flip, and set
+                                                     again in the cycle the sequencer stops, while the host
+                                                     still reads running as 1. clk_dp's copy of run reads 0 for
+                                                     a few cycles, and TRIM_STATUS must not follow. The pass
+                                                     continues on its set.
+trim_follows_request_stopped            tb_sequencer While stopped TRIM_STATUS follows the request on the next
+                                                     snapshot flagged as stopped, but not during a clk_dp reset
+                                                     nor before the first snapshot after it.
 trim_disabled_no_burst                  tb_sequencer Nine events at full rate with the enable clear: no trim
                                                      burst, no trim word written, and the engine started with
                                                      its trim enable low.
