@@ -238,17 +238,23 @@ request_kept        pf_req_valid kept through the reset          reset_mid_strea
                                                                  ownership scenarios, seq_xcheck_icarus
 underrun_early      underruns counted before run is back         seq_reset_in_issue_stages,
                                                                  ownership_reset_trigger_counts
-trim_any_entry      request taken at every preparation           trim_set_taken_at_entry_0,
-                                                                 trim_kept_across_reset,
-                                                                 trim_entry_0_after_reset, trim_restart_mid_pass
-trim_reset_forgets  taken set not held by the reset              trim_entry_0_after_reset
-trim_stop_forgets   taken set not held by a stop                 trim_restart_mid_pass
-trim_follow_early   follow without a valid copy                  trim_follows_request_stopped,
-                                                                 trim_kept_across_reset, trim_entry_0_after_reset
+trim_any_entry      request taken at every preparation           six trim scenarios, trim_kept_across_reset and
+                                                                 trim_set_taken_at_entry_0 among them
+trim_status_lost    TRIM_STATUS cleared by the clk_dp reset      trim_reset_after_entry_0_prepared,
+                                                                 trim_follow_only_stopped_snapshot,
+                                                                 trim_follows_request_stopped
+trim_start_pass_set start prepares from the kept pass set        trim_reset_after_entry_0_prepared (entry 6 on
+                                                                 the new set), trim_follow_only_stopped_snapshot
+trim_follow_run_dp  follow on clk_dp's own copy of run            five trim scenarios,
+                                                                 trim_follow_only_stopped_snapshot among them
+trim_start_request  start prepares from the request              not run yet
+trim_status_at_prep TRIM_STATUS from the pass set, not the slot  not run yet
 trim_set_zero       trim burst always from set 0                 five trim scenarios,
-                                                                 trim_burst_address_full_rate among them
+                                                                 trim_burst_address_full_rate among them (run on
+                                                                 the first trim sequencer, not yet on this one)
 trim_start_early    engine start not held for the trims          six trim scenarios (engine started after 29 trim
-                                                                 words)
+                                                                 words, run on the first trim sequencer, not yet
+                                                                 on this one)
 =================== ============================================ ===============================================
 
 The four-state check was seen to fail with ``+no_table``, which leaves the sequence table

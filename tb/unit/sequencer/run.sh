@@ -37,7 +37,7 @@ if [ "${1:-}" = "--plant" ]; then
     trim_start_request)   edit="s/pass_trim_set    <= trim_status_set;/pass_trim_set    <= trim_set_request;/" ;;
     trim_start_pass_set)  edit="s/pass_trim_set    <= trim_status_set;/pass_trim_set    <= pass_trim_set;/" ;;
     trim_status_at_prep)  edit="s/trim_status_set    <= slot_trim_set\[decide_slot\];/trim_status_set    <= pass_trim_set;/" ;;
-    trim_follow_run_copy) edit="s/end else if (run_state == RUN_IDLE \&\& trim_follow) begin/end else if (run_state == RUN_IDLE \&\& !run) begin/" ;;
+    trim_follow_run_dp)   edit="s/end else if (run_state == RUN_IDLE \&\& trim_follow) begin/end else if (run_state == RUN_IDLE \&\& !run) begin/" ;;
     trim_set_zero)        edit="s/{8'd0, fetch_trim_set, fetch_index}/{8'd0, 1'b0, fetch_index}/" ;;
     trim_start_early)     edit="s/if (!eng_busy \&\& fetch_state == FETCH_LOAD) begin/if (!eng_busy) begin/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
