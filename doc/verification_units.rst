@@ -245,7 +245,7 @@ trim_status_lost    TRIM_STATUS cleared by the clk_dp reset      trim_reset_afte
                                                                  trim_follows_request_stopped
 trim_start_pass_set start prepares from the kept pass set        trim_reset_after_entry_0_prepared (entry 6 on
                                                                  the new set), trim_follow_only_stopped_snapshot
-trim_follow_run_dp  follow on clk_dp's own copy of run            five trim scenarios,
+trim_follow_run_dp  follow on clk_dp's own copy of run           five trim scenarios,
                                                                  trim_follow_only_stopped_snapshot among them
 trim_start_request  start prepares from the request              not run yet
 trim_status_at_prep TRIM_STATUS from the pass set, not the slot  not run yet
