@@ -247,8 +247,10 @@ trim_start_pass_set start prepares from the kept pass set        trim_reset_afte
                                                                  the new set), trim_follow_only_stopped_snapshot
 trim_follow_run_dp  follow on clk_dp's own copy of run           five trim scenarios,
                                                                  trim_follow_only_stopped_snapshot among them
-trim_start_request  start prepares from the request              not run yet
-trim_status_at_prep TRIM_STATUS from the pass set, not the slot  not run yet
+trim_start_request  start prepares from the request              five trim scenarios, trim_kept_across_reset and
+                                                                 trim_restart_mid_pass among them
+trim_status_at_prep TRIM_STATUS from the pass set, not the slot  six trim scenarios,
+                                                                 trim_reset_after_entry_0_prepared among them
 trim_set_zero       trim burst always from set 0                 five trim scenarios,
                                                                  trim_burst_address_full_rate among them (run on
                                                                  the first trim sequencer, not yet on this one)
