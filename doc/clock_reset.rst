@@ -479,7 +479,7 @@ Interlock to force                 pin       clk_host  sync_bit            ``int
 STATUS interlock_ok                pin       clk_host  sync_bit            ``interlock_ok -> u_host_regs.g_status[*].*``  8.0 ns destination   5.04
 STATUS running                     clk_dp    clk_host  sync_bit            ``u_sequencer.running ->                       8.0 ns destination   1.59
                                                                            u_host_regs.g_status[*].*``
-TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``u_sequencer.trim_taken_* ->                  8.0 ns destination   open
+TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``u_sequencer.trim_status_* ->                 8.0 ns destination   open
                                                                            u_host_regs.u_trim_*_sync.*``
 STATUS safe_forced                 clk_dp    clk_host  sync_bit            ``g_link[*].u_link.rst_fields ->               8.0 ns destination   1.89
                                                                            u_host_regs.g_status[*].*``
@@ -549,8 +549,17 @@ Notes on the table:
   clk_host, and STATUS reference_ok, REF_LOSSES and the two hv_enable synchronizers are no
   longer crossings. The rows that changed carry no bound (``-``) until a full-size run of
   the rework has been checked.
-- TRIM_STATUS is the sequencer's taken set and enable, two registers that change at most
-  once a pass. Each has its own synchronizer.
+- TRIM_STATUS is the set and enable of the last window started, two sequencer registers
+  that change at a fire or, with the sequence stopped, on a snapshot. Each has its own
+  synchronizer. Its bound is open, because no routed design with the trim has been
+  checked yet.
+- The snapshot's stopped flag (run 0 and STATUS running read as 0) is computed in
+  clk_host and travels inside the configuration snapshot, so it is covered by that row and
+  needs none of its own.
+- Synthesis removes the acknowledge synchronizers of the counter and REF_LOSSES
+  ``pulse_sync`` cells, because their busy outputs are unused.
+- ``safety_ctrl`` and ``host_regs`` both synchronize interlock_ok into clk_host. Synthesis
+  merges the two into the one in ``host_regs``.
 - The monitor start samples and length reach clk_host through up to 14 LUT levels. They
   are held from the end of the window until the next arm and read only after done, which
   is why their row uses the flag rule. It is the only row that needs more than one

@@ -36,7 +36,10 @@ Benches
 - ``tb_sequencer`` runs ``event_sequencer`` with the real ``frame_timer`` and four ``link_tx``, an
   SDRAM prefetch responder with random stalls, a delay engine stub that takes 10 µs a law,
   and the template banks. Every window is checked for its law, delay set, bank contents,
-  control frame payloads, counters and ownership.
+  control frame payloads, counters and ownership, and with the trims for the set of its
+  pass's entry 0 and for TRIM_STATUS in the cycle after its fire. Run reaches the
+  sequencer through snapshots every seven cycles, whose stopped flag is computed from run
+  and from running delayed by three cycles, as host_regs does.
 - ``tb_xcheck`` is the Icarus four-state run. From an unknown power-up state it checks that
   no control output, request address or control payload is unknown in any cycle after the
   reset, through one prepared and fired event.
@@ -143,21 +146,31 @@ trim_burst_address_full_rate            tb_sequencer Two passes of seven entries
                                                      trims reach the engine before its start and none while it
                                                      is busy.
 trim_set_taken_at_entry_0               tb_sequencer A flip at entry 3 leaves entries 4 to 6 on the old set, and
-                                                     entry 0 and after take the new one.
+                                                     entry 0 and after take the new one. TRIM_STATUS keeps the
+                                                     old set while entry 0 waits for its trigger.
 trim_kept_across_reset                  tb_sequencer A flip at entry 4, then a clk_dp reset. The resumed entries
-                                                     4 to 6 keep the taken set, and the next entry 0 takes the
-                                                     request.
-trim_entry_0_after_reset                tb_sequencer A reset with entry 0 prepared and a flip inside the reset.
-                                                     Entry 0, prepared again first after the release, and the
-                                                     rest of its pass use the taken set. The next entry 0 takes
+                                                     4 to 6 keep the set of the pass, and the next entry 0 takes
                                                      the request.
-trim_restart_mid_pass                   tb_sequencer Run cleared in the window of entry 6, a flip, and run set
+trim_reset_after_entry_0_prepared       tb_sequencer A flip, then a clk_dp reset after entry 0 of the next pass
+                                                     is prepared and before entry 6 of the old pass fires. Entry
+                                                     6 is prepared again on the old set, which TRIM_STATUS still
+                                                     shows, and entry 0 on the new one.
+trim_entry_0_after_reset                tb_sequencer A flip inside a reset in mid-pass keeps the pass on its set
+                                                     until entry 0. A flip inside a reset with entry 0 prepared
+                                                     is taken by entry 0, prepared again first after the
+                                                     release.
+trim_restart_mid_pass                   tb_sequencer Run cleared in the window of entry 3, a flip, and run set
                                                      again before the sequencer has stopped. The pass continues
-                                                     at entry 0 on the taken set, and the following entry 0
-                                                     takes the request.
-trim_follows_request_stopped            tb_sequencer While stopped the taken set and enable follow the request
-                                                     within three cycles, but not during a clk_dp reset nor
-                                                     before the configuration copy is back after it.
+                                                     at entry 4 on its set, TRIM_STATUS does not follow, and
+                                                     entry 0 takes the request.
+trim_follow_only_stopped_snapshot       tb_sequencer Run cleared in the window of entry 3 after a flip, and set
+                                                     again in the cycle the sequencer stops, while the host
+                                                     still reads running as 1. clk_dp's copy of run reads 0 for
+                                                     a few cycles, and TRIM_STATUS must not follow. The pass
+                                                     continues on its set.
+trim_follows_request_stopped            tb_sequencer While stopped TRIM_STATUS follows the request on the next
+                                                     snapshot flagged as stopped, but not during a clk_dp reset
+                                                     nor before the first snapshot after it.
 trim_disabled_no_burst                  tb_sequencer Nine events at full rate with the enable clear: no trim
                                                      burst, no trim word written, and the engine started with
                                                      its trim enable low.
@@ -225,17 +238,25 @@ request_kept        pf_req_valid kept through the reset          reset_mid_strea
                                                                  ownership scenarios, seq_xcheck_icarus
 underrun_early      underruns counted before run is back         seq_reset_in_issue_stages,
                                                                  ownership_reset_trigger_counts
-trim_any_entry      request taken at every preparation           trim_set_taken_at_entry_0,
-                                                                 trim_kept_across_reset,
-                                                                 trim_entry_0_after_reset, trim_restart_mid_pass
-trim_reset_forgets  taken set not held by the reset              trim_entry_0_after_reset
-trim_stop_forgets   taken set not held by a stop                 trim_restart_mid_pass
-trim_follow_early   follow without a valid copy                  trim_follows_request_stopped,
-                                                                 trim_kept_across_reset, trim_entry_0_after_reset
+trim_any_entry      request taken at every preparation           six trim scenarios, trim_kept_across_reset and
+                                                                 trim_set_taken_at_entry_0 among them
+trim_status_lost    TRIM_STATUS cleared by the clk_dp reset      trim_reset_after_entry_0_prepared,
+                                                                 trim_follow_only_stopped_snapshot,
+                                                                 trim_follows_request_stopped
+trim_start_pass_set start prepares from the kept pass set        trim_reset_after_entry_0_prepared (entry 6 on
+                                                                 the new set), trim_follow_only_stopped_snapshot
+trim_follow_run_dp  follow on clk_dp's own copy of run           five trim scenarios,
+                                                                 trim_follow_only_stopped_snapshot among them
+trim_start_request  start prepares from the request              five trim scenarios, trim_kept_across_reset and
+                                                                 trim_restart_mid_pass among them
+trim_status_at_prep TRIM_STATUS from the pass set, not the slot  six trim scenarios,
+                                                                 trim_reset_after_entry_0_prepared among them
 trim_set_zero       trim burst always from set 0                 five trim scenarios,
-                                                                 trim_burst_address_full_rate among them
+                                                                 trim_burst_address_full_rate among them (run on
+                                                                 the first trim sequencer, not yet on this one)
 trim_start_early    engine start not held for the trims          six trim scenarios (engine started after 29 trim
-                                                                 words)
+                                                                 words, run on the first trim sequencer, not yet
+                                                                 on this one)
 =================== ============================================ ===============================================
 
 The four-state check was seen to fail with ``+no_table``, which leaves the sequence table
