@@ -167,17 +167,42 @@ module sdram_model #(
   // INPUT SETUP AND HOLD
   // A change in the same time step as the clock edge fails one of the two checks, whichever
   // order the simulator takes, because the pins would then have no margin on the board.
+  // Chip select is taken at every edge, the other command pins at a command edge, and DQ
+  // and DQM at every edge that takes a write word.
+  real last_select_change = -1.0e9;
+  real last_mask_change   = -1.0e9;
+  real last_write_edge    = -1.0e9;
+
   always @(cs_n or ras_n or cas_n or we_n or ba or a or dqm) begin
     last_input_change = $realtime;
     if ($realtime - last_command_edge < T_IH * (1.0 - TOLERANCE_PPM * 1.0e-6))
       violation($sformatf("command hold %.3f ns < %.3f ns", $realtime - last_command_edge, T_IH));
   end
 
-  always @(dq) if (dq_drive == 2'b00) last_dq_change = $realtime;
+  always @(cs_n) begin
+    last_select_change = $realtime;
+    if (cke && $realtime - prev_edge < T_IH * (1.0 - TOLERANCE_PPM * 1.0e-6))
+      violation($sformatf("chip select hold %.3f ns < %.3f ns", $realtime - prev_edge, T_IH));
+  end
+
+  always @(dqm) begin
+    last_mask_change = $realtime;
+    if ($realtime - last_write_edge < T_IH * (1.0 - TOLERANCE_PPM * 1.0e-6))
+      violation($sformatf("write mask hold %.3f ns < %.3f ns", $realtime - last_write_edge, T_IH));
+  end
+
+  always @(dq) begin
+    if (dq_drive == 2'b00) last_dq_change = $realtime;
+    if (dq_drive == 2'b00 && $realtime - last_write_edge < T_IH * (1.0 - TOLERANCE_PPM * 1.0e-6))
+      violation($sformatf("write data hold %.3f ns < %.3f ns", $realtime - last_write_edge, T_IH));
+  end
 
   function automatic void data_setup();
     if (now - last_dq_change < T_IS * (1.0 - TOLERANCE_PPM * 1.0e-6))
       violation($sformatf("write data setup %.3f ns < %.3f ns", now - last_dq_change, T_IS));
+    if (now - last_mask_change < T_IS * (1.0 - TOLERANCE_PPM * 1.0e-6))
+      violation($sformatf("write mask setup %.3f ns < %.3f ns", now - last_mask_change, T_IS));
+    last_write_edge = now;
   endfunction
 
   // CLOCK
@@ -220,6 +245,8 @@ module sdram_model #(
     end
 
     command = cs_n ? CMD_NOP : {ras_n, cas_n, we_n};
+    if (cke && now - last_select_change < T_IS * (1.0 - TOLERANCE_PPM * 1.0e-6))
+      violation($sformatf("chip select setup %.3f ns < %.3f ns", now - last_select_change, T_IS));
     if (command != CMD_NOP) begin
       if (now - last_input_change < T_IS * (1.0 - TOLERANCE_PPM * 1.0e-6))
         violation($sformatf("command setup %.3f ns < %.3f ns", now - last_input_change, T_IS));

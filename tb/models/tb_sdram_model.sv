@@ -73,7 +73,10 @@ module tb_sdram_model;
     dq_oe  = 1'b1;
     dq_out = first;
     for (int i = 1; i < 8; i++) begin
-      @(negedge clk);
+      if (plant == "data_hold" && i == 4) begin
+        @(posedge clk);
+        #0.5;
+      end else @(negedge clk);
       {cs_n, ras_n, cas_n, we_n} = (cut_by_precharge && i == 7) ? 4'b0010 : 4'b0111;
       dq_out = first + i[15:0];
     end
@@ -180,6 +183,15 @@ module tb_sdram_model;
     nops(plant == "tras" ? 2 : 5);
     command(3'b010, 2'd1, 13'h0);
     nops(3);
+
+    // DESELECT, planted 0.5 ns after an edge, inside its hold
+    if (plant == "select_hold") begin
+      @(posedge clk);
+      #0.5;
+    end else @(negedge clk);
+    cs_n = 1'b1;
+    nops(2);
+    cs_n = 1'b0;
 
     // REFRESH SPACING
     for (int i = 0; i < 20; i++) begin
