@@ -217,15 +217,17 @@ the clock pin and the other pins. ``SDRAM_CLOCK_INVERTED`` gives the ODDRX1F the
 and 1, which puts the SDRAM clock 180 degrees (3.75 ns) after the command registers. The
 pins are LVCMOS33 in banks 0 and 1.
 
-The DQ capture register takes the falling edge of clk_sdram (the input clock of the I/O
-cell inverted, CLKIMUX INV), 4.5 cycles after the edge that launches READ from its output
-register, behind an input delay of ``DQ_DELAY_TAPS``. The delay is on the input path
-alone (DELAY.OUTDEL disabled), so write data leaves undelayed. The fabric register after
-the I/O cell takes the word at the next rising edge, so the read latency stays 6 cycles
-from the READ on ``sd_*`` to the word on ``sd_dq_i``: one output register, CAS latency 3,
-capture 4.5 cycles after the command leaves the pin, and the second register half a cycle
-later. The half-cycle path from the capture register to that register is an ordinary
-clk_sdram path, which nextpnr times.
+The DQ pins are captured by the falling-edge bit of an IDDRX1F on clk_sdram
+(``SDRAM_READ_FALLING``), 4.5 cycles after the edge that launches READ from its output
+register, behind an input delay of ``DQ_DELAY_TAPS``. The rising-edge bit is left unused.
+The delay is on the input path alone (DELAY.OUTDEL disabled), so write data leaves
+undelayed. The IDDRX1F presents the bit at the next rising edge and the fabric register
+takes it one cycle later, so the read latency is 7 cycles from the READ on ``sd_*`` to the
+word on ``sd_dq_i`` (``SDRAM_CAPTURE_CYCLES`` 5): one output register, CAS latency 3,
+capture 4.5 cycles after the command leaves the pin, the IDDRX1F output half a cycle
+later and the second register. Both paths out of the I/O cell are full clk_sdram cycles.
+The IDDRX1F shares the pin's reset with the output registers (rst_sdram), because the
+I/O cell has one LSR.
 
 Interface timing budget
 -----------------------
@@ -309,6 +311,8 @@ Margin                                        +0.600          +0.616
 ============================================= =============== ===============
 
 The round trip is taken over its full spread, output and input buffers independently.
+The IREG's setup and hold are used for the capture, which are larger than those of the
+IDDRX1F (0.353 / 0.215 ns) that takes the bit.
 Without a delay no edge works: the rising edge 4 cycles after READ has -0.53 ns of setup,
 and the falling edge 4.5 cycles after it has -1.02 ns of hold. The delay moves the window
 later, and 87 taps balance the two sides. Any count from 55 to 106 taps keeps both
@@ -331,16 +335,18 @@ and the same budget gave -1.51 ns on the first write word and -0.04 ns of read h
 the routing of commit 75ef194.
 
 Routed figures. ``flow/io_figures.py`` reads the arcs below from every routed design
-and computes the three checks again. No routed design of the new clock network has been
-checked yet.
+and computes the three checks again. The routed column is from run B of the second
+release (commit 2d5bf17), the same on all four seeds and the golden image, where the
+checks gave +1.302 / +2.494 ns (command), +1.163 / +2.494 ns (first write word) and
++0.500 / +0.716 ns (read capture).
 
 ============================================= ================ ================
 Arc                                           Plan (ns)        Routed (ns)
 ============================================= ================ ================
-Clock ODDRX1F to PIO, against the command     0.000            not yet routed
+Clock ODDRX1F to PIO, against the command     0.000            0.100 against 0.100
 OREG to PIO
-DQ PADDI to IREG DI                           0.050            not yet routed
-clk_sdram to the clock, command and DQ cells  0 (global)       not yet routed
+DQ PADDI to IREG DI                           0.050            0.050
+clk_sdram to the clock, command and DQ cells  0 (global)       0 (global 4)
 ============================================= ================ ================
 
 Clock crossings
