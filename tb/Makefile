@@ -9,6 +9,7 @@ VFLAGS    := --binary --timing --timescale 1ns/1ps -O2 -CFLAGS -O2 --build-jobs 
              -I$(ROOT)/rtl -I$(ROOT)/rtl/generated -I$(ROOT)/tb/top
 RUN       := $(ROOT)/tb/run.sh
 TOP_BUILD_JOBS ?= 12
+CI_JOBS        ?= 10
 
 # SOURCES
 PACKAGES   := $(ROOT)/rtl/diorite_pkg.sv $(wildcard $(ROOT)/rtl/eth_pkg.sv)
@@ -23,7 +24,7 @@ PAIR_RTL   := $(ROOT)/rtl/diorite_pkg.sv $(ROOT)/rtl/channel_pair.sv $(wildcard 
 SCENARIO_NAME := s/^ *`SCENARIO("\([a-z0-9_]*\)".*/\1/p
 TOP_TESTS     := $(shell sed -n '$(SCENARIO_NAME)' $(ROOT)/tb/top/tb_top.sv $(ROOT)/tb/top/*.svh)
 UNIT_BENCHES := $(notdir $(patsubst %/run.sh,%,$(wildcard $(ROOT)/tb/unit/*/run.sh)))
-SDRAM_PLANTS := init trcd trp tras twr trfc refresh
+SDRAM_PLANTS := init trcd trp tras twr trfc refresh data_hold select_hold
 
 .PHONY: all ci engine pair decoder sdram top units clean
 all: ci
@@ -135,6 +136,16 @@ $(BUILD)/results/reset_no_hold_planted.result: $(BUILD)/attempt/$(TOP_BIN)
 	@cd $(ROOT) && $(RUN) $@ "fail:clk_sdram: 2 events complete, 5 expected" $(BUILD)/$(TOP_BIN) \
 	  +verilator+quiet +test=reset_sdram_lock +plant_no_hold
 
+# the PHY with its receive delay strapped off must lose the first frame after its reset, and
+# with its transmit delay strapped on must see TXD change at its sampling edge
+$(BUILD)/results/phy_rx_delay_planted.result: $(BUILD)/attempt/$(TOP_BIN)
+	@cd $(ROOT) && $(RUN) $@ "fail:taken by the receiver with a good FCS" $(BUILD)/$(TOP_BIN) +verilator+quiet \
+	  +test=rgmii_power_up +phy_rx_delay_strap=0 +limit_us=400
+
+$(BUILD)/results/phy_tx_delay_planted.result: $(BUILD)/attempt/$(TOP_BIN)
+	@cd $(ROOT) && $(RUN) $@ "fail:PHY MODEL ERROR: TXD changed" $(BUILD)/$(TOP_BIN) +verilator+quiet \
+	  +test=rgmii_power_up +phy_tx_delay_strap=1
+
 # the interlock scenario held to one clk_osc cycle instead of the specification's 200 ns must fail
 $(BUILD)/results/safe_time_planted.result: $(BUILD)/attempt/$(TOP_BIN)
 	@cd $(ROOT) && $(RUN) $@ "fail:hv_enable low within the interlock safe time" $(BUILD)/$(TOP_BIN) \
@@ -149,7 +160,7 @@ UNIT_RESULTS  := engine pair pair_planted
 MODEL_RESULTS := decoder decoder_corrupt sdram $(addprefix sdram_,$(SDRAM_PLANTS))
 TOP_RESULTS   := $(addprefix top_,$(TOP_TESTS)) rewrite_planted trigger_planted top_flash_planted \
                  ethernet_planted $(addprefix wrong_,$(WRONG_TESTS)) reset_open_port_planted \
-                 reset_no_hold_planted safe_time_planted
+                 reset_no_hold_planted safe_time_planted phy_rx_delay_planted phy_tx_delay_planted
 
 engine:  ; @rm -rf $(BUILD)/results/engine.result $(BUILD)/attempt; $(MAKE) --no-print-directory $(BUILD)/results/engine.result
 pair:    ; @rm -rf $(BUILD)/results/pair*.result $(BUILD)/attempt; $(MAKE) --no-print-directory $(BUILD)/results/pair.result $(BUILD)/results/pair_planted.result
@@ -168,7 +179,7 @@ CI_RESULTS := $(addprefix unit_,$(UNIT_BENCHES)) $(TOP_RESULTS) $(UNIT_RESULTS) 
 ci:
 	@rm -rf $(BUILD)/results $(BUILD)/attempt
 	@mkdir -p $(BUILD)/results
-	-@$(MAKE) --no-print-directory -k -j 10 $(addprefix $(BUILD)/results/,$(addsuffix .result,$(CI_RESULTS)))
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix $(BUILD)/results/,$(addsuffix .result,$(CI_RESULTS)))
 	@expected="$(CI_RESULTS)"; passed=0; failed=0; \
 	for name in $$expected; do \
 	  file=$(BUILD)/results/$$name.result; \

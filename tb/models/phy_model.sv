@@ -1,4 +1,4 @@
-// Clause 22 management slave of the Ethernet PHY, with checks of MDC and of the MDIO timing at the PHY.
+// Ethernet PHY at its RGMII and management pins, with the timing checks of its receivers.
 module phy_model #(
   parameter logic [4:0]  ADDRESS         = 5'd1,
   parameter logic [15:0] ID_HIGH         = 16'h0022,   // register 2
@@ -9,11 +9,37 @@ module phy_model #(
   parameter real         MIN_PERIOD_NS   = 400.0,
   parameter real         MIN_PULSE_NS    = 160.0,      // MDC high and low times
   parameter real         SETUP_NS        = 10.0,
-  parameter real         HOLD_NS         = 10.0
+  parameter real         HOLD_NS         = 10.0,
+  parameter bit          RX_DELAY_STRAP  = 1'b1,       // internal receive delay on
+  parameter bit          TX_DELAY_STRAP  = 1'b0,       // internal transmit delay off
+  parameter real         RX_DELAY_NS     = 2.0,
+  parameter real         TX_DELAY_NS     = 2.0,
+  parameter real         RX_SKEW_NS      = 0.8,        // data uncertain either side of its edge
+  parameter real         TX_SETUP_NS     = 1.0,        // TsetupR
+  parameter real         TX_HOLD_NS      = 1.0,        // TholdR
+  parameter real         TXC_PERIOD_MIN_NS = 7.2,
+  parameter real         TXC_PERIOD_MAX_NS = 8.8,
+  parameter real         TXC_PULSE_MIN_NS  = 3.6       // 45 % duty cycle
 ) (
-  input  logic mdc,
+  input  logic       mdc,
   inout  wire  mdio,
-  input  logic reset_n
+  input  logic       reset_n,
+
+  // RGMII towards the FPGA
+  output logic       rxc,
+  output logic       rx_ctl,
+  output logic [3:0] rxd,
+  input  logic       txc,
+  input  logic       tx_ctl,
+  input  logic [3:0] txd,
+
+  // line side, as the PHY's own logic sends and takes it, edge-aligned
+  input  logic       line_rxc,
+  input  logic       line_rx_ctl,
+  input  logic [3:0] line_rxd,
+  output logic       line_txc,
+  output logic       line_tx_ctl,
+  output logic [3:0] line_txd
 );
 
   // RESULTS
@@ -26,6 +52,9 @@ module phy_model #(
   real period_min_ns = 1.0e9;
   real setup_min_ns  = 1.0e9;
   real hold_min_ns   = 1.0e9;
+  real tx_setup_min_ns = 1.0e9;   // at the PHY's own sampling clock
+  real tx_hold_min_ns  = 1.0e9;
+  int  tx_edges      = 0;
 
   function automatic void fail(input string what);
     errors++;
@@ -196,6 +225,128 @@ module phy_model #(
   always @(posedge reset_n) begin
     resets++;
     reset_low_ns = $realtime - reset_fall;
+  end
+
+  // STRAPS
+  // The delays are read from the strap pins at every rising edge of reset_n, so neither
+  // depends on an MDIO write. A bench can try the other strap with +phy_rx_delay_strap=0
+  // or +phy_tx_delay_strap=1.
+  bit rx_delay_on = RX_DELAY_STRAP;
+  bit tx_delay_on = TX_DELAY_STRAP;
+  int strap;
+
+  always @(posedge reset_n) begin
+    rx_delay_on = RX_DELAY_STRAP;
+    tx_delay_on = TX_DELAY_STRAP;
+    if ($value$plusargs("phy_rx_delay_strap=%d", strap)) rx_delay_on = strap != 0;
+    if ($value$plusargs("phy_tx_delay_strap=%d", strap)) tx_delay_on = strap != 0;
+  end
+
+  // RECEIVE PATH
+  // A PHY in reset has no link, so RXC stops and no frame passes in either direction.
+  // Every data change is shown as the wrong value for RX_SKEW_NS either side of its
+  // nominal edge, so a capture edge that falls in that span takes a wrong bit. With the
+  // receive delay on, RXC follows the nominal edge by RX_DELAY_NS, which leaves
+  // RX_DELAY_NS - RX_SKEW_NS of setup and as much hold at 2.0 ns.
+  logic       rxc_delayed = 1'b0;
+  logic [4:0] rx_last     = 5'd0;
+  logic [4:0] rx_pins     = 5'd0;
+
+  always @(line_rxc) begin
+    automatic logic value = line_rxc;
+    automatic real  delay = RX_SKEW_NS + (rx_delay_on ? RX_DELAY_NS : 0.0);
+    fork
+      begin
+        #(delay);
+        rxc_delayed = value;
+      end
+    join_none
+  end
+
+  always @(line_rx_ctl or line_rxd) begin
+    automatic logic [4:0] previous = rx_last;
+    automatic logic [4:0] next     = {line_rx_ctl, line_rxd};
+    rx_last = next;
+    fork
+      begin
+        rx_pins = ~previous;
+        #(RX_SKEW_NS);
+        rx_pins = ~next;
+        #(RX_SKEW_NS);
+        rx_pins = next;
+      end
+    join_none
+  end
+
+  assign rxc           = reset_n === 1'b1 && rxc_delayed;
+
+  real rxc_rise = -1.0e9;   // last rising edge at the FPGA pin
+
+  always @(posedge rxc) rxc_rise = $realtime;
+  assign {rx_ctl, rxd} = reset_n === 1'b1 ? rx_pins : 5'd0;
+
+  // TRANSMIT PATH
+  // TXD and TX_CTL are sampled on both edges of TXC, delayed inside the PHY only when its
+  // transmit delay is strapped on.
+  logic txc_sample = 1'b0;
+
+  always @(txc) begin
+    automatic logic value = txc;
+    if (!tx_delay_on) txc_sample = value;
+    else
+      fork
+        begin
+          #(TX_DELAY_NS);
+          txc_sample = value;
+        end
+      join_none
+  end
+
+  assign line_txc           = reset_n === 1'b1 && txc;
+  assign {line_tx_ctl, line_txd} = reset_n === 1'b1 ? {tx_ctl, txd} : 5'd0;
+
+  // TXD SETUP AND HOLD
+  real tx_change = -1.0e9;
+  real tx_sample = -1.0e9;
+
+  always @(tx_ctl or txd) begin
+    tx_change = $realtime;
+    if (reset_n === 1'b1 && $realtime - tx_sample < tx_hold_min_ns) tx_hold_min_ns = $realtime - tx_sample;
+    if (reset_n === 1'b1 && $realtime - tx_sample < TX_HOLD_NS)
+      fail($sformatf("TXD changed %.3f ns after the TXC edge, hold %.1f ns", $realtime - tx_sample, TX_HOLD_NS));
+  end
+
+  always @(txc_sample) begin
+    if (reset_n === 1'b1) begin
+      tx_edges++;
+      if ($realtime - tx_change < tx_setup_min_ns) tx_setup_min_ns = $realtime - tx_change;
+      if ($realtime - tx_change < TX_SETUP_NS)
+        fail($sformatf("TXD changed %.3f ns before the TXC edge, setup %.1f ns", $realtime - tx_change,
+                       TX_SETUP_NS));
+    end
+    tx_sample = $realtime;
+  end
+
+  // TXC PERIOD AND DUTY CYCLE
+  // An edge more than two periods after the one before starts the count again.
+  real txc_rise = -1.0e9;
+  real txc_fall = -1.0e9;
+
+  always @(posedge txc) begin
+    if (reset_n === 1'b1 && $realtime - txc_fall < 2.0 * TXC_PERIOD_MAX_NS) begin
+      if ($realtime - txc_fall < TXC_PULSE_MIN_NS)
+        fail($sformatf("TXC low for %.3f ns, below %.1f ns", $realtime - txc_fall, TXC_PULSE_MIN_NS));
+      if ($realtime - txc_rise < TXC_PERIOD_MIN_NS || $realtime - txc_rise > TXC_PERIOD_MAX_NS)
+        fail($sformatf("TXC period %.3f ns, outside %.1f to %.1f ns", $realtime - txc_rise, TXC_PERIOD_MIN_NS,
+                       TXC_PERIOD_MAX_NS));
+    end
+    txc_rise = $realtime;
+  end
+
+  always @(negedge txc) begin
+    if (reset_n === 1'b1 && $realtime - txc_rise < 2.0 * TXC_PERIOD_MAX_NS && $realtime - txc_rise < TXC_PULSE_MIN_NS)
+      fail($sformatf("TXC high for %.3f ns, below %.1f ns", $realtime - txc_rise, TXC_PULSE_MIN_NS));
+    txc_fall = $realtime;
   end
 
 endmodule

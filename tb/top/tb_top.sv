@@ -78,21 +78,25 @@ module tb_top;
     .interlock_ok, .hv_enable, .led
   );
 
-  // RGMII HOST
+  // RGMII HOST AND PHY
   // The backdoor scenarios keep the receive pins idle on a drifting RXC. The host scenarios
-  // hand them to the host model, which runs its own RXC.
+  // hand them to the PHY model, which passes the host model's frames with its receive delay.
   bit         host_path = 1'b0;
   logic       host_rxc, host_rx_ctl;
   logic [3:0] host_rxd;
+  logic       line_txc, line_tx_ctl;
+  logic [3:0] line_txd;
+  logic       phy_rxc, phy_rx_ctl;
+  logic [3:0] phy_rxd;
 
   rgmii_host u_host (
     .rgmii_rxc(host_rxc), .rgmii_rx_ctl(host_rx_ctl), .rgmii_rxd(host_rxd),
-    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
+    .rgmii_txc(line_txc), .rgmii_tx_ctl(line_tx_ctl), .rgmii_txd(line_txd)
   );
 
-  assign rgmii_rxc    = host_path ? host_rxc : idle_rxc;
-  assign rgmii_rx_ctl = host_path ? host_rx_ctl : 1'b0;
-  assign rgmii_rxd    = host_path ? host_rxd : 4'h0;
+  assign rgmii_rxc    = host_path ? phy_rxc : idle_rxc;
+  assign rgmii_rx_ctl = host_path ? phy_rx_ctl : 1'b0;
+  assign rgmii_rxd    = host_path ? phy_rxd : 4'h0;
 
   // SPI FLASH
   // The clock ball is driven by the configuration logic, which the USRMCLK model exposes.
@@ -100,8 +104,13 @@ module tb_top;
 
   flash_model u_flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
-  // PHY MANAGEMENT
-  phy_model #(.ADDRESS(5'd1)) u_phy (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n));
+  // PHY
+  phy_model #(.ADDRESS(5'd1)) u_phy (
+    .mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n),
+    .rxc(phy_rxc), .rx_ctl(phy_rx_ctl), .rxd(phy_rxd), .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd),
+    .line_rxc(host_rxc), .line_rx_ctl(host_rx_ctl), .line_rxd(host_rxd),
+    .line_txc, .line_tx_ctl, .line_txd
+  );
 
   // SDRAM
   // The simulation has no pad or trace delay, so the read data is delayed by the mid value of
@@ -462,6 +471,7 @@ module tb_top;
   `include "ownership.svh"
   `include "ethernet.svh"
   `include "resets.svh"
+  `include "clocks.svh"
 
   // RUN
   // Each scenario has its own initial block. One block holding them all grew past the size at
@@ -469,6 +479,7 @@ module tb_top;
   // registers itself with `SCENARIO in the file that holds it, and tb/Makefile runs every
   // name it finds there.
   task automatic finish_run();
+    if (u_phy.errors != 0) check(1'b0, $sformatf("%0d timing errors at the PHY pins", u_phy.errors));
     u_checker.summary();
     $display("test %s", test);
     $display("%0d passed, %0d failed", passed + u_checker.passed, failed + u_checker.failed);
