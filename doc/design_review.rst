@@ -229,3 +229,60 @@ Found in the build flow
      - ``flow/globals.py`` plan check and ``flow/io_figures.py`` routed check in every
        ``make pnr`` (passes on commit 75ef194, seed 2). ``tests/flow/test_globals.py``,
        in which the plan must fail on run F's buffer order (``make model-test``).
+
+Second release review
+---------------------
+
+The clock network rework and the per-event trim of the second release were reviewed in the
+same way, against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - Globals 0 to 7 are exactly full. A reference monitor on the backup clock makes the PLL_B
+       backup output a promoted net, which takes a global ahead of clk_sdram, clk_host and
+       clk_rx. clk_dp, served last, then finds none and reaches its EBRs and multipliers
+       through general routing. The same happens when the DCSC that carries clk_link is
+       served first.
+     - high
+     - The reference monitor and the safe-state timer move to clk_host, never to the backup
+       clock, with a reset of their own released by the power-on counter. The plan has
+       exactly nine nets, and the run stops if another net is promoted or clk_dp is not on
+       the first DCSC served.
+     - The global plan check of every routed design, seen to fail on a design with a tenth
+       clock net. Top-level ``ref_loss_host_reset`` for the monitor on clk_host: safe within
+       1 µs and held across a clk_host reset, and the return 100 µs after PLL_A lock whatever
+       clk_host does.
+   * - DR-12
+     - The transmit skew was left to the PHY's internal delay, set through the MDIO window.
+       Until then RXD and RXC arrive edge-aligned, PLL_D at 0 degrees samples on the
+       transition, and the host's first request fails its FCS before it can reach the
+       window. A PHY reset from the image returns the PHY to its straps anyway.
+     - high
+     - TXC leaves with about 80 taps (1.5 to 2.5 ns) of fixed delay in its I/O cell, and the
+       PHY's transmit delay stays off. The PHY's receive delay is set by strap. Both are
+       board requirements of the interface note.
+     - RGMII budgets in ``io_timing.rst``. The PHY model takes both delays from its straps
+       at every reset and checks TXD setup and hold at its pins in every top-level run.
+       Top-level ``rgmii_power_up`` (first frame after the power-up reset, first session
+       with no MDIO frame) and ``rgmii_phy_reset`` (the same after a PHY_RESET pulse), with
+       the planted runs ``phy_rx_delay_planted`` and ``phy_tx_delay_planted``.
+   * - DR-13
+     - The same-tree rule applied to the trigger would put PLL_A's feedback on clk_dp. In a
+       reference loss DCSC 0 selects the backup, CLKFB then sees a clock that PLL_A does
+       not drive, and after the reference returns the phase walks (2 ns per 100 µs at
+       20 ppm), lock never holds for 100 µs and the image never resumes.
+     - medium
+     - The trigger is exempt. PLL_A's feedback stays ahead of DCSC 0, and the trigger budget
+       carries the clk_dp insertion as a marked spread.
+     - Top-level ``ref_stop``, ``reset_dp_lock`` and ``ref_loss_host_reset`` with CLKFB
+       taken from PLL_A CLKOP ahead of DCSC 0, as in ``clock_gen``. The last checks that
+       clk_dp leaves the backup 100 to 102 µs after PLL_A locks. The routed netlist is not
+       simulated. The trigger budget with the insertion spread is in ``io_timing.rst``.

@@ -64,9 +64,9 @@ follows:
   delay is on, and a PHY reset (PHY_RESET or a clk_host reset) returns the PHY to its
   straps.
 
-The testbench's PHY model applies a 2.0 ns receive delay from time zero and checks TXD
-and TX_CTL against TXC at its pins (1.0 ns setup and hold). The budgets with board figures
-are in ``io_timing.rst``.
+The testbench's PHY model reads both delays from its straps at every reset, applies a
+2.0 ns receive delay, and checks TXD and TX_CTL against TXC at its pins (1.0 ns setup and
+hold). The budgets with board figures are in ``io_timing.rst``.
 
 Host protocol
 -------------

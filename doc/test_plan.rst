@@ -120,6 +120,43 @@ before its reset bridge (no scenario hit it), and a flash command cut by a clk_h
 the top level. The power-on scenarios start the simulation; a
 reconfiguration in the middle of a run cannot be made without restarting it.
 
+Clock network and I/O clocks
+----------------------------
+
+These scenarios check the second release's clocks at the pins. In every host scenario the
+RGMII pins go through the PHY model (``verification.rst``), with the receive delay on and
+the transmit delay off as the interface note requires of the board. RXC reaches the pins
+2.0 ns after the nominal data edge and every data change is wrong for 0.8 ns either side of
+it, so a capture edge more than 1.2 ns from the RXC edge takes a wrong bit. The PHY fails
+the run on a TXD or TX_CTL change within 1.0 ns of a TXC edge at its pins.
+
+=========================== ========================== =====================================================================
+Scenario                    Stimulus                   Expected result
+=========================== ========================== =====================================================================
+``rgmii_power_up``          power-up on the host path, An ARP request sent 1 µs after clk_rx leaves the reset that follows
+                            no MDIO frame at any time  the PHY's power-up reset reaches the receiver with a good FCS. After the quiet
+                                                       time an open, an ID read, a MUX_SETTLE write and its read-back are
+                                                       answered at the first try. clk_rx rises within 0.1 ns of RXC at its
+                                                       pin, no frame fails its FCS at either end, and TXD setup and hold
+                                                       at the PHY stay at 1.0 ns or more.
+``rgmii_phy_reset``         the host sets PHY_RESET,   phy_reset_n low while PHY_RESET is set and high after the host clears
+                            clears it 20 µs later and  it. Once PLL_D has relocked on the restarted RXC, the same requests
+                            sends requests at once     and checks as ``rgmii_power_up``.
+``ref_loss_host_reset``     reference stopped in a     Safe frames within 1 µs of the last reference edge, counted on clk_osc,
+                            window, a clk_host reset   and held with hv_enable low through both clk_host resets. clk_dp leaves
+                            in the outage and another  the backup 100 to 102 µs after PLL_A locks. A third clk_host reset,
+                            50 µs after PLL_A locks    2 µs before a second reference stop, does not delay the safe frames.
+                                                       The configuration is written again and two events play.
+=========================== ========================== =====================================================================
+
+``ref_stop`` and ``reset_dp_lock`` keep their checks (safe within 1 µs of the last
+reference edge, return without the host). ``phy_rx_delay_planted`` runs ``rgmii_power_up``
+with the receive delay strapped off and must lose the first frame, and
+``phy_tx_delay_planted`` runs it with the transmit delay strapped on and must fail the PHY's
+setup and hold check. The SDRAM model holds chip select to tIS and tIH at every clock edge and write
+data and DQM at every write edge, and ``sdram_data_hold`` and ``sdram_select_hold`` must
+fail on it.
+
 Register protocol
 -----------------
 

@@ -56,10 +56,19 @@ Model                 Behaviour
                       control-frame CRC and reports every frame, stretch and error with its cycle.
 ``frontend_checker``  Four decoders and the comparison with ``events.hex``.
 ``link_source``       Frame generator for the decoder's own testbench.
-``rgmii_host``        Main board on the RGMII pins: register protocol requests over UDP with
+``rgmii_host``        Main board beyond the PHY: register protocol requests over UDP with
                       their replies, resends after 40 µs, and frame building for held or
-                      copied packets. It runs its own 125 MHz RXC.
-``phy_model``         Management side of the PHY at address 1: clause 22 frames after 32 bits of
+                      copied packets. It runs its own 125 MHz RXC, edge-aligned with its data.
+``phy_model``         RGMII side of the PHY, between the host model and the image's pins. The
+                      receive delay is on and the transmit delay off, both read from the straps
+                      at every PHY reset. RXC reaches the pins 2.0 ns after the nominal data
+                      edge, and every data change shows the wrong value for 0.8 ns either side
+                      of that edge, which leaves 1.2 ns of setup and hold (TsetupT, TholdT). TXD
+                      and TX_CTL must be stable 1.0 ns before and after each TXC edge at its
+                      pins (TsetupR, TholdR), and TXC must keep a period of 7.2 to 8.8 ns and
+                      high and low times of at least 3.6 ns. In reset the PHY stops RXC and
+                      passes no frame either way. Any error fails the run.
+                      Management side of the PHY at address 1: clause 22 frames after 32 bits of
                       preamble, ID 0x0022 0x1622 in registers 2 and 3, a writable control register
                       0 (reset 0x1140, bit 15 clears itself) and a reset that clears both. Every
                       bit it drives is wrong from the rising MDC edge until 300 ns after it, and
@@ -83,7 +92,8 @@ tIH 0.8 ns, tAC 5.4 ns and tOH 3.0 ns. Rules the model enforces beyond the inter
   at most one interval behind
 - minimum intervals are met within 500 ppm, because the oscillator drifts by up to 100 ppm
 - a command pin that changes within tIS before or tIH after a command edge fails, and so
-  does a change in the same time step as the edge
+  does a change in the same time step as the edge. Chip select is held to this at every
+  edge, and DQ and DQM at every edge that takes a write word
 - a WRITE while unmasked read data is on the bus fails
 - CKE low after the mode register set is a controller reset: bursts stop and the
   power-up order (PRECHARGE ALL, two AUTO REFRESH, mode register) is checked again before
@@ -331,6 +341,12 @@ Run                         Bad input                                           
 ``sdram_twr``               PRECHARGE on the last word of a write burst                       ``SDRAM VIOLATION``
 ``sdram_trfc``              two AUTO REFRESH 60 ns apart                                      ``SDRAM VIOLATION``
 ``sdram_refresh``           refresh every 16 µs                                               ``SDRAM VIOLATION``
+``sdram_data_hold``         a write word changed 0.5 ns after the edge that takes it          ``SDRAM VIOLATION``
+``sdram_select_hold``       chip select raised 0.5 ns after an edge                           ``SDRAM VIOLATION``
+``phy_rx_delay_planted``    ``rgmii_power_up`` with the PHY's receive delay strapped off      ``taken by the receiver with a good
+                            (``+phy_rx_delay_strap=0``)                                       FCS``
+``phy_tx_delay_planted``    ``rgmii_power_up`` with the PHY's transmit delay strapped on      ``PHY MODEL ERROR: TXD changed``
+                            (``+phy_tx_delay_strap=1``)
 ``rewrite_planted``         the rewrite scenario with the host write left out                 ``frames differ``
 ``reset_open_port_planted`` ``reset_sdram_lock`` with the clk_dp hold and the ports' bridges   ``prefetch request accepted``
                             forced low, as the design stood before them
