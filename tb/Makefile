@@ -135,10 +135,17 @@ $(BUILD)/results/reset_no_hold_planted.result: $(BUILD)/attempt/$(TOP_BIN)
 	@cd $(ROOT) && $(RUN) $@ "fail:clk_sdram: 2 events complete, 5 expected" $(BUILD)/$(TOP_BIN) \
 	  +verilator+quiet +test=reset_sdram_lock +plant_no_hold
 
-# the interlock scenario held to one clk_osc cycle instead of the specification's 200 ns must fail
+# the interlock scenario checked at the pin change instead of after the specification's 200 ns
+# must fail. hv_enable now falls within 24 ns, so the first release's plant of one clk_osc
+# cycle (up to 40 ns) no longer always fails.
 $(BUILD)/results/safe_time_planted.result: $(BUILD)/attempt/$(TOP_BIN)
 	@cd $(ROOT) && $(RUN) $@ "fail:hv_enable low within the interlock safe time" $(BUILD)/$(TOP_BIN) \
-	  +verilator+quiet +test=interlock +plant_safe_ns=40
+	  +verilator+quiet +test=interlock +plant_safe_ns=0
+
+# an ARP exchange with a fifth of the assumed DELAYG tap must fail the PHY's transmit setup check
+$(BUILD)/results/txc_delay_planted.result: $(BUILD)/attempt/$(TOP_BIN)
+	@cd $(ROOT) && $(RUN) $@ "fail:RGMII transmit at the PHY" $(BUILD)/$(TOP_BIN) \
+	  +verilator+quiet +test=ethernet_arp +delayg_tap_ps=5
 
 # Each unit directory builds its own benches with its run.sh, which closes with the same line.
 $(BUILD)/results/unit_%.result:
@@ -149,7 +156,7 @@ UNIT_RESULTS  := engine pair pair_planted
 MODEL_RESULTS := decoder decoder_corrupt sdram $(addprefix sdram_,$(SDRAM_PLANTS))
 TOP_RESULTS   := $(addprefix top_,$(TOP_TESTS)) rewrite_planted trigger_planted top_flash_planted \
                  ethernet_planted $(addprefix wrong_,$(WRONG_TESTS)) reset_open_port_planted \
-                 reset_no_hold_planted safe_time_planted
+                 reset_no_hold_planted safe_time_planted txc_delay_planted
 
 engine:  ; @rm -rf $(BUILD)/results/engine.result $(BUILD)/attempt; $(MAKE) --no-print-directory $(BUILD)/results/engine.result
 pair:    ; @rm -rf $(BUILD)/results/pair*.result $(BUILD)/attempt; $(MAKE) --no-print-directory $(BUILD)/results/pair.result $(BUILD)/results/pair_planted.result

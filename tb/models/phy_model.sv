@@ -9,11 +9,21 @@ module phy_model #(
   parameter real         MIN_PERIOD_NS   = 400.0,
   parameter real         MIN_PULSE_NS    = 160.0,      // MDC high and low times
   parameter real         SETUP_NS        = 10.0,
-  parameter real         HOLD_NS         = 10.0
+  parameter real         HOLD_NS         = 10.0,
+  parameter real         RX_DELAY_NS     = 2.0,        // internal receive delay, on by strap
+  parameter real         TX_SETUP_NS     = 1.0,        // TXD and TX_CTL before TXC, transmit delay off
+  parameter real         TX_HOLD_NS      = 1.0
 ) (
-  input  logic mdc,
-  inout  wire  mdio,
-  input  logic reset_n
+  input  logic       mdc,
+  inout  wire        mdio,
+  input  logic       reset_n,
+
+  // RGMII
+  input  logic       rxc_line,       // receive clock with edges on the data edges
+  output logic       rxc,            // RXC at the FPGA
+  input  logic       txc,
+  input  logic       tx_ctl,
+  input  logic [3:0] txd
 );
 
   // RESULTS
@@ -179,6 +189,44 @@ module phy_model #(
           if (register_number == 5'd0) control = received[15:0] & 16'h7FFF;   // reset bit clears itself
         end else fail($sformatf("operation code %b", operation));
       end
+    end
+  end
+
+  // RGMII RECEIVE DELAY
+  // The strap keeps it on through every reset, so it is applied from time zero.
+  initial rxc = 1'b0;
+
+  always @(rxc_line) rxc <= #(RX_DELAY_NS) rxc_line;
+
+  // RGMII TRANSMIT TIMING
+  // With the transmit delay off, TXC must arrive already delayed from the data edges. The
+  // pins settle from unknown at time zero, and those events are not edges.
+  int  tx_edges         = 0;
+  int  tx_timing_errors = 0;
+  real tx_setup_min_ns  = 1.0e9;
+  real tx_hold_min_ns   = 1.0e9;
+  real tx_data_change   = -1.0e9;
+  real tx_clock_edge    = -1.0e9;
+  real tx_setup_ns, tx_hold_ns;
+
+  always @(tx_ctl, txd) if ($realtime > 0.0) begin
+    tx_hold_ns     = $realtime - tx_clock_edge;
+    tx_data_change = $realtime;
+    if (tx_edges > 0 && tx_hold_ns < tx_hold_min_ns) tx_hold_min_ns = tx_hold_ns;
+    if (tx_edges > 0 && tx_hold_ns < TX_HOLD_NS) begin
+      tx_timing_errors++;
+      if (tx_timing_errors <= 5) $display("[%0t] PHY MODEL ERROR: TXD hold %.3f ns", $time, tx_hold_ns);
+    end
+  end
+
+  always @(txc) if ($realtime > 0.0) begin
+    tx_setup_ns   = $realtime - tx_data_change;
+    tx_clock_edge = $realtime;
+    tx_edges++;
+    if (tx_setup_ns < tx_setup_min_ns) tx_setup_min_ns = tx_setup_ns;
+    if (tx_setup_ns < TX_SETUP_NS) begin
+      tx_timing_errors++;
+      if (tx_timing_errors <= 5) $display("[%0t] PHY MODEL ERROR: TXD setup %.3f ns", $time, tx_setup_ns);
     end
   end
 

@@ -85,12 +85,14 @@ module tb_top;
   logic       host_rxc, host_rx_ctl;
   logic [3:0] host_rxd;
 
+  logic       phy_rxc;
+
   rgmii_host u_host (
     .rgmii_rxc(host_rxc), .rgmii_rx_ctl(host_rx_ctl), .rgmii_rxd(host_rxd),
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
 
-  assign rgmii_rxc    = host_path ? host_rxc : idle_rxc;
+  assign rgmii_rxc    = host_path ? phy_rxc : idle_rxc;
   assign rgmii_rx_ctl = host_path ? host_rx_ctl : 1'b0;
   assign rgmii_rxd    = host_path ? host_rxd : 4'h0;
 
@@ -101,7 +103,10 @@ module tb_top;
   flash_model u_flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
   // PHY MANAGEMENT
-  phy_model #(.ADDRESS(5'd1)) u_phy (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n));
+  phy_model #(.ADDRESS(5'd1)) u_phy (
+    .mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n),
+    .rxc_line(host_rxc), .rxc(phy_rxc), .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
+  );
 
   // SDRAM
   // The simulation has no pad or trace delay, so the read data is delayed by the mid value of
@@ -469,6 +474,10 @@ module tb_top;
   // registers itself with `SCENARIO in the file that holds it, and tb/Makefile runs every
   // name it finds there.
   task automatic finish_run();
+    if (u_phy.tx_edges > 0)
+      check(u_phy.tx_timing_errors == 0,
+            $sformatf("RGMII transmit at the PHY: setup %.3f ns, hold %.3f ns, %0d errors",
+                      u_phy.tx_setup_min_ns, u_phy.tx_hold_min_ns, u_phy.tx_timing_errors));
     u_checker.summary();
     $display("test %s", test);
     $display("%0d passed, %0d failed", passed + u_checker.passed, failed + u_checker.failed);
