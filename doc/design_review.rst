@@ -274,6 +274,8 @@ same way, against the requirements and the plan alone.
        Top-level ``rgmii_power_up`` (first frame after the power-up reset, first session
        with no MDIO frame) and ``rgmii_phy_reset`` (the same after a PHY_RESET pulse), with
        the planted runs ``phy_rx_delay_planted`` and ``phy_tx_delay_planted``.
+       ``rgmii_phy_reset`` fails, because the host cannot clear PHY_RESET through the PHY
+       it holds in reset (README, known issue 19).
    * - DR-13
      - The same-tree rule applied to the trigger would put PLL_A's feedback on clk_dp. In a
        reference loss DCSC 0 selects the backup, CLKFB then sees a clock that PLL_A does

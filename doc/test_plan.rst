@@ -157,6 +157,15 @@ setup and hold check. The SDRAM model holds chip select to tIS and tIH at every 
 data and DQM at every write edge, and ``sdram_data_hold`` and ``sdram_select_hold`` must
 fail on it.
 
+On commit 9547676, ``make tb-ci`` gave ``7129 passed, 11 failed``. ``rgmii_power_up`` passed
+(TXD setup 2.000 ns and hold 1.999 ns at the PHY, clk_rx 0.000 ns from RXC, clk_rx out of
+reset 10.27 µs after phy_reset_n rose), and so did ``ref_stop``, ``reset_dp_lock`` and
+every planted run above.
+``ref_loss_host_reset`` saw clk_dp leave the backup 100.21 µs after PLL_A locked, both
+times, and failed only on the reset guard. ``rgmii_phy_reset`` failed because the host's
+request that clears PHY_RESET never passes the PHY it holds in reset. Both are known issues
+in the README, beside ``mdio`` and two ownership scenarios that failed in the same run.
+
 Register protocol
 -----------------
 

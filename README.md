@@ -179,3 +179,22 @@ Each entry says why it is open. Figures name the run or command that made them.
 18. **`make full` ends with an error whenever one seed fails**, as seed 5 did in the
     release run. The seed report and the hold summary judge the bar (committed seed and one
     other) and both passed.
+19. **The host can't clear PHY_RESET.** A PHY in reset carries no frames, so after the host
+    writes PHY_RESET bit 0 its next requests, the one that clears the bit included, never
+    reach the image, and phy_reset_n stays low until a clk_host reset. The PHY model shows
+    this since the clock rework, and `rgmii_phy_reset` and `mdio` fail on it ("host write of
+    register 00c8, reply 0 status 0"). The interface note's rule that the host holds
+    PHY_RESET for the PHY's reset time needs a self-timed pulse or another path, not made.
+20. **REF_LOSSES pulse during a clk_host reset.** Since the monitor moved to clk_host its
+    loss pulse reaches the counter without `pulse_sync`. The counter stays at zero for a
+    loss declared during a clk_host reset, but the pulse port is open during the reset and
+    the three cycles after it, against the port table of the specification ("Domain
+    resets"). `ref_loss_host_reset` fails on the reset guard ("counter pulses 100000 while
+    clk_host is in reset").
+21. **Two ownership scenarios are placed for the first release's clocks.**
+    `ownership_force_last_beat` places its interlock opening 80 to 120 ns ahead, for the
+    clk_osc path that the clock rework replaced with three clk_host edges, so every force
+    lands 3 to 8 clk_dp edges before the last control beat and 2 to 5 of 6 events complete
+    per run. In `ownership_reset_in_issue` the first clk_dp edge in reset jumps from 22 edges
+    before the select edge (dp_reset 2 clk_host cycles after run) to 2 edges after it (3
+    cycles), so the select and table read edges of the first issue are never hit.
