@@ -143,7 +143,8 @@ Two configuration paths are used:
 
 - The backdoor scenarios force the inputs of ``u_host_regs`` and load the SDRAM model
   directly (``backdoor.svh``). Their RGMII receive pins stay idle on a drifting RXC.
-- The host scenarios go through the RGMII pins with the host model (``host.svh``). The
+- The host scenarios go through the RGMII pins with the host model (``host.svh``) and the
+  PHY model between it and the image. The
   register list is written in requests of up to 64 consecutive registers, and the SDRAM image
   with SDRAM write requests of up to 256 words. Status, counters, kicks and the run bit all
   travel the same way.
