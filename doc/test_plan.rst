@@ -126,7 +126,6 @@ Trim sets
 These cases come from the trim set model and the rules of ``interface.rst`` ("Trim sets").
 The top-level scenarios that run them are described after the table.
 
-=================================== ========================= ==========================================================================================
 Case                                Source                    Stimulus and expected result
 =================================== ========================= ==========================================================================================
 trim_flip_reset_at_pass_end         trim_sets 5               Flip to set 1 during pass 0. A reference loss after entry 0 of pass 1 has been prepared
@@ -231,6 +230,52 @@ write that meets a preparation), the restart swept over every cycle until STATUS
 falls (the scenario restarts 10 µs into the window), the host rule monitor of
 trim_second_flip_refused_by_host, and uploads of a whole 64 KiB set (the scenarios write
 the 128 words of the four entries).
+=======
+Clock network and I/O clocks
+----------------------------
+
+These scenarios check the second release's clocks at the pins. In every host scenario the
+RGMII pins go through the PHY model (``verification.rst``), with the receive delay on and
+the transmit delay off as the interface note requires of the board. RXC reaches the pins
+2.0 ns after the nominal data edge and every data change is wrong for 0.8 ns either side of
+it, so a capture edge more than 1.2 ns from the RXC edge takes a wrong bit. The PHY fails
+the run on a TXD or TX_CTL change within 1.0 ns of a TXC edge at its pins.
+
+=========================== ========================== =====================================================================
+Scenario                    Stimulus                   Expected result
+=========================== ========================== =====================================================================
+``rgmii_power_up``          power-up on the host path, An ARP request sent 1 µs after clk_rx leaves the reset that follows
+                            no MDIO frame at any time  the PHY's power-up reset reaches the receiver with a good FCS. After the quiet
+                                                       time an open, an ID read, a MUX_SETTLE write and its read-back are
+                                                       answered at the first try. clk_rx rises within 0.1 ns of RXC at its
+                                                       pin, no frame fails its FCS at either end, and TXD setup and hold
+                                                       at the PHY stay at 1.0 ns or more.
+``rgmii_phy_reset``         the host sets PHY_RESET,   phy_reset_n low while PHY_RESET is set and high after the host clears
+                            clears it 20 µs later and  it. Once PLL_D has relocked on the restarted RXC, the same requests
+                            sends requests at once     and checks as ``rgmii_power_up``.
+``ref_loss_host_reset``     reference stopped in a     Safe frames within 1 µs of the last reference edge, counted on clk_osc,
+                            window, a clk_host reset   and held with hv_enable low through both clk_host resets. clk_dp leaves
+                            in the outage and another  the backup 100 to 102 µs after PLL_A locks. A third clk_host reset,
+                            50 µs after PLL_A locks    2 µs before a second reference stop, does not delay the safe frames.
+                                                       The configuration is written again and two events play.
+=========================== ========================== =====================================================================
+
+``ref_stop`` and ``reset_dp_lock`` keep their checks (safe within 1 µs of the last
+reference edge, return without the host). ``phy_rx_delay_planted`` runs ``rgmii_power_up``
+with the receive delay strapped off and must lose the first frame, and
+``phy_tx_delay_planted`` runs it with the transmit delay strapped on and must fail the PHY's
+setup and hold check. The SDRAM model holds chip select to tIS and tIH at every clock edge and write
+data and DQM at every write edge, and ``sdram_data_hold`` and ``sdram_select_hold`` must
+fail on it.
+
+On commit 9547676, ``make tb-ci`` gave ``7129 passed, 11 failed``. ``rgmii_power_up`` passed
+(TXD setup 2.000 ns and hold 1.999 ns at the PHY, clk_rx 0.000 ns from RXC, clk_rx out of
+reset 10.27 µs after phy_reset_n rose), and so did ``ref_stop``, ``reset_dp_lock`` and
+every planted run above.
+``ref_loss_host_reset`` saw clk_dp leave the backup 100.21 µs after PLL_A locked, both
+times, and failed only on the reset guard. ``rgmii_phy_reset`` failed because the host's
+request that clears PHY_RESET never passes the PHY it holds in reset. Both are known issues
+in the README, beside ``mdio`` and two ownership scenarios that failed in the same run.
 
 Register protocol
 -----------------
