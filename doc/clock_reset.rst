@@ -479,7 +479,7 @@ Interlock to force                 pin       clk_host  sync_bit            ``int
 STATUS interlock_ok                pin       clk_host  sync_bit            ``interlock_ok -> u_host_regs.g_status[*].*``  8.0 ns destination   5.04
 STATUS running                     clk_dp    clk_host  sync_bit            ``u_sequencer.running ->                       8.0 ns destination   1.59
                                                                            u_host_regs.g_status[*].*``
-TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``u_sequencer.trim_status_* ->                 8.0 ns destination   open
+TRIM_STATUS                        clk_dp    clk_host  sync_bit            ``dp_trim_status[*] ->                         8.0 ns destination   -
                                                                            u_host_regs.u_trim_*_sync.*``
 STATUS safe_forced                 clk_dp    clk_host  sync_bit            ``g_link[*].u_link.rst_fields ->               8.0 ns destination   1.89
                                                                            u_host_regs.g_status[*].*``
