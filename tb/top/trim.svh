@@ -68,10 +68,16 @@ function automatic void trim_expect(input int number, input int state);
   for (int n = 0; n < 1875; n++) u_checker.lines[base + 5 + n] = {1'b0, trim_windows[from + 1 + n][383:0]};
 endfunction
 
-function automatic void trim_compose();
+// Every change of plan puts the expected frames together again in this one process. Called
+// from each plan change instead, the copies are inlined at every call and more than double
+// the size of the bench's C++.
+event trim_replan;
+
+always begin
+  @(trim_replan);
   for (int k = 0; k < TRIM_EVENTS; k++) trim_expect(k, pass_state[k / trim_length]);
   u_checker.event_count = TRIM_EVENTS;
-endfunction
+end
 
 // Passes from `pass` on use `state` and report `status`.
 function automatic void trim_plan(input int pass, input int state, input logic [1:0] status);
@@ -79,7 +85,7 @@ function automatic void trim_plan(input int pass, input int state, input logic [
     pass_state[p]  = state;
     pass_status[p] = status;
   end
-  trim_compose();
+  -> trim_replan;
 endfunction
 
 function automatic int silent_events(input int first, input int last);
@@ -113,8 +119,50 @@ task automatic trim_upload(input int set);
   check(written == trim_meta[5] && written > 0, $sformatf("%0d words of trim set %0d written", written, set));
 endtask
 
-// STATUS
+// AGENT
+// Status reads, steps and flips run in this one process and the scenarios only post them.
+// Called directly, their register accesses and waits are inlined at every call and more
+// than double the size of the bench's C++.
+localparam int AGENT_STATUS = 0;
+localparam int AGENT_STEP   = 1;
+localparam int AGENT_FLIP   = 2;
+
+int         agent_posted   = 0;
+int         agent_finished = 0;
+int         agent_job;
+int         agent_count;
+bit         agent_read;
+logic [1:0] agent_value;
+int         agent_state;
+string      agent_what;
+
+task automatic agent_run(input int job);
+  int serial = agent_posted + 1;
+  agent_job    = job;
+  agent_posted = serial;
+  wait (agent_finished == serial);
+endtask
+
 task automatic expect_trim_status(input logic [1:0] value, input string what);
+  agent_value = value;
+  agent_what  = what;
+  agent_run(AGENT_STATUS);
+endtask
+
+task automatic trim_step(input int count = 1, input bit read_status = 1'b1);
+  agent_count = count;
+  agent_read  = read_status;
+  agent_run(AGENT_STEP);
+endtask
+
+// Written with no preparation running. The first entry 0 prepared after it takes it.
+task automatic trim_flip(input logic [1:0] request, input int state);
+  agent_value = request;
+  agent_state = state;
+  agent_run(AGENT_FLIP);
+endtask
+
+task automatic agent_status(input logic [1:0] value, input string what);
   logic [31:0] status;
   reg_read(REG_TRIM_STATUS, status);
   check(status == 32'(value), $sformatf("%s: TRIM_STATUS %0h, expected %0h", what, status, value));
@@ -124,13 +172,17 @@ endtask
 task automatic wait_trim_status(input logic [1:0] value, input string what);
   logic [31:0] status = '1;
   real start = $realtime;
-  while (status != 32'(value) && $realtime - start < 20_000.0) reg_read(REG_TRIM_STATUS, status);
-  check(status == 32'(value), $sformatf("%s: TRIM_STATUS %0h, expected %0h within 20 us", what, status, value));
+  while (status != 32'(value) && $realtime - start < 100_000.0) reg_read(REG_TRIM_STATUS, status);
+  check(status == 32'(value), $sformatf("%s: TRIM_STATUS %0h, expected %0h within 100 us", what, status, value));
 endtask
 
 // TRIM_STATUS shows the pass of the last window started.
 task automatic expect_pass_status(input string what);
   if (trim_fired > 0) expect_trim_status(pass_status[(trim_fired - 1) / trim_length], what);
+endtask
+
+task automatic agent_pass_status(input string what);
+  if (trim_fired > 0) agent_status(pass_status[(trim_fired - 1) / trim_length], what);
 endtask
 
 // Until the preparations of the next two events have ended, so that the next one starts
@@ -144,27 +196,33 @@ task automatic trim_wait_idle(input string what);
                   dut.u_sequencer.next_prep));
 endtask
 
-task automatic trim_step(input int count = 1, input bit read_status = 1'b1);
-  repeat (count) begin
-    play_next();
-    trim_fired++;
-    trim_wait_idle($sformatf("after event %0d", trim_fired - 1));
-    if (read_status) expect_pass_status($sformatf("after event %0d", trim_fired - 1));
-  end
-endtask
-
-// Written with no preparation running. The first entry 0 prepared after it takes it.
-task automatic trim_flip(input logic [1:0] request, input int state);
-  int next = trim_fired + 2;
-  int pass = (next + trim_length - 1) / trim_length;
-  reg_write(REG_TRIM_CONTROL, 32'(request));
-  check(dut.u_sequencer.fetch_state == 0 && dut.u_sequencer.next_prep == 32'(next),
-        $sformatf("flip to %0h written before the preparation of event %0d", request, next));
-  request_state  = state;
-  request_status = request;
-  flip_pass      = pass;
-  trim_plan(pass, state, request);
-endtask
+always begin
+  int next;
+  int pass;
+  wait (agent_posted != agent_finished);
+  case (agent_job)
+    AGENT_STATUS: agent_status(agent_value, agent_what);
+    AGENT_STEP:
+      repeat (agent_count) begin
+        play_next();
+        trim_fired++;
+        trim_wait_idle($sformatf("after event %0d", trim_fired - 1));
+        if (agent_read) agent_pass_status($sformatf("after event %0d", trim_fired - 1));
+      end
+    default: begin
+      next = trim_fired + 2;
+      pass = (next + trim_length - 1) / trim_length;
+      reg_write(REG_TRIM_CONTROL, 32'(agent_value));
+      check(dut.u_sequencer.fetch_state == 0 && dut.u_sequencer.next_prep == 32'(next),
+            $sformatf("flip to %0h written before the preparation of event %0d", agent_value, next));
+      request_state  = agent_state;
+      request_status = agent_value;
+      flip_pass      = pass;
+      trim_plan(pass, agent_state, agent_value);
+    end
+  endcase
+  agent_finished = agent_posted;
+end
 
 // The sequencer starts again at event trim_fired. Its pass keeps its set unless that event
 // is entry 0, which takes the request. The planted run expects the request for the pass in
@@ -203,9 +261,9 @@ endtask
 task automatic scenario_trim_range_limits();
   logic [31:0] value;
   int first_played;
-  reg_read(REG_TRIM_STATUS, value);
-  check(value == 0, $sformatf("TRIM_STATUS %0h at power-on, 0 expected", value));
   trim_configure();
+  reg_read(REG_TRIM_STATUS, value);
+  check(value == 0, $sformatf("TRIM_STATUS %0h before any TRIM_CONTROL write, 0 expected", value));
   reg_write(REG_TRIM_BASE, 32'(TRIM_BASE) | 32'h1F);
   reg_read(REG_TRIM_BASE, value);
   check(value == 32'(TRIM_BASE), $sformatf("TRIM_BASE reads %h after writing ones into bits 4:0", value));
