@@ -234,6 +234,15 @@ The generator compares windows 0 to 15 and every 64th (31 windows), and ``--firs
 ``--every`` change that. ``tb/release/tb_full_rate.sv`` configures the top through the same
 backdoor as the top-level testbench (``tb/top/backdoor.svh``), starts the triggers at
 2,500 reference cycles once event 0 has settled, and stops after 1,024.
+
+Since the second release ``make full-rate`` writes the set with ``--trims``
+(``test_vectors.rst``, "Full-rate set with trims"): both trim sets in SDRAM, set 0 enabled
+at the start, two passes of the sequence (2,048 events), and windows 0 to 15 of each pass
+and every 64th compared (62 windows). At event 512 of every pass but the last, the bench
+checks that TRIM_STATUS shows the pass's set and writes the next pass's TRIM_CONTROL, so
+the set changes at every pass boundary. After the last window TRIM_STATUS must show the
+last pass's set. Without a fifth line in ``meta.hex`` the bench runs the first release's
+set as before.
 ``tb/release/full_rate_checker.sv`` decodes the four connectors with ``link_decoder`` and
 checks on each:
 

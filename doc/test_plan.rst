@@ -189,7 +189,8 @@ Scenario                        Stimulus and expected result
 =============================== ==========================================================================
 ``trim_range_limits``           One pass on set 0 and one on set 1. Every window matches the model on all
                                 32 channels, the two rejected entries run silent and REJECTS is 2.
-                                TRIM_STATUS reads 0 at power-on, and TRIM_BASE reads bits 4:0 as zero.
+                                TRIM_STATUS reads 0 before any TRIM_CONTROL write, and TRIM_BASE reads
+                                bits 4:0 as zero.
 ``trim_flip_pass``              A flip written just before the preparation of entry 0 is taken by that
                                 pass, and one written just after it by the next. The host writes version b
                                 of the free set while events play, and the pass that takes the set plays
