@@ -73,3 +73,11 @@ Every window of `trim_range_limits` matched the model on all 32 channels, includ
 delay words 0 and 86,015 of entry 0 and the two silent events at +2,049 and -2,049. The
 planted runs prove nothing on this RTL, because the scenarios they change fail already.
 They must be run again once the scenarios pass.
+
+## Whole testbench
+
+`make -C tb ci`, run with the same targets three at a time on commit f80e645 (the trim
+RTL of cf35f64 and the scenarios above), ended with `8729 passed, 164 failed` in 13 min
+21 s. The 164 failures are exactly those of the seven trim scenarios in the table. Every
+other top-level scenario, unit bench and planted run passed.
+
