@@ -47,6 +47,7 @@ Unit                                     Count LUT4 est. LUT4 each LUT4 all EBR 
 Channel pair (Farrow, gain, FIR)         16    1,500     591       9,460    0        0   7           7
 Template bank replica and crossbar slice 8     1,100     98        788      8        8   0           0
 Focal-law delay engine                   1     4,500     3,313     3,313    2        2   4           4
+Focal-law engine with the trim (cf35f64)       4,500     3,373
 Event sequencer and prefetch             1     2,500     746       746      4        1   0           0
 SDRAM controller                         1     1,500     1,489     1,489    4        1   0           0
 Ethernet MAC and register protocol       1     3,000     2,582     2,582    8        1   0           0
@@ -61,6 +62,13 @@ Total before packing                           49,500              24,052   114 
 Added by nextpnr in packing                                        1,924
 Total after packing (TRELLIS_COMB)                                 25,976
 ======================================== ===== ========= ========= ======== ======== === =========== ======
+
+The row under the engine is the engine with the per-element trim, from ``make
+unit-resources`` on commit cf35f64. The same run on commit 7567871, the last without the
+trim, gave 3,304, so the trim adds 69 LUT4 (2.1%), within the tenth allowed. Most of it is
+the 32 by 16 trim table in distributed RAM and the adder of cal[e] + trim_i, which the
+release 1.0 netlist had removed because its trims were constant zero. The totals and the
+other rows are those of release 1.0.
 
 Because the netlist is optimized across unit boundaries, a LUT that joins two units
 counts towards the one it is named after. Between commits b57786d and d6b8e1d, whose RTL
@@ -364,11 +372,11 @@ preparation until the end of its window, or until it is discarded. Preparation o
 starts when window N-1 has ended (or N-1 was discarded), and must finish by trigger
 N+1.
 
-Preparation, in order: read the sequence entry, fetch the law record, start the delay
-engine, stream the four templates into the bank, and (after window N has ended) send
-the control frames of N+1 on all four connectors. The event becomes ready when the
-control frames have left every connector unforced and the multiplexer settling time
-(register ``mux_settle``) has passed. A forced safe frame (reference loss, interlock,
+Preparation, in order: read the sequence entry, fetch the law record and then the
+entry's 32 trim words, start the delay engine, stream the four templates into the bank,
+and (after window N has ended) send the control frames of N+1 on all four connectors.
+The event becomes ready when the control frames have left every connector unforced and
+the multiplexer settling time (register ``mux_settle``) has passed. A forced safe frame (reference loss, interlock,
 watchdog) during that time clears readiness and the control frames are sent again.
 
 A trigger that arrives during a window fires nothing and counts an overrun. A trigger
@@ -388,8 +396,10 @@ The rules below were settled with the ownership and preparation models (Murphi, 
 
 - One preparation runs at a time, in event order. The prefetch starts event E when no
   preparation is running and slot E mod 2 (bank and delay set together) is free.
-- The law record is read first, because it names the templates. The delay engine and
-  the template stream then run side by side, and the event is loaded when both are done.
+- The law record is read first, because it names the templates. The trim burst is
+  asked for right behind it, so its words arrive before any template word. The delay
+  engine and the template stream then run side by side, and the event is loaded when
+  both are done.
 - The control frames of E are sent only when E-1 has fired and its window has ended,
   that is, when E is the next event to fire and no window is open.
 - A control frame has left a connector when its last beat has passed the link output
@@ -432,6 +442,45 @@ Window end                   any   frees the slot and closes the window
   fire and comes out of the pad.
 - A trigger decided in the gap between the fire and the first sample (T_LAT) counts an
   overrun, because the window is open from the fire on.
+
+Trims
+-----
+
+With the event's trim enable set, the prefetch reads the entry's 32 trim words
+(``interface.rst``, "Trim sets") as one burst behind the law record, at
+``TRIM_BASE + 32,768 * set + 32 * entry`` with the event's set. The words go into the
+engine's aperture table on a strobe of their own, and the engine is started only after
+the last of them, so the trims are in place long before the final sum reads them (about
+600 cycles after the start). The engine's schedule and the time per law do not change.
+With the enable clear no trim word is read and the engine adds zero trims. The SDRAM
+traffic of an event grows from 4,224 to 4,288 bytes, 85.8 MB/s at 20,000 events a
+second (``sdram.rst``, "Throughput").
+
+Each set below is a set bit with its enable. The sequencer keeps two of them in clk_dp
+registers that the clk_dp reset leaves alone (power-up value 0), and the ownership table
+holds one more per slot:
+
+=========== ======================================================================
+Set         Written
+=========== ======================================================================
+pass set    at every start (after a reset or a stop) from the status set, and at
+            every allocation with the set that the allocation gives its event
+slot set    at the allocation of the slot's event. Entry 0 takes TRIM_CONTROL from
+            the configuration copy, every other entry the pass set.
+status set  at every fire, from the slot of the event that fires. While the sequencer
+            is idle, from TRIM_CONTROL on a snapshot whose stopped flag is set.
+=========== ======================================================================
+
+TRIM_STATUS reads the status set through one two-flop synchronizer in clk_host for each
+bit. An event discarded by a reset is prepared again from the status set, which is the
+set of its own pass, because the window that started last belongs to that pass.
+
+clk_host sets the stopped flag of a snapshot when run is 0 and STATUS running reads 0.
+A write that sets run counts as a new start (counters and sequence position cleared) only
+when STATUS running reads 0 in the cycle that sets run, the same cycle and bit that the
+snapshot uses. A start written while STATUS running still reads 1 leaves the position and
+EVENTS_FIRED as they are, so the sequencer resumes the pass at the entry after the last
+window started.
 
 Reference loss
 --------------
@@ -563,13 +612,16 @@ clk_dp reset:
 - The clk_host configuration is kept, and the sequencer takes a fresh copy after the
   release. The next event is the law after the last window that started, with its control
   frames sent again and its window at T_LAT from its trigger.
+- The trim status set is kept, and the first preparation after the release uses it,
+  unless it is for entry 0, which takes TRIM_CONTROL ("Trims").
 - hv_enable is low while the reference is lost (ref_good is low), not for a command or a
   clk_sdram reset.
 
 clk_host reset:
 
 - Every register returns to its reset value: run 0, WATCHDOG_TIMEOUT 0 (watchdog off),
-  the counters 0, the flash keys locked. hv_enable falls within four clk_osc cycles,
+  the counters 0, the flash keys locked, TRIM_BASE and TRIM_CONTROL 0. TRIM_STATUS
+  follows TRIM_CONTROL only once the sequencer has stopped. hv_enable falls within four clk_osc cycles,
   because run clears. SEQ_TABLE, CAL_TABLE and the SDRAM contents are kept.
 - clk_dp keeps its configuration copy while clk_host is in reset and takes the reset
   values at the first copy after the release. The window open at that point plays to its
