@@ -242,7 +242,8 @@ and every 64th compared (62 windows). At event 512 of every pass but the last, t
 checks that TRIM_STATUS shows the pass's set and writes the next pass's TRIM_CONTROL, so
 the set changes at every pass boundary. After the last window TRIM_STATUS must show the
 last pass's set. Without a fifth line in ``meta.hex`` the bench runs the first release's
-set as before.
+set as before. The run with trims has not been made yet. The figures below are those of
+the first release's set.
 ``tb/release/full_rate_checker.sv`` decodes the four connectors with ``link_decoder`` and
 checks on each:
 
