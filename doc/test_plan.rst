@@ -198,9 +198,9 @@ Scenario                        Stimulus and expected result
                                 the request that stands at entry 0. Then a sequence of length 1, where
                                 every event takes the request.
 ``trim_reset_mid_pass``         A flip and a reset in window 3, whose first preparation is entry 0 and
-                                takes the flip. A second flip and a reset in window 5, where the resumed
-                                entries 2 and 3 keep the set of their pass and TRIM_STATUS stays on it.
-                                Reference loss and dp_reset.
+                                takes the flip. A second flip and a reset in window 6, where the resumed
+                                entry 3 keeps the set of its pass and TRIM_STATUS stays on it. Reference
+                                loss and dp_reset.
 ``trim_flip_during_reset``      A flip written while rst_dp is high in window 1 is taken by pass 1. A
                                 second one in window 7, where the first preparation after the release is
                                 entry 0, is taken by that entry. Both reset kinds.
@@ -208,8 +208,9 @@ Scenario                        Stimulus and expected result
                                 fired. Entry 3 plays set 0 again, pass 1 plays set 1, and TRIM_STATUS
                                 reads 0 until window 4 starts. Both reset kinds.
 ``trim_stop_start``             Run cleared and set again 10 µs into window 3 and window 5 after a flip,
-                                with STATUS running still 1. Entry 0 takes the request, and entries 2 and
-                                3 keep their pass's set. A full stop lets TRIM_STATUS follow the request,
+                                with STATUS running still 1. The configuration copy is held while the
+                                window plays, so the prepared events play as they are and TRIM_STATUS
+                                does not follow. A full stop lets TRIM_STATUS follow the request,
                                 including two flips while stopped, and a start plays the new set.
 ``trim_host_rule``              Through the pins: upload the free set, flip, poll TRIM_STATUS until it
                                 equals the request, upload the other set while the sequence runs, flip

@@ -380,8 +380,8 @@ task automatic trim_reset_with_flip(input bit reference, input logic [1:0] reque
 endtask
 
 // trim_reset_mid_pass: a flip, a reset whose first preparation is entry 0, which takes the
-// flip, then a second flip and a reset whose first preparation is entry 2, which keeps the
-// set of its pass
+// flip, then a second flip and a reset whose first preparation is entry 3, which keeps the
+// set of its pass. Entry 1 of set 1 is silent, so the second reset cuts window 6.
 task automatic scenario_trim_reset_mid_pass();
   trim_configure();
   u_checker.allow_skip = 1'b1;
@@ -395,8 +395,9 @@ task automatic scenario_trim_reset_mid_pass();
     trim_reset_in_window(reference, {what, " in window 3"});
     trim_step();
     trim_flip(TRIM_SET0, SET0_A);
-    trim_reset_in_window(reference, {what, " in window 5"});
-    trim_step(6);
+    trim_step();
+    trim_reset_in_window(reference, {what, " in window 6"});
+    trim_step(5);
     trim_stop();
     expect_played(first_played, 10, what);
     expect_counters(12, 0, 0, 2);
@@ -456,6 +457,8 @@ task automatic scenario_trim_flip_reset_at_pass_end();
 endtask
 
 // Run cleared and set again within the window of the next event, while STATUS running reads 1.
+// The configuration copy is held while the window plays, so clk_dp never sees the stop and
+// the prepared events play as they are.
 task automatic trim_stop_start_in_window(input string what);
   logic [31:0] status;
   trigger_pulse(8);
@@ -465,15 +468,15 @@ task automatic trim_stop_start_in_window(input string what);
   reg_read(REG_STATUS, status);
   reg_write(REG_CONTROL, 32'h1);
   check(status[0], $sformatf("%s: STATUS running reads 1 when run is set again", what));
-  trim_resumed();
   wait_no_window(60.0);
   wait_us(2.0);
   trim_wait_idle(what);
   expect_pass_status(what);
 endtask
 
-// trim_stop_start: run cleared and set again in mid-pass after a flip, once where the next
-// preparation is entry 0 and once entry 2, then a full stop, flips while stopped, and a start
+// trim_stop_start: run cleared and set again in mid-pass after a flip, once with entry 0 of
+// the next pass prepared and once with entry 2, then a full stop, flips while stopped, and a
+// start
 task automatic scenario_trim_stop_start();
   int first_played;
   trim_configure();
