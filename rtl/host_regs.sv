@@ -303,8 +303,17 @@ module host_regs #(
   pulse_sync u_reject   (.clk_src(clk_dp),  .rst_src(rst_dp),  .pulse_src(cnt_reject),     .busy_src(count_busy[3]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[3]));
   pulse_sync u_abort    (.clk_src(clk_dp),  .rst_src(rst_dp),  .pulse_src(cnt_abort),      .busy_src(count_busy[4]), .clk_dst(clk_host), .rst_dst(rst_host), .pulse_dst(count_event[4]));
 
-  // The monitor is in clk_host already. A loss during a clk_host reset is not counted.
-  assign count_event[5] = ref_loss_pulse;
+  // The monitor is in clk_host already but keeps its own reset, so its loss pulse is
+  // masked here as pulse_sync masks the others, during a clk_host reset and for the
+  // three cycles after it.
+  logic [2:0] loss_settle;
+
+  always_ff @(posedge clk_host or posedge rst_host) begin
+    if (rst_host) loss_settle <= '1;
+    else          loss_settle <= {loss_settle[1:0], 1'b0};
+  end
+
+  assign count_event[5] = ref_loss_pulse && !loss_settle[2];
 
   always_ff @(posedge clk_host) begin
     for (int index = 0; index < 6; index++) begin
