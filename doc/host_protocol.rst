@@ -30,15 +30,17 @@ MAC_ADDRESS          02:44:50:55:54:00      station address, locally administere
 IP_ADDRESS           192.168.10.32          IPv4 address (0xC0A80A20)
 UDP_PORT             17488                  protocol port (0x4450)
 QUIET_CYCLES         125,000,000            quiet time after a clk_host reset (1 s)
-PHY_RESET_CYCLES     1,250,000              phy_reset_n low after rst_host (10 ms)
+PHY_RESET_CYCLES     1,250,000              phy_reset_n low after rst_host, and the
+                                            PHY_RESET pulse (10 ms)
 SDRAM_TIMEOUT_CYCLES 1,000,000              SDRAM wait without progress before a
                                             time-out status (8 ms)
 ==================== ====================== ============================================
 
 The cycle counts are clk_host cycles. PHY_RESET_CYCLES must not exceed QUIET_CYCLES,
 because the same counter times both. ``diorite_top`` has QUIET_CYCLES and PHY_RESET_CYCLES
-of its own, with the same defaults, and passes them down, so a testbench can shorten both
-times on the top-level instance. Synthesis keeps the defaults. The 10 ms PHY reset and the 1 s packet lifetime
+of its own, with the same defaults, and passes them down (PHY_RESET_CYCLES to
+``mdio_master`` as well), so a testbench can shorten both times on the top-level instance.
+Synthesis keeps the defaults. The 10 ms PHY reset and the 1 s packet lifetime
 behind the quiet time are assumed figures.
 
 Ports
@@ -75,7 +77,9 @@ rst_rx           in   1     clk_rx reset, asserted asynchronously
 rgmii_rx_ctl     in   1     IDDRX1F on clk_rx
 rgmii_rxd        in   4     IDDRX1F on clk_rx
 phy_reset_n      out  1     low from rst_host until PHY_RESET_CYCLES after it, combined
-                            with PHY_RESET in the top level
+                            with the PHY_RESET pulse in the top level
+reply_sent       out  1     one-cycle pulse at the end of a reply's interframe gap,
+                            which starts an armed PHY_RESET pulse
 ================ ==== ===== ========================================================
 
 The SDRAM host port connects directly to the ``hs_*`` ports of ``sdram_ctrl``. Only

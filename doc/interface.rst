@@ -140,7 +140,9 @@ Address Name              Mode Contents
                                Reads back the last command started (reset 0).
 0x00C4  MDIO_STATUS       RO   bit 0 busy, bit 1 done, bit 2 refused, bit 3 no_answer,
                                bits 31:16 the data of the last read frame
-0x00C8  PHY_RESET         RW   bit 0 holds phy_reset_n low while set (reset 0)
+0x00C8  PHY_RESET         RW   A write with bit 0 set starts one phy_reset_n pulse of 10 ms
+                               after the write's reply. Bit 0 reads 1 from that write until the
+                               pulse ends (reset 0).
 0x1000  SEQ_TABLE         WO   1,024 entries at 0x1000 + 4 i, law number in bits 11:0
 0x2000  CAL_TABLE         WO   128 entries at 0x2000 + 4 e, signed 16-bit calibration in steps
 0x3000  MONITOR_SAMPLES   RO   1,024 entries at 0x3000 + 4 k, sample k from the start sample of
@@ -270,10 +272,31 @@ progress runs to its end, MDIO_COMMAND keeps that frame's command, and refused i
 refused stays set until the next command starts. The host must therefore wait for done
 before it writes the next command.
 
-phy_reset_n is low while PHY_RESET bit 0 is set, and from a clk_host reset until 10 ms
-after it (``host_protocol.rst``). It leaves a clk_host register that combines the two.
-The host holds PHY_RESET for the reset time that the PHY needs, and the master keeps
-working meanwhile, although a PHY in reset ignores its frames.
+phy_reset_n is low from a clk_host reset until 10 ms after it (``host_protocol.rst``),
+and for one pulse after the host writes PHY_RESET with bit 0 set. It leaves a clk_host
+register that combines the two.
+
+The host reaches the image only through the PHY, and a PHY in reset passes no frames, so
+the pulse is timed by the image and ends by itself. We order it after the reply as
+follows:
+
+- The write arms the pulse and gets its reply as usual. PHY_RESET bit 0 reads 1 from
+  then on.
+- The pulse starts 64 clk_host cycles (512 ns) after the reply's interframe gap has left
+  the MAC. This covers the transmit latency of a gigabit PHY, which is assumed to be a few
+  hundred ns, so the reply is not cut on the line.
+- phy_reset_n is then low for PHY_RESET_CYCLES (1,250,000 cycles, 10 ms, the same as the
+  hold after a clk_host reset). Bit 0 reads 0 again once it rises.
+
+Every other write of PHY_RESET is ignored: a write of 0, and a write of 1 while a pulse is
+armed or running. A pulse can therefore be neither cut short nor stretched, and the PHY
+always gets its whole reset time. A clk_host reset clears an armed or running pulse and
+starts its own 10 ms hold.
+
+The host must wait for the PHY to recover before its next request. The PHY passes no frame
+for the 10 ms pulse and the time it needs after its reset, and requests sent meanwhile are
+lost and must be resent. The MDIO master keeps working during the pulse, although a PHY in
+reset ignores its frames.
 
 A clk_host reset stops a frame at once, with MDC low and MDIO released, and clears the
 window. The PHY is held in reset with it, so it cannot complete the cut frame from the

@@ -395,8 +395,8 @@ phy_mdc, phy_mdio            clk_host registers and a two-flop synchronizer for 
                              changes 208 ns from each MDC edge and a PHY bit is sampled about
                              400 ns after the edge that launched it, against 10 ns of setup and
                              hold and 300 ns of output delay in clause 22 (``interface.rst``)
-phy_reset_n                  clk_host register, low for 10 ms after a clk_host reset and while
-                             PHY_RESET bit 0 is set
+phy_reset_n                  clk_host register, low for 10 ms after a clk_host reset and for a
+                             10 ms pulse after a PHY_RESET write
 clk_ref, clk_osc, rgmii_rxc  clock inputs on the dedicated PLL pins
 ============================ ==================================================================
 

@@ -167,7 +167,7 @@ module diorite_top #(
   logic [1:0]  mdio_addr;
   logic [26:0] mdio_wdata;
   logic [31:0] mdio_rdata;
-  logic        phy_power_up_n;
+  logic        phy_power_up_n, reply_sent;
   logic        reg_valid, reg_write, reg_ready;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
@@ -210,7 +210,7 @@ module diorite_top #(
     .hs_req_valid, .hs_req_ready, .hs_req_write, .hs_req_addr, .hs_req_len,
     .hs_wdata_valid, .hs_wdata_ready, .hs_wdata, .hs_rdata_valid, .hs_rdata,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .clk_rx, .rst_rx, .rgmii_rx_ctl, .rgmii_rxd,
-    .phy_reset_n(phy_power_up_n)
+    .phy_reset_n(phy_power_up_n), .reply_sent
   );
 
   assign status_async = {1'b0, safe_forced_async, watchdog_tripped, interlock_ok,
@@ -247,19 +247,20 @@ module diorite_top #(
   // PHY MANAGEMENT
   logic mdc, mdio_out, mdio_tristate, mdio_in, phy_reset_request;
 
-  mdio_master u_mdio (
+  mdio_master #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_mdio (
     .clk_host, .rst_host(rst_host_mdio),
     .bus_valid(mdio_valid), .bus_write(mdio_write), .bus_addr(mdio_addr),
     .bus_wdata(mdio_wdata), .bus_ready(mdio_ready), .bus_rdata(mdio_rdata),
-    .mdc, .mdio_out, .mdio_tristate, .mdio_in, .phy_reset_request
+    .mdc, .mdio_out, .mdio_tristate, .mdio_in, .phy_reset_request, .reply_sent
   );
 
   BB u_mdio_pad (.I(mdio_out), .T(mdio_tristate), .O(mdio_in), .B(phy_mdio));
 
   assign phy_mdc = mdc;
 
-  // The PHY is held in reset after a clk_host reset by the protocol, and at any time
-  // by PHY_RESET. The pin leaves a register, so the two never combine into a glitch.
+  // The PHY is held in reset after a clk_host reset by the protocol, and for a pulse
+  // after a write of PHY_RESET. The pin leaves a register, so the two never combine
+  // into a glitch.
   always_ff @(posedge clk_host or posedge rst_host) begin
     if (rst_host) phy_reset_n <= 1'b0;
     else          phy_reset_n <= phy_power_up_n && !phy_reset_request;

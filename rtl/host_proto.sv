@@ -43,7 +43,8 @@ module host_proto
   input  logic [3:0]  rgmii_rxd,
 
   // PHY RESET
-  output logic        phy_reset_n
+  output logic        phy_reset_n,
+  output logic        reply_sent        // one-cycle pulse after a reply's gap
 );
 
   localparam int FIFO_DEPTH = 64;   // the parser drains a byte a cycle, see host_protocol.rst
@@ -569,5 +570,7 @@ module host_proto
     .buffer_index(tx_index), .buffer_word,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
+
+  assign reply_sent = reply_done;
 
 endmodule

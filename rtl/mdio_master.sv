@@ -1,6 +1,7 @@
-// Clause 22 MDIO master and PHY reset request behind a four-word register window, in clk_host.
+// Clause 22 MDIO master and self-timed PHY reset pulse behind a four-word register window, in clk_host.
 module mdio_master #(
-  parameter int MDC_HALF_CYCLES = 26   // 2.40 MHz MDC from 125 MHz
+  parameter int MDC_HALF_CYCLES = 26,          // 2.40 MHz MDC from 125 MHz
+  parameter int PHY_RESET_CYCLES = 1_250_000   // 10 ms
 ) (
   input  logic        clk_host,
   input  logic        rst_host,
@@ -18,12 +19,15 @@ module mdio_master #(
   output logic        mdio_out,
   output logic        mdio_tristate,      // 1 releases the pin
   input  logic        mdio_in,            // pin, asynchronous
-  output logic        phy_reset_request
+  output logic        phy_reset_request,
+  input  logic        reply_sent          // host_proto, one-cycle pulse
 );
 
   localparam int PHASE_W    = $clog2(MDC_HALF_CYCLES);
   localparam int LAST_BIT   = 64;         // the idle bit after the 64 bits of a frame
   localparam int TURNAROUND = 46;         // first bit that a read leaves to the PHY
+  localparam int DRAIN_CYCLES = 64;       // 512 ns after the reply's gap
+  localparam int PULSE_W    = $clog2((PHY_RESET_CYCLES > DRAIN_CYCLES ? PHY_RESET_CYCLES : DRAIN_CYCLES) + 1);
 
   // BUS
   // The window sits beside the PHY pins, away from the register file, so the bus
@@ -50,26 +54,60 @@ module mdio_master #(
   logic        busy, done, refused, no_answer;
   logic [15:0] read_data;
 
+  logic reset_pending;
+
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
-      bus_taken         <= 1'b0;
-      bus_ready         <= 1'b0;
-      phy_reset_request <= 1'b0;
+      bus_taken <= 1'b0;
+      bus_ready <= 1'b0;
     end else begin
       if (!valid_q)    bus_taken <= 1'b0;
       else if (accept) bus_taken <= 1'b1;
       bus_ready <= accept;
 
-      if (accept && write_q && addr_q == 2'd2) phy_reset_request <= wdata_q[0];
-
       if (accept) begin
         case (addr_q)
           2'd0:    bus_rdata <= {5'd0, command};
           2'd1:    bus_rdata <= {read_data, 12'd0, no_answer, refused, done, busy};
-          2'd2:    bus_rdata <= {31'd0, phy_reset_request};
+          2'd2:    bus_rdata <= {31'd0, reset_pending};
           default: bus_rdata <= '0;
         endcase
       end
+    end
+  end
+
+  // PHY RESET PULSE
+  // The host reaches the image only through the PHY, so the pulse must end by itself.
+  // It starts DRAIN_CYCLES after the reply to the write has left eth_tx, because a PHY
+  // that enters reset drops the frame still in its transmit path. Writes while a pulse
+  // is armed or running, and every write of 0, are ignored, so the PHY always gets the
+  // whole PHY_RESET_CYCLES.
+  logic               reset_armed, reset_draining;
+  logic [PULSE_W-1:0] reset_count;
+
+  assign reset_pending = reset_armed || reset_draining || phy_reset_request;
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      reset_armed       <= 1'b0;
+      reset_draining    <= 1'b0;
+      phy_reset_request <= 1'b0;
+      reset_count       <= '0;
+    end else if (reset_armed) begin
+      if (reply_sent) begin
+        reset_armed    <= 1'b0;
+        reset_draining <= 1'b1;
+        reset_count    <= PULSE_W'(DRAIN_CYCLES - 1);
+      end
+    end else if (reset_draining || phy_reset_request) begin
+      reset_count <= reset_count - 1'b1;
+      if (reset_count == '0) begin
+        reset_draining    <= 1'b0;
+        phy_reset_request <= reset_draining;
+        reset_count       <= PULSE_W'(PHY_RESET_CYCLES - 1);
+      end
+    end else if (accept && write_q && addr_q == 2'd2 && wdata_q[0]) begin
+      reset_armed <= 1'b1;
     end
   end
 

@@ -31,7 +31,7 @@ module tb_host_proto;
   logic [15:0] hs_wdata, hs_rdata;
   wire         rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
   wire  [3:0]  rgmii_rxd, rgmii_txd;
-  logic        phy_mdc, phy_reset_n;
+  logic        phy_mdc, phy_reset_n, reply_sent;
   wire         phy_mdio;
 
   assign #2 clk_rx = rgmii_rxc;
