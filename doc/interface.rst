@@ -405,7 +405,8 @@ Start with the sequence stopped                entry 0 is prepared first and tak
                                                clk_dp reset carries the start.
 Start written while STATUS running still       not a new start (see CONTROL). The run goes on
 reads 1                                        in mid-pass, and its first preparation uses the
-                                               kept set. TRIM_STATUS does not follow in
+                                               kept set, or takes the request if it is for
+                                               entry 0. TRIM_STATUS does not follow in
                                                between.
 clk_dp reset in mid-pass (reference loss,      TRIM_STATUS is kept. The first preparation
 dp_reset command, clk_sdram reset)             after the release uses it, or takes the
