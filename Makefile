@@ -46,8 +46,11 @@ lint:
 pins:
 	python3 flow/pinplan.py
 
+# The pins stay those of release 1.0: every port's site and I/O standard against the table
+# that flow/pin_freeze.py wrote from that release's LPF.
 pins-check:
 	python3 flow/pinplan.py --check
+	python3 flow/pin_freeze.py
 
 # SYNTHESIS
 # read_slang takes the ECP5 cell declarations as library files, because read_verilog
