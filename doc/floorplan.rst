@@ -55,19 +55,19 @@ Regions
 Boxes are inclusive tile coordinates. The pair bands split at column 67/68 and at rows
 27/28, 51/52 and 76/77. The centre, top and lower-right boxes overlap the pair bands.
 
-=============== ================ ============================================
+=============== ================= ============================================
 Region          Box (x0 y0 x1 y1) Units
-=============== ================ ============================================
-pairs_top_left  1 1 67 27        pairs 0-2, replicas 0-1
-pairs_mid_left  1 28 67 51       pairs 3-4, replica 2
-pairs_low_left  1 52 67 76       pairs 5-7, replica 3
-pairs_top_right 68 1 125 27      pairs 8-10, replicas 4-5
-pairs_mid_right 68 28 125 51     pairs 11-12, replica 6
-pairs_low_right 68 52 125 76     pairs 13-15, replica 7
-centre          40 28 87 66      focal_law_engine, event_sequencer
-sdram_top       44 1 83 23       sdram_ctrl
-mac_low_right   84 77 125 94     host_proto (MAC and register protocol)
-=============== ================ ============================================
+=============== ================= ============================================
+pairs_top_left  1 1 67 27         pairs 0-2, replicas 0-1
+pairs_mid_left  1 28 67 51        pairs 3-4, replica 2
+pairs_low_left  1 52 67 76        pairs 5-7, replica 3
+pairs_top_right 68 1 125 27       pairs 8-10, replicas 4-5
+pairs_mid_right 68 28 125 51      pairs 11-12, replica 6
+pairs_low_right 68 52 125 76      pairs 13-15, replica 7
+centre          40 28 87 66       focal_law_engine, event_sequencer
+sdram_top       44 1 83 23        sdram_ctrl
+mac_low_right   84 77 125 94      host_proto (MAC and register protocol)
+=============== ================= ============================================
 
 The transmit monitor, the links, the register file and the control logic are not
 constrained.

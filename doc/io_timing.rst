@@ -40,37 +40,37 @@ feedback of PLL_A and the clocks of the power-on counter (clk_osc) and the refer
 divider (clk_ref) are ordinary routing and do have a delay. The RGMII and SDRAM clocks
 leave or arrive on the tree of their data, so the insertion cancels in their budgets.
 
-================================================ ================ ========
-Figure                                           Value (ns)       Source
-================================================ ================ ========
-ODDRX1F clock to output (CLK to IOLDO)           0.861 to 0.865   Trellis
-IDDRX1F setup / hold (DI at CLK)                 0.353 / 0.215    Trellis
-IREG setup / hold (DI at CLK)                    0.378 / 0.285    Trellis
-LVCMOS18 output buffer (PADDO to PAD)            1.520 to 1.794   Trellis
-LVCMOS18 input buffer (PAD to PADDI)             1.228 to 1.352   Trellis
-LVCMOS33 output buffer (PADDO to PAD)            1.903 to 2.433   Trellis
-LVCMOS33 input buffer (PAD to PADDI)             0.956 to 1.055   Trellis
-Fabric flip-flop clock to Q / setup / hold       0.379 to 0.460   Trellis
-                                                 / 0 / 0.268
-clk_ref pin C2 to PLL_A CLKI                     0.250            routed
-PLL_A feedback, CLKOP to CLKFB                   0.786            routed
-rgmii_rxc pin W25 to PLL_D CLKI                  0.250            routed
-Input pin to its I/O register (PADDI)            0.050            routed
-Global clock insertion, PLL output to any load   1.0 to 2.5       (A)
-Two PLL outputs at the I/O cells of one bank     +/-0.30          (A)
-One clock between two of its loads               +/-0.20          (A)
-Output buffer tracking within one bank           +/-0.15          (A)
-Input buffer tracking, same or adjacent bank     +/-0.15          (A)
-Duty-cycle distortion of a PLL clock at its load +/-0.10          (A)
-LVCMOS18 rise and fall mismatch                  +/-0.10          (A)
-Package skew, pin to pin                         +/-0.05          (A)
-Clock to data trace matching on the board        +/-0.10          (A)
-PLL static phase error and jitter                +/-0.10          (A)
-Two primary clocks on matching trees, load to    +/-0.20          (A)
+===================================================== ================ ========
+Figure                                                Value (ns)       Source
+===================================================== ================ ========
+ODDRX1F clock to output (CLK to IOLDO)                0.861 to 0.865   Trellis
+IDDRX1F setup / hold (DI at CLK)                      0.353 / 0.215    Trellis
+IREG setup / hold (DI at CLK)                         0.378 / 0.285    Trellis
+LVCMOS18 output buffer (PADDO to PAD)                 1.520 to 1.794   Trellis
+LVCMOS18 input buffer (PAD to PADDI)                  1.228 to 1.352   Trellis
+LVCMOS33 output buffer (PADDO to PAD)                 1.903 to 2.433   Trellis
+LVCMOS33 input buffer (PAD to PADDI)                  0.956 to 1.055   Trellis
+Fabric flip-flop clock to Q / setup / hold            0.379 to 0.460   Trellis
+                                                      / 0 / 0.268
+clk_ref pin C2 to PLL_A CLKI                          0.250            routed
+PLL_A feedback, CLKOP to CLKFB                        0.786            routed
+rgmii_rxc pin W25 to PLL_D CLKI                       0.250            routed
+Input pin to its I/O register (PADDI)                 0.050            routed
+Global clock insertion, PLL output to any load        1.0 to 2.5       (A)
+Two PLL outputs at the I/O cells of one bank          +/-0.30          (A)
+One clock between two of its loads                    +/-0.20          (A)
+Output buffer tracking within one bank                +/-0.15          (A)
+Input buffer tracking, same or adjacent bank          +/-0.15          (A)
+Duty-cycle distortion of a PLL clock at its load      +/-0.10          (A)
+LVCMOS18 rise and fall mismatch                       +/-0.10          (A)
+Package skew, pin to pin                              +/-0.05          (A)
+Clock to data trace matching on the board             +/-0.10          (A)
+PLL static phase error and jitter                     +/-0.10          (A)
+Two primary clocks on matching trees, load to         +/-0.20          (A)
 load
 Delay (DELAYG) step, per tap, input or output   0.025 +/-25 %    (A)
-Delay line at 0 taps, beyond the bypassed path   0                (A)
-================================================ ================ ========
+Delay line at 0 taps, beyond the bypassed path        0                (A)
+===================================================== ================ ========
 
 The front-end links use the two PLL-output figure, because both of their clocks are on
 the global network. RGMII transmit, RGMII receive and the SDRAM take the spread between two

@@ -7,19 +7,19 @@ the smoke test passing on the synthesized netlist, and a short four-state run in
 with no unknown control output after reset. Each is a make target in ``flow/release.mk``,
 run outside CI, with its builds and logs in ``build/release/``.
 
-============================ ================================================ =====================================
-Target                       Passes when                                      Fails on
-============================ ================================================ =====================================
+============================ ================================================= =====================================
+Target                       Passes when                                       Fails on
+============================ ================================================= =====================================
 ``make coverage``            merged line coverage of ``rtl/*.sv`` is 90% or  a bench that writes no coverage, an
-                             more                                             unparsed trace line, a module with
-                                                                              procedural code and no line points
-``make netlist-smoke``       the ``short`` scenario closes with no failure on a missing net or cell file, a model
-                             the netlist                                      outside its supported configuration
-``make xcheck``              no sampled control pin is X or Z after its       a pin never sampled, fewer than two
-                             domain's reset, and two events fire              events, a time-out
-``make full-rate``           1,024 windows at 20,000 events/s, no underrun or a missing window, a window or payload
-                             overrun, sampled windows bit-exact               that differs, a time-out
-============================ ================================================ =====================================
+                             more                                              unparsed trace line, a module with
+                                                                               procedural code and no line points
+``make netlist-smoke``       the ``short`` scenario closes with no failure on  a missing net or cell file, a model
+                             the netlist                                       outside its supported configuration
+``make xcheck``              no sampled control pin is X or Z after its        a pin never sampled, fewer than two
+                             domain's reset, and two events fire               events, a time-out
+``make full-rate``           1,024 windows at 20,000 events/s, no underrun or  a missing window, a window or payload
+                             overrun, sampled windows bit-exact                that differs, a time-out
+============================ ================================================= =====================================
 
 Every target needs ``verilator``, ``verilator_coverage``, ``iverilog``, ``vvp``, ``yosys`` and
 ``python3`` on the path and stops with a message when one is missing. A run ends with the
