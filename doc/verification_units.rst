@@ -311,6 +311,8 @@ PHY management
 with the project's BB model on a pulled-up MDIO, and the PHY model of ``verification.rst`` at
 address 1. The bench drives the register bus as the MAC does, on an exact 125 MHz clk_host.
 phy_reset_n is built as in the top level, without the 10 ms hold after a clk_host reset.
+PHY_RESET_CYCLES is 1,250 (10 µs), and the bench gives the one-cycle reply_sent pulse
+itself where host_proto would give it after a reply.
 
 ===================== ==================================================================================
 Scenario              What it checks
@@ -326,16 +328,20 @@ busy_refused          A write command to a busy master is refused. MDIO_COMMAND 
                       read, which completes with the PHY's ID, the write never reaches the PHY, and
                       the next command clears refused.
 no_answer             A read at address 7 sets no_answer and reads 0xFFFF. The next read clears it.
-phy_reset             PHY_RESET set for 10 µs gives one pulse of 10.0 to 10.2 µs on phy_reset_n, and
-                      the control register is back at 0x1140 afterwards.
-host_reset_mid_frame  A clk_host reset 15 µs into a write. MDC is low and MDIO released one cycle
-                      into the reset, the PHY is held in reset, the window reads zero in the first
-                      access after it, a read then works, and the cut write changed nothing.
+phy_reset             A write of 1 reads back 1 and leaves phy_reset_n high until reply_sent, and
+                      for the 64 drain cycles after it. The pulse then ends by itself after 10.0 µs
+                      (9.99 to 10.01 µs at the PHY model), although a write of 0 and a write of 1
+                      with its reply come during it. PHY_RESET reads 0 afterwards, a reply without
+                      a write starts no pulse, and the control register is back at 0x1140.
+host_reset_mid_frame  PHY_RESET armed, then a clk_host reset 15 µs into a write. MDC is low and
+                      MDIO released one cycle into the reset, the PHY is held in reset, the window
+                      reads zero in the first access after it, the armed pulse is gone (no pulse on
+                      the next reply_sent), a read then works, and the cut write changed nothing.
 pin_timing            No error of the PHY model over the whole run, never both ends driving MDIO, MDC
                       period 416 ns, MDIO setup and hold at least 200 ns at the PHY.
 ===================== ==================================================================================
 
-Without arguments ``run.sh`` then builds three copies of the RTL with one line of
+Without arguments ``run.sh`` then builds four copies of the RTL with one line of
 ``mdio_master.sv`` changed. Each counts as passed only when its run misses a scenario and
 its log holds the message below. ``run.sh --plant NAME`` runs one of them alone.
 
@@ -345,8 +351,14 @@ Plant           Change                                   Message in the log
 fast_mdc        MDC_HALF_CYCLES 24 (2.60 MHz)            ``MDC period 384.0 ns, below 400.0 ns``
 late_release    MDIO released one bit late in a read     ``10 times both ends drove MDIO``
 rising_change   MDIO changed on the rising MDC edge      ``MDIO changed 0.0 ns after the rising MDC edge``
+endless_pulse   phy_reset_request set again at the end   ``PHY reset pulse ended by itself``
+                of the pulse, so it never ends
 =============== ======================================== ===============================================
 
 On commit c0e3a01 the run ends with ``11 passed, 0 failed`` and took 62 s on the shared build
 machine, the four builds side by side. The bench saw an MDC period of 416.0 ns and 208.0 ns
 of MDIO setup and hold at the PHY.
+
+With the self-timed PHY_RESET pulse (commit dde5bc3) the run ends with ``12 passed, 0 failed``,
+the endless_pulse plant included. The bench saw a pulse of 10,000.0 ns that started 527 ns
+after reply_sent, the 64 drain cycles and the registers on the way to phy_reset_n.

@@ -16,11 +16,13 @@ declare -A edits=(
   [fast_mdc]="s/parameter int MDC_HALF_CYCLES = 26/parameter int MDC_HALF_CYCLES = 24/"
   [late_release]="s/localparam int TURNAROUND = 46;/localparam int TURNAROUND = 47;/"
   [rising_change]="s/end else if (mdc) begin/end else if (!mdc) begin/"
+  [endless_pulse]="s/phy_reset_request <= reset_draining;/phy_reset_request <= 1'b1;/"
 )
 declare -A markers=(
   [fast_mdc]="MDC period"
   [late_release]="times both ends drove MDIO"
   [rising_change]="MDIO changed"
+  [endless_pulse]="PHY reset pulse ended by itself"
 )
 
 # $1 name, $2 RTL folder

@@ -16,6 +16,8 @@ module tb_mgmt;
   localparam logic [15:0] ID_HIGH       = 16'h0022;
   localparam logic [15:0] ID_LOW        = 16'h1622;
   localparam logic [15:0] CONTROL_RESET = 16'h1140;
+  localparam int          PHY_RESET_CYCLES = 1_250;   // 10 us
+  localparam int          DRAIN_CYCLES     = 64;
 
   // SCENARIO BOOKKEEPING
   string scenario_names[$];
@@ -49,6 +51,7 @@ module tb_mgmt;
   logic [26:0] mdio_wdata;
   logic [31:0] mdio_rdata;
   logic        mdc, mdio_out, mdio_tristate, mdio_in, phy_reset_request;
+  logic        reply_sent = 0;
   logic        phy_reset_n;
   wire         phy_mdio;
 
@@ -70,11 +73,11 @@ module tb_mgmt;
     .mdio_valid, .mdio_write, .mdio_addr, .mdio_wdata, .mdio_ready, .mdio_rdata
   );
 
-  mdio_master u_mdio (
+  mdio_master #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_mdio (
     .clk_host, .rst_host,
     .bus_valid(mdio_valid), .bus_write(mdio_write), .bus_addr(mdio_addr),
     .bus_wdata(mdio_wdata), .bus_ready(mdio_ready), .bus_rdata(mdio_rdata),
-    .mdc, .mdio_out, .mdio_tristate, .mdio_in, .phy_reset_request
+    .mdc, .mdio_out, .mdio_tristate, .mdio_in, .phy_reset_request, .reply_sent
   );
 
   BB u_pad (.I(mdio_out), .T(mdio_tristate), .O(mdio_in), .B(phy_mdio));
@@ -235,25 +238,74 @@ module tb_mgmt;
     check(status == {ID_HIGH, 16'h0002}, $sformatf("next read clears no_answer, status %h", status));
   endtask
 
+  // One-cycle pulse of reply_sent, as host_proto gives it after the reply to a write.
+  task automatic send_reply();
+    @(posedge clk_host);
+    #1;
+    reply_sent = 1;
+    @(posedge clk_host);
+    #1;
+    reply_sent = 0;
+  endtask
+
+  // Waits for phy_reset_n to rise, at most twice the pulse.
+  task automatic wait_release(output bit released);
+    int cycles = 0;
+    while (phy_reset_n !== 1'b1 && cycles < 2 * PHY_RESET_CYCLES) begin
+      @(posedge clk_host);
+      cycles++;
+    end
+    released = phy_reset_n === 1'b1;
+  endtask
+
   task automatic test_phy_reset();
     logic [31:0] value, status;
     int resets;
-    realtime start;
+    bit released;
+    realtime reply_time;
     scenario("phy_reset");
     resets = u_phy.resets;
     check(u_phy.control != CONTROL_RESET, "control differs from its reset value before the pulse");
+
+    // armed until the reply has left
     wr(REG_PHY_RESET, 32'hFFFF_FFFF);
-    start = $realtime;
     rd(REG_PHY_RESET, value);
-    check(value == 1, $sformatf("PHY_RESET reads %h", value));
-    check(phy_reset_n === 1'b0, "phy_reset_n low while PHY_RESET bit 0 is set");
-    #(10_000);
+    check(value == 1, $sformatf("PHY_RESET reads %h after the write of 1", value));
+    repeat (200) @(posedge clk_host);
+    check(phy_reset_n === 1'b1, "phy_reset_n high until the reply to the write has left");
+
+    // pulse after the drain time
+    send_reply();
+    reply_time = $realtime;
+    repeat (DRAIN_CYCLES - 2) @(posedge clk_host);
+    check(phy_reset_n === 1'b1, "phy_reset_n high during the drain time after the reply");
+    repeat (4) @(posedge clk_host);
+    check(phy_reset_n === 1'b0, "phy_reset_n low once the drain time has passed");
+
+    // writes during the pulse neither end nor restart it
+    repeat (300) @(posedge clk_host);
     wr(REG_PHY_RESET, 32'h0);
-    repeat (3) @(posedge clk_host);
-    check(phy_reset_n === 1'b1, "phy_reset_n high after PHY_RESET is cleared");
+    rd(REG_PHY_RESET, value);
+    check(value == 1 && phy_reset_n === 1'b0,
+          $sformatf("PHY_RESET reads %h and phy_reset_n %b after a write of 0 in the pulse", value, phy_reset_n));
+    wr(REG_PHY_RESET, 32'h1);
+    send_reply();
+
+    wait_release(released);
+    check(released, "PHY reset pulse ended by itself");
     check(u_phy.resets == resets + 1, $sformatf("%0d reset pulses seen by the PHY", u_phy.resets - resets));
-    check(u_phy.reset_low_ns > 10_000.0 && u_phy.reset_low_ns < 10_200.0,
-          $sformatf("reset pulse %.1f ns for a 10 us hold", u_phy.reset_low_ns));
+    check(u_phy.reset_low_ns > 9_990.0 && u_phy.reset_low_ns < 10_010.0,
+          $sformatf("reset pulse %.1f ns, %0d cycles expected", u_phy.reset_low_ns, PHY_RESET_CYCLES));
+    $display("PHY reset pulse %.1f ns, starting %.1f ns after the reply", u_phy.reset_low_ns,
+             $realtime - u_phy.reset_low_ns - reply_time);
+    rd(REG_PHY_RESET, value);
+    check(value == 0, $sformatf("PHY_RESET reads %h after the pulse", value));
+
+    // a reply without a write starts nothing
+    send_reply();
+    repeat (DRAIN_CYCLES + 10) @(posedge clk_host);
+    check(phy_reset_n === 1'b1 && u_phy.resets == resets + 1, "no pulse from a reply without a PHY_RESET write");
+
     phy_read(PHY_ADDRESS, 5'd0, status);
     check(status[31:16] == CONTROL_RESET, $sformatf("control %h after the PHY reset", status[31:16]));
   endtask
@@ -261,6 +313,7 @@ module tb_mgmt;
   task automatic test_host_reset_mid_frame();
     logic [31:0] value, status;
     scenario("host_reset_mid_frame");
+    wr(REG_PHY_RESET, 32'h1);
     wr(REG_COMMAND, command(1'b0, PHY_ADDRESS, 5'd0, 16'h0100));
     #(15_000);
     check(mdc_rises > 0 && u_mdio.busy, "frame in progress before the reset");
@@ -278,6 +331,9 @@ module tb_mgmt;
     check(value == 0, $sformatf("MDIO_STATUS %h in the first access after the reset", value));
     rd(REG_PHY_RESET, value);
     check(value == 0, $sformatf("PHY_RESET %h after the reset", value));
+    send_reply();
+    repeat (DRAIN_CYCLES + 10) @(posedge clk_host);
+    check(phy_reset_n === 1'b1, "a PHY_RESET write armed before the reset starts no pulse after it");
     phy_read(PHY_ADDRESS, 5'd3, status);
     check(status == {ID_LOW, 16'h0002}, $sformatf("read after the reset, status %h", status));
     phy_read(PHY_ADDRESS, 5'd0, status);
