@@ -41,13 +41,15 @@ REGIONS = [
     ("mac_low_right", (84, 77, 125, 94), [("mac", None)]),
 ]
 
-# POWER-ON COUNTER
-# clk_osc runs on general routing, so its few registers are kept in one small box beside
-# PLL_B, where the routed skew between them stays small on every seed. The run stops if
-# the domain holds more registers than the box can take.
-OSCILLATOR_CLOCK = re.compile(r"(^|[.$])clk_osc($|\$TRELLIS_IO_IN$)")
-OSCILLATOR_REGION = ("power_on", (116, 2, 117, 3))
-OSCILLATOR_REGISTERS = 16
+# POWER-ON COUNTER AND REFERENCE DIVIDER
+# clk_osc and clk_ref run on general routing, so the few registers of each are kept in one
+# small box, where the routed skew between them stays small on every seed: the power-on
+# counter beside PLL_B, the reference divider beside the clk_ref pin and PLL_A. The run
+# stops if a domain holds more registers than its box can take.
+GENERAL_CLOCK_DOMAINS = [
+    ("clk_osc", re.compile(r"(^|[.$])clk_osc($|\$TRELLIS_IO_IN$)"), ("power_on", (116, 2, 117, 3)), 16),
+    ("clk_ref", re.compile(r"(^|[.$])clk_ref($|\$TRELLIS_IO_IN$)"), ("reference_divider", (2, 2, 3, 3)), 8),
+]
 
 # Share of a region's LUT sites that its units may take. Above this the slice packer
 # and the router run short of room around the hard blocks.
@@ -120,17 +122,17 @@ def hall_check(names, capacity_by_mask, demand):
     return failures
 
 
-def oscillator_cells(context):
+def domain_cells(context, clock, pattern, limit):
     registers = []
     for name, cell in context.cells:
         if cell.type != "TRELLIS_FF":
             continue
         net = cell.ports["CLK"].net if "CLK" in cell.ports else None
-        if net is not None and OSCILLATOR_CLOCK.search(net.name):
+        if net is not None and pattern.search(net.name):
             registers.append(name)
-    if len(registers) > OSCILLATOR_REGISTERS:
-        raise FloorplanError(f"floorplan FAILED\nclk_osc clocks {len(registers)} registers, "
-                             f"the power-on region takes {OSCILLATOR_REGISTERS}")
+    if len(registers) > limit:
+        raise FloorplanError(f"floorplan FAILED\n{clock} clocks {len(registers)} registers, "
+                             f"its region takes {limit}")
     cells = set(registers)
     for name in registers:
         net = context.cells[name].ports["DI"].net
@@ -238,12 +240,12 @@ def apply(context):
     print(f"floorplan: {constrained} cells constrained to {len(REGIONS)} regions, "
           f"{len(released)} flip-flops left with their driving LUT in another region")
 
-    oscillator, registers = oscillator_cells(context)
-    name, box = OSCILLATOR_REGION
-    context.createRectangularRegion(name, *box)
-    for cell_name in oscillator:
-        context.constrainCellToRegion(cell_name, name)
-    print(f"floorplan: {registers} clk_osc registers and {len(oscillator) - registers} of their LUTs in {name} {box}")
+    for clock, pattern, (name, box), limit in GENERAL_CLOCK_DOMAINS:
+        cells, registers = domain_cells(context, clock, pattern, limit)
+        context.createRectangularRegion(name, *box)
+        for cell_name in cells:
+            context.constrainCellToRegion(cell_name, name)
+        print(f"floorplan: {registers} {clock} registers and {len(cells) - registers} of their LUTs in {name} {box}")
 
 
 if "ctx" in globals():

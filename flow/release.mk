@@ -51,8 +51,16 @@ $(COVERAGE)/pair/Vtop: $(RTL) tb/unit/tb_channel_pair.sv flow/release/coverage_m
 	  rtl/diorite_pkg.sv rtl/channel_pair.sv rtl/template_replica.sv tb/unit/tb_channel_pair.sv \
 	  > $(COVERAGE)/pair.build.log 2>&1 || { tail -n 30 $(COVERAGE)/pair.build.log; exit 1; }
 
+# The trim scenarios read their vectors from the bench's default folder.
+TRIM_VECTORS := $(BUILD)/tb/cases/top_trim/meta.hex
+
+$(TRIM_VECTORS): $(wildcard model/*.py)
+	@mkdir -p $(@D)
+	python3 -m model.gen_trim_cases --output $(@D)/ > $(@D)/generate.log 2>&1 \
+	  || { tail -n 20 $(@D)/generate.log; rm -f $@; exit 1; }
+
 # A scenario that fails still counts its lines. Its closing line goes into the report.
-$(COVERAGE)/runs/top_%.dat: $(COVERAGE)/top/Vtop
+$(COVERAGE)/runs/top_%.dat: $(COVERAGE)/top/Vtop $(TRIM_VECTORS)
 	@mkdir -p $(@D)
 	-timeout 1800 $< +verilator+quiet +test=$* +verilator+coverage+file+$@.tmp > $(@D)/top_$*.log 2>&1
 	@test -s $@.tmp || { tail -n 20 $(@D)/top_$*.log; echo "top $*: no coverage written" >&2; exit 1; }

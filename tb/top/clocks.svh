@@ -23,7 +23,9 @@ always @(posedge dut.clk_rx) begin
     if (dut.u_host_proto.u_rx.fifo_data[0] === 1'b1) rx_good_frames++;
     else                                            rx_bad_frames++;
   end
-  if (host_path && dut.rst_rx === 1'b0 && $realtime - u_phy.rxc_rise < 8.0) begin
+  // A clk_rx edge in the same time step as its RXC edge can be scheduled before the PHY
+  // model records that edge, so the previous edge, 8 ns back, counts as offset zero too.
+  if (host_path && dut.rst_rx === 1'b0 && $realtime - u_phy.rxc_rise <= 8.0) begin
     rx_offset = $realtime - u_phy.rxc_rise;
     if (rx_offset > 4.0) rx_offset -= 8.0;
     if (rx_offset < rx_offset_min) rx_offset_min = rx_offset;
