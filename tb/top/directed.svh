@@ -54,10 +54,20 @@ task automatic wait_no_window(input real limit_us);
           u_checker.in_window[3]) && ($realtime - start) < limit_us * 1000.0) #(100.0);
 endtask
 
+// The host must read STATUS running as 0 before it sets run again, or the next start
+// continues the run (interface note, CONTROL).
 task automatic stop_run();
+  logic [31:0] status = 32'h1;
+  real start;
   wait_no_window(60.0);
   reg_write(REG_CONTROL, 32'h0);
-  wait_us(2.0);
+  start = $realtime;
+  while (status[0] && $realtime - start < 100_000.0) begin
+    wait_us(1.0);
+    reg_read(REG_STATUS, status);
+  end
+  check(!status[0], "sequencer stopped within 100 us of the stop");
+  wait_us(1.0);
 endtask
 
 // One trigger edge midway between clk_dp edges, high for the given number of cycles.
