@@ -252,9 +252,9 @@ Scenario                    Stimulus                   Expected result
                                                        answered at the first try. clk_rx rises within 0.1 ns of RXC at its
                                                        pin, no frame fails its FCS at either end, and TXD setup and hold
                                                        at the PHY stay at 1.0 ns or more.
-``rgmii_phy_reset``         the host sets PHY_RESET,   phy_reset_n low while PHY_RESET is set and high after the host clears
-                            clears it 20 µs later and  it. Once PLL_D has relocked on the restarted RXC, the same requests
-                            sends requests at once     and checks as ``rgmii_power_up``.
+``rgmii_phy_reset``         the host writes PHY_RESET, phy_reset_n falls within 5 µs of the reply and rises by itself after
+                            waits for the pulse to end the pulse. Once PLL_D has relocked on the restarted RXC, the same
+                            and sends requests at once requests and checks as ``rgmii_power_up``.
 ``ref_loss_host_reset``     reference stopped in a     Safe frames within 1 µs of the last reference edge, counted on clk_osc,
                             window, a clk_host reset   and held with hv_enable low through both clk_host resets. clk_dp leaves
                             in the outage and another  the backup 100 to 102 µs after PLL_A locks. A third clk_host reset,
@@ -276,8 +276,9 @@ reset 10.27 µs after phy_reset_n rose), and so did ``ref_stop``, ``reset_dp_loc
 every planted run above.
 ``ref_loss_host_reset`` saw clk_dp leave the backup 100.21 µs after PLL_A locked, both
 times, and failed only on the reset guard. ``rgmii_phy_reset`` failed because the host's
-request that clears PHY_RESET never passes the PHY it holds in reset. Both are known issues
-in the README, beside ``mdio`` and two ownership scenarios that failed in the same run.
+request that clears PHY_RESET never passed the PHY it held in reset. Both led to RTL changes
+(the REF_LOSSES mask and the self-timed PHY_RESET pulse), after which the scenarios were
+run again as part of the testbench (README, Status).
 
 Register protocol
 -----------------

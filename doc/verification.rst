@@ -299,7 +299,7 @@ top ``ethernet_slow_host``              15-byte and 1-byte preambles, 200-byte g
                                         quick copies. Each request executed once
 top ``trigger_launch_ends``             events 0 to 2 launched 1.7 ns and events 3 to 5 6.3 ns after the reference     13.5
                                         edge, every one of the 32 channels matching a whole window at T_LAT at both
-top ``mdio``                            PHY ID and control register through the MDIO window, a 20 µs PHY_RESET         2.4
+top ``mdio``                            PHY ID and control register through the MDIO window, the self-timed PHY_RESET  2.4
                                         pulse on phy_reset_n, no MDC or MDIO timing error at the PHY model
 top ``encoders``                        both encoders at once, 915 steps each in six runs with index pulses, counts    2.4
                                         and index counts against the bench, then a load of each and 915 more steps

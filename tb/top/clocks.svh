@@ -103,22 +103,22 @@ task automatic scenario_rgmii_phy_reset();
   u_host.max_tries = 5;
   resets = u_phy.resets;
 
-  u_host.send_frame(write_request(u_host.last_seq + 1, REG_PHY_RESET, 32'h1));
-  u_host.last_seq++;
-  wait_us(2.0);
-  check(phy_reset_n === 1'b0, "PHY_RESET: phy_reset_n low after the write of 1");
-  wait_us(20.0);
-
-  host_write(REG_PHY_RESET, 32'h0);
+  // The pulse is self-timed and follows the write's reply, so the host waits for it to end.
+  host_write(REG_PHY_RESET, 32'h1);
+  released = $realtime;
+  while (phy_reset_n === 1'b1 && $realtime - released < 5_000.0) #(10.0);
+  check(phy_reset_n === 1'b0, "PHY_RESET: phy_reset_n low within 5 us of the write's reply");
+  released = $realtime;
+  while (phy_reset_n === 1'b0 && $realtime - released < 50_000.0) #(10.0);
   released = $realtime;
   check(phy_reset_n === 1'b1 && u_phy.resets == resets + 1,
-        $sformatf("PHY_RESET: phy_reset_n %b after the host cleared PHY_RESET, %0d pulses", phy_reset_n,
+        $sformatf("PHY_RESET: phy_reset_n %b after the self-timed pulse, %0d pulses", phy_reset_n,
                   u_phy.resets - resets));
   if (phy_reset_n !== 1'b1) return;
 
   wait (dut.pll_d_locked === 1'b1);
   wait (dut.rst_rx === 1'b0);
-  $display("[%0t] clk_rx reset released %.2f us after PHY_RESET was cleared", $time, ($realtime - released) / 1000.0);
+  $display("[%0t] clk_rx reset released %.2f us after the PHY_RESET pulse ended", $time, ($realtime - released) / 1000.0);
   wait_us(1.0);
   rgmii_first_traffic("PHY_RESET");
   rgmii_figures_hold("PHY_RESET");

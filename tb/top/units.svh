@@ -32,6 +32,7 @@ endtask
 task automatic scenario_mdio();
   logic [31:0] status, value;
   int resets;
+  real pulse_start;
 
   reg_read(REG_MDIO_STATUS, status);
   check(status == 0, $sformatf("MDIO_STATUS %h before the first frame", status));
@@ -52,18 +53,21 @@ task automatic scenario_mdio();
   mdio_frame(1'b1, PHY_ADDRESS, 5'd0, 16'h0, status);
   check(status[31:16] == 16'h0140, $sformatf("PHY control reads back %h", status[31:16]));
 
-  // reset pulse on the pin
+  // self-timed reset pulse on the pin, after the write's reply
   resets = u_phy.resets;
   reg_write(REG_PHY_RESET, 32'h1);
-  reg_read(REG_PHY_RESET, value);
-  check(value == 1 && phy_reset_n === 1'b0, $sformatf("PHY_RESET reads %h, phy_reset_n %b", value, phy_reset_n));
-  wait_us(20.0);
-  reg_write(REG_PHY_RESET, 32'h0);
-  wait_us(1.0);
+  pulse_start = $realtime;
+  while (phy_reset_n === 1'b1 && $realtime - pulse_start < 5_000.0) #(10.0);
+  check(phy_reset_n === 1'b0, "phy_reset_n falls within 5 us of the PHY_RESET reply");
+  pulse_start = $realtime;
+  while (phy_reset_n === 1'b0 && $realtime - pulse_start < 50_000.0) #(10.0);
   check(phy_reset_n === 1'b1 && u_phy.resets == resets + 1,
-        $sformatf("phy_reset_n %b after PHY_RESET cleared, %0d pulses", phy_reset_n, u_phy.resets - resets));
-  check(u_phy.reset_low_ns >= 20_000.0 && u_phy.reset_low_ns <= 30_000.0,
-        $sformatf("reset pulse %.0f ns for a hold of 20 us between two requests", u_phy.reset_low_ns));
+        $sformatf("phy_reset_n %b after the pulse, %0d pulses", phy_reset_n, u_phy.resets - resets));
+  check(u_phy.reset_low_ns >= 0.99 * PHY_CYCLES * 8.0 && u_phy.reset_low_ns <= 1.01 * PHY_CYCLES * 8.0,
+        $sformatf("reset pulse %.0f ns for PHY_RESET_CYCLES %0d", u_phy.reset_low_ns, PHY_CYCLES));
+  wait_us(2.0);
+  reg_read(REG_PHY_RESET, value);
+  check(value == 0, $sformatf("PHY_RESET reads %h after the pulse", value));
   mdio_frame(1'b1, PHY_ADDRESS, 5'd0, 16'h0, status);
   check(status[31:16] == u_phy.CONTROL_RESET, $sformatf("PHY control %h after the reset pulse", status[31:16]));
 
