@@ -17,7 +17,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).with_name("table.tsv")
 WORK = ROOT / "build" / "mutants"
-TIME_LIMIT = 1200
+# A top-level check builds the whole top-level bench in its copy, beside the testbench's
+# own build in CI, which took more than 20 minutes on the shared build machine.
+TIME_LIMIT = 2700
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
