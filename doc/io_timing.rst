@@ -387,9 +387,9 @@ enc0_*, enc1_*               two-flop synchronizers in clk_host. Edges of A and 
                              synchronizer paths (0.56 ns) and the board skew, that is more than
                              17.6 ns with 1 ns of board skew (A). Closer edges may count as an
                              illegal transition.
-interlock_ok                 two-flop synchronizers in clk_osc (force, hv_enable) and clk_host
-                             (STATUS)
-hv_enable                    clk_osc register, changes only on a safety event
+interlock_ok                 two-flop synchronizers in clk_host, one on rst_monitor (force,
+                             hv_enable) and one on rst_host (STATUS)
+hv_enable                    clk_host register, changes only on a safety event
 led[3:0]                     status levels straight to the pins, no timing
 phy_mdc, phy_mdio            clk_host registers and a two-flop synchronizer for MDIO in. MDIO
                              changes 208 ns from each MDC edge and a PHY bit is sampled about
@@ -403,21 +403,32 @@ clk_ref, clk_osc, rgmii_rxc  clock inputs on the dedicated PLL pins
 Summary
 -------
 
-The RGMII and SDRAM rows are the plan's, with the routed arcs of the table under Routed
-figures. The other rows are those of the routings named at the top.
+The RGMII and SDRAM rows are recomputed by ``flow/io_figures.py`` on the routed arcs of
+every routed design, and they came out the same on every seed and the golden image of runs
+B and C of the second release and of its release run (commit 6edcf4c), because their arcs
+run inside the I/O cells and on the global network. The other rows are those of the
+routings named at the top, and the MDIO row follows from the figures of ``interface.rst``
+(PHY management).
 
 ====================== ============ ============ ==============================================
 Interface              Setup (ns)   Hold (ns)    Note
 ====================== ============ ============ ==============================================
 Front-end links        +0.60        +0.60        window 1.596 ns each side at the receiver pins
-RGMII transmit         -0.14        -0.14        at the PHY, TXC delay 78 taps, tap spread
-                                                 ±25 % (A)
-RGMII receive          +0.50        +0.24        rising-edge bit
-RGMII receive          -0.00        -0.27        falling-edge bit, RXC duty cycle 45 to 55 % (R)
-SDRAM                  +0.60        +0.62        read capture, 87 taps of DQ delay
-                                                 (``sdram.rst``)
+RGMII transmit         -0.141       -0.142       at the PHY, TXC delay 78 taps, tap spread
+                                                 ±25 % (A), listed as short
+RGMII receive          +0.497       +0.235       rising-edge bit
+RGMII receive          -0.003       -0.265       falling-edge bit, RXC duty cycle 45 to 55 %
+                                                 (R), listed as short
+SDRAM commands         +1.302       +2.494       clock at 180 degrees from an ODDRX1F
+SDRAM first write word +1.163       +2.494       DQ driver enable against data
+SDRAM read             +0.500       +0.716       falling edge 4.5 cycles after READ, 87 taps
+                                                 of DQ delay (``sdram.rst``)
 Trigger                +0.83        +0.85        85 taps of input delay, launch 1.7 to 6.3 ns
 SPI flash              +2.17        +7.16        smallest of the checks above
+MDIO write             +198         +198         MDIO changes 208 ns from MDC, 10 ns setup and
+                                                 hold at the PHY (A)
+MDIO read              +100         +16          sampled about 400 ns after the launching MDC
+                                                 edge, PHY output delay 0 to 300 ns
 ====================== ============ ============ ==============================================
 
 Two budgets are negative, RGMII transmit and the falling-edge bit of RGMII receive. Both
