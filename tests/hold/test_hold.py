@@ -14,8 +14,12 @@ PERIOD = 7.5
 PHASE = 2.8125
 
 
+# The pair's clocks are not those of the design, so the check takes a clock table of its own.
+TABLE = os.path.join(ROOT, "tests", "hold", "clocks.rst")
+
+
 def run(*arguments):
-    result = subprocess.run(["python3", HOLD, *arguments], capture_output=True, text=True)
+    result = subprocess.run(["python3", HOLD, "--table", TABLE, *arguments], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
