@@ -20,14 +20,14 @@ clk_osc        25 MHz       pin A24 (URC_GPLL1T_IN)          general    PLL_B, P
 clk_dp         100 MHz      PLL_A CLKOP through a DCSC       global 7   datapath, sequencer,
                                                                         link data
 clk_link       100 MHz +90  PLL_A CLKOS through a DCSC       global 8   forwarded link clocks
-clk_host       125 MHz      PLL_B CLKOP                      global 6   MAC, RGMII TXC, registers,
+clk_host       125 MHz      PLL_B CLKOP                      global 5   MAC, RGMII TXC, registers,
                                                                         watchdog, monitor, safety
 clk_backup     100 MHz      PLL_B CLKOS2                     global 0   clk_dp DCSC, second input
 clk_backup90   100 MHz +90  PLL_B CLKOS3                     global 2   clk_link DCSC, second
                                                                         input
-clk_sdram      133.33 MHz   PLL_C CLKOP                      global 5   SDRAM controller, SDRAM
+clk_sdram      133.33 MHz   PLL_C CLKOP                      global 4   SDRAM controller, SDRAM
                                                                         clock pin
-clk_rx         125 MHz      PLL_D CLKOP through DCCA         global 4   RGMII receive capture,
+clk_rx         125 MHz      PLL_D CLKOP through DCCA         global 6   RGMII receive capture,
                             ``rx_buffer``, from pin W25                 PLL_D CLKFB
 ============== ============ ================================ ========== =========================
 
@@ -140,8 +140,8 @@ them, and clk_rx took global 7. The run's timing report still passed, because ne
 gives a global net no delay whether it is routed or not. The fault was found by reading
 the routing back.
 
-Since commit 75ef194 three clocks stay off the global network with the ``noglobal``
-attribute in ``diorite_top``:
+From commit 75ef194 to the first release three clocks stayed off the global network with
+the ``noglobal`` attribute in ``diorite_top``:
 
 - clk_txc and clk_sdram_ps, which clock one ODDRX1F each,
 - clk_osc, which clocks 46 flip-flops and the CLKI inputs of PLL_B and PLL_C.
@@ -183,11 +183,34 @@ the DCSC inputs take fewer globals (for example a link clock made from clk_dp in
 cell instead of through DCSC 1) or if the clock is made from a clock that already has a
 global.
 
+The second release takes both forwarded clocks off their own PLL outputs and leaves only
+the six power-on registers on clk_osc, so exactly nine nets take a global. clk_rx now
+passes a DCCA of the design, because PLL_D's CLKFB is one of its loads, and the DCCA is
+served after the promoted nets. Every routed design of runs B and C of the second
+release and of its release run (commit 6edcf4c) took the plan below (``globals.txt``).
+
+================================ ============== ======= ============ ======
+Buffer                           Net            Loads   Kind         Global
+================================ ============== ======= ============ ======
+PLL_B CLKOS2 DCCA                dp_backup      1       fabric       0
+PLL_A CLKOP DCCA                 dp_primary     1       fabric       1
+PLL_B CLKOS3 DCCA                link_backup    1       fabric       2
+PLL_A CLKOS DCCA                 link_primary   1       fabric       3
+clk_sdram DCCA                   clk_sdram      678     fabric       4
+clk_host DCCA                    clk_host       4,307   fabric       5
+DCCA ``u_clocks.rx_buffer``      clk_rx         239     fabric       6
+DCSC ``u_clocks.link_select``    clk_dp         29,964  fabric       7
+DCSC ``u_clocks.dp_select``      clk_link       4       clock only   8
+================================ ============== ======= ============ ======
+
 ``flow/globals.py`` runs as nextpnr's ``--pre-place`` script, after packing has placed
-every clock buffer. The two DCSCs are identical apart from their clocks, and nextpnr
-reaches ``u_clocks.link_select`` first, so the script swaps their clock pins and that
-cell carries clk_dp. It then plays the allocation through with the rules above, writes
-the plan to ``globals.txt`` and stops the run if any buffer would get no global.
+every clock buffer. The two DCSCs are identical apart from their clocks, so whenever
+nextpnr would reach the clk_link one first the script swaps their clock pins and the
+first DCSC served carries clk_dp. It then plays the allocation through with the rules
+above, writes the plan to ``globals.txt`` and stops the run unless the plan is exactly
+the nine nets above: a tenth clock buffer, clk_dp on the second DCSC served, or a net
+with an EBR, multiplier, PLL or DCSC load outside globals 0 to 7 each stop it. On a test
+design with a tenth clock net the script stops with "10 clock buffers, the plan has 9".
 ``tests/flow/test_globals.py`` feeds it the buffer order of run F, for which it must
 report clk_sdram, clk_host and clk_dp as left without a global, and the order after the
 fix, with and without the swap.
@@ -197,8 +220,8 @@ and fails when a load of a clock buffer has no routing, or when a clock on gener
 routing has an arc without routing. On the routing of commit 75ef194 it reports no open
 clock load.
 
-The clocks on general routing have the routed delays below, from ``io_figures.txt`` of
-the same run. The fastest figures come from the same routes with the fastest pip delays
+In the first release the clocks on general routing had the routed delays below, from
+``io_figures.txt`` of the routing of commit 75ef194. The fastest figures come from the same routes with the fastest pip delays
 (``flow/hold.py``'s arc dump). They change with every placement.
 
 ======================================== ================ =====================
@@ -228,12 +251,15 @@ SDRAM pins. ``io_timing.rst`` and ``sdram.rst`` take these delays into the trans
 SDRAM budgets, which both become negative.
 
 The clock rework removes both forwarded clocks. TXC leaves an ODDRX1F on clk_host beside
-TXD and TX_CTL, with a DELAYG of TXC_DELAY_TAPS (80) in the same I/O cell, and the SDRAM
-clock leaves an ODDRX1F on clk_sdram beside the command and data registers. In the packed
-design of the rework the TXC cell holds DELAY.OUTDEL ENABLED and DEL_VALUE 80. The
-clk_osc figures above are of the first release, whose clk_osc domain had 46 flip-flops.
-It now has six, and no clk_osc register takes a reset, so the kept-LUT chain on the
-power-on release was removed.
+TXD and TX_CTL, with a DELAYG of TXC_DELAY_TAPS (78) in the same I/O cell, and the SDRAM
+clock leaves an ODDRX1F on clk_sdram beside the command and data registers. The clk_osc
+figures above are of the first release, whose clk_osc domain had 46 flip-flops. It now
+has six, and no clk_osc register takes a reset, so the kept-LUT chain on the power-on
+release was removed. The six registers and the three of the clk_ref divider are each kept
+in a box of two by two tiles (``flow/floorplan.py``), beside PLL_B and beside the clk_ref
+pin. In the release run of commit 6edcf4c the divider was not yet boxed, and on seed 4 its
+three registers sat far enough apart for 0.82 ns of clk_ref skew, which failed hold by
+0.154 ns. With the box the same seed passes (``runs/2026-12-21-release-a.md``).
 
 Reference monitor
 -----------------
