@@ -187,7 +187,8 @@ The second release takes both forwarded clocks off their own PLL outputs and lea
 the six power-on registers on clk_osc, so exactly nine nets take a global. clk_rx now
 passes a DCCA of the design, because PLL_D's CLKFB is one of its loads, and the DCCA is
 served after the promoted nets. Every routed design of runs B and C of the second
-release and of its release run (commit 6edcf4c) took the plan below (``globals.txt``).
+release and of its release run (commit 6edcf4c) took the plan below (``globals.txt``, with
+the load counts of run B).
 
 ================================ ============== ======= ============ ======
 Buffer                           Net            Loads   Kind         Global
