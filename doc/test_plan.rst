@@ -111,7 +111,8 @@ Three planted runs keep these checks honest. ``reset_open_port_planted`` runs
 ``reset_sdram_lock`` with the clk_dp hold and the ports' rst_sdram bridges forced low, as
 the design stood before them, and must fail on the guard. ``reset_no_hold_planted`` forces
 only the hold low and must fail on the stalled preparation. ``safe_time_planted`` runs
-``interlock`` with the safe time cut to one clk_osc cycle and must fail. The interlock and
+``interlock`` with the safe time cut to zero and must fail, because hv_enable falls on the
+clk_host edges after the opening. The interlock and
 watchdog scenarios (``interlock``, ``watchdog_trip``) check the specification's safe times
 of 200 ns, counted on clk_osc.
 

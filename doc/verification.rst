@@ -361,7 +361,7 @@ Run                         Bad input                                           
 ``reset_open_port_planted`` ``reset_sdram_lock`` with the clk_dp hold and the ports' bridges   ``prefetch request accepted``
                             forced low, as the design stood before them
 ``reset_no_hold_planted``   ``reset_sdram_lock`` with the clk_dp hold forced low              ``2 events complete, 5 expected``
-``safe_time_planted``       ``interlock`` held to one clk_osc cycle (``+plant_safe_ns=40``)   ``hv_enable low within the interlock
+``safe_time_planted``       ``interlock`` with a safe time of zero (``+plant_safe_ns=0``)     ``hv_enable low within the interlock
                                                                                               safe time``
 ``ethernet_planted``        the good copy sent among the dropped frames                       ``in answer to dropped frames``
 ``trigger_planted``         ``trigger_launch_ends`` with a 50 ps trigger delay step,          ``expected 64``
