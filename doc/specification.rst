@@ -47,7 +47,7 @@ Unit                                     Count LUT4 est. LUT4 each LUT4 all EBR 
 Channel pair (Farrow, gain, FIR)         16    1,500     591       9,460    0        0   7           7
 Template bank replica and crossbar slice 8     1,100     98        788      8        8   0           0
 Focal-law delay engine                   1     4,500     3,313     3,313    2        2   4           4
-Focal-law engine with the trim (cf35f64)       4,500     3,373
+Focal-law engine with the trim (ae65941)       4,500     3,374
 Event sequencer and prefetch             1     2,500     746       746      4        1   0           0
 SDRAM controller                         1     1,500     1,489     1,489    4        1   0           0
 Ethernet MAC and register protocol       1     3,000     2,582     2,582    8        1   0           0
@@ -64,11 +64,15 @@ Total after packing (TRELLIS_COMB)                                 25,976
 ======================================== ===== ========= ========= ======== ======== === =========== ======
 
 The row under the engine is the engine with the per-element trim, from ``make
-unit-resources`` on commit cf35f64. The same run on commit 7567871, the last without the
-trim, gave 3,304, so the trim adds 69 LUT4 (2.1%), within the tenth allowed. Most of it is
-the 32 by 16 trim table in distributed RAM and the adder of cal[e] + trim_i, which the
-release 1.0 netlist had removed because its trims were constant zero. The totals and the
-other rows are those of release 1.0.
+unit-resources`` on commit ae65941 of the second release. It grows by 61 LUT4 (1.8%) over
+release 1.0's 3,313, within the tenth allowed. Most of it is the 32 by 16 trim table in
+distributed RAM and the adder of cal[e] + trim_i, which the release 1.0 netlist had
+removed because its trims were constant zero. The other rows are those of release 1.0.
+The same run on commit ae65941 gave the sequencer 821 LUT4 (the trim sets and the trim
+burst), the SDRAM controller 1,501, the MAC 2,563, the transmit monitor 1,523, control,
+watchdog and interlock 1,218 (the monitor and safe state on clk_host) and 26,468 in all
+after packing. The SDRAM controller and the transmit monitor are above their estimates
+by 1 and 23 LUT4.
 
 Because the netlist is optimized across unit boundaries, a LUT that joins two units
 counts towards the one it is named after. Between commits b57786d and d6b8e1d, whose RTL
