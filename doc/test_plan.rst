@@ -127,6 +127,7 @@ Trim sets
 These cases come from the trim set model and the rules of ``interface.rst`` ("Trim sets").
 The top-level scenarios that run them are described after the table.
 
+=================================== ========================= ==========================================================================================
 Case                                Source                    Stimulus and expected result
 =================================== ========================= ==========================================================================================
 trim_flip_reset_at_pass_end         trim_sets 5               Flip to set 1 during pass 0. A reference loss after entry 0 of pass 1 has been prepared

@@ -186,17 +186,33 @@ landing by a few cycles from one try to the next. Each try therefore records the
 table read and allocation edges, the edge of the last prefetch request taken, and the
 handshake and FIFO clear state of the SDRAM side at the reset and at its release, and the
 scenario fails if no try landed where its case says. A reference loss reaches the same
-rst_dp, but it is detected on clk_osc after 320 ns and cannot be placed to a clk_dp cycle
-from the pins, so these four cases use the dp_reset only. ``ownership_reject_then_reset``
-and ``ownership_reset_trigger_counts`` run with both kinds.
+rst_dp, but it is declared after 40 clk_host cycles without a reference edge and cannot be
+placed to a clk_dp cycle from the pins, so these four cases use the dp_reset only.
+``ownership_reject_then_reset`` and ``ownership_reset_trigger_counts`` run with both kinds.
 
-``ownership_force_last_beat`` opens the interlock for 45 ns, the shortest opening that the
-clk_osc synchronizer always sees. rst_fields then stays high for four to eight clk_dp
-cycles, not the single cycle of the unit bench. The opening is timed from the fire of the
-event before, with the distance to the last control beat measured on the first event, and
-the scenario prints where the force began against the edge at which the last beat entered
-the output cells. Every force up to two edges after that edge must send the frames again,
-and forces beginning one edge before, on and one edge after it must all have occurred.
+Run reaches clk_dp in the snapshot of the configuration handshake, which runs free, so the
+first snapshot after the run write comes anywhere in a loop of about seven clk_host cycles.
+Counted from the write, the reset of ``ownership_reset_in_issue`` jumped from 22 edges before
+the select edge (2 cycles) to 2 edges after it (3 cycles) and never met the select or the
+table read. The scenario therefore counts its cycles from the clk_host edge that takes the
+first snapshot with run set (``acknowledge_host`` and ``snapshot`` in ``u_host_regs``, read
+only). The select edge and the reset then both follow that clk_host edge by a fixed number
+of cycles of their own clock, so each further cycle moves the first edge in reset by 0 or 1
+edge and no step is skipped. CYCLE_ZERO The other three cases still count from the end of
+the run write.
+
+``ownership_force_last_beat`` opens the interlock for 10 ns, the shortest opening that always
+contains a clk_host edge. The pin reaches rst_fields on the third clk_host edge after it
+(16 to 24 ns), and rst_fields then stays high for FORCE_EDGES clk_dp edges, against the single
+cycle of the unit bench. The last control beat is predicted from the fire of the event
+before, with the distance measured on the first event. The opening is placed from the
+falling clk_dp edge five edges ahead of it and swept over 60 ns in 4 ns steps. The edges are
+counted, not timed, because the reference drifts by up to 4 ns over the distance of about
+3,800 edges. A force that begins five or more edges ahead can cut the last frame of the
+window before, so the sweep starts two edges ahead. The scenario prints where the force
+began against the edge at which the last beat entered the output cells. Every force up to
+two edges after that edge must send the frames again, and forces beginning one edge before,
+on and one edge after it must all have occurred.
 
 The clk_host reset of ``replay_device_reset_old_session`` and ``replay_quiet_time`` forces
 ``pll_b_locked`` low for 1 µs between the clock generator and the reset controller, while
@@ -218,116 +234,116 @@ own builds unless stated.
 The rows from ``ownership_force_last_beat`` on were run three at a time on the shared
 machine, at commit e7fd9ea.
 
-======================================= ============================================================================== ======
-Run                                     What is checked                                                                Time
-======================================= ============================================================================== ======
-engine                                  every law of ``tests/cases/engine/``: reasons, select, words, gains and slots  0.5
-pair                                    every case of ``tests/cases/pair/`` on both cycles of each sample              0.1
-decoder                                 link decoder against a generated stream                                        0.0
-sdram                                   SDRAM model timing and data                                                    0.1
-unit_link                               ``tb/unit/link/run.sh``, build included                                        37
-unit_sdram                              ``tb/unit/sdram/run.sh``, with its build already made                          5
-unit_sequencer                          ``tb/unit/sequencer/run.sh``, build included                                   47
-unit_host_proto                         ``tb/unit/host_proto/run.sh``, build included                                  35
-unit_monitor                            ``tb/unit/monitor/run.sh``, build included                                     32
-top ``short``                           six events at 20,000 events/s, one silent, and the counters                    6.5
-top ``tlat_reset``                      dp_reset between windows and in a window, T_LAT on every window                6.2
-top ``ref_stop``                        30 µs reference stop in a window, safe frames, resumption                      9.4
-top ``interlock``                       interlock opened in a window and while event 1 settles                         3.3
-top ``trigger_counts``                  underrun, overruns in the gap and the window, and fired plus missed equal to   5.0
-                                        sent
-top ``host_short``                      ``short`` configured through RGMII, every register and SDRAM word read back    11.2
-top ``ownership_reset_in_window``       dp_reset, then reference loss, in window 1 with event 2 ready. EVENTS_FIRED 2, 10.1
-                                        ABORTS 1, event 2 sent again and events 2 to 4 compared
-top ``ownership_reset_mid_template``    each reset kind in the law record and at the first (words 3 and 8) and last    28.5
-                                        (words 2,038 and 2,042) words of event 2's templates, then events 1 to 4
-                                        compared
-top ``ownership_reset_at_fire``         dp_reset in 4 ns steps from before the fire to 4 cycles after it, reference    45.6
-                                        loss in 20 ns steps. Counters, the resumed event and its window
-top ``ownership_trigger_two_cycles``    edges two cycles apart on a ready event give one window and OVERRUNS 1         3.5
-top ``ownership_overrun``               two triggers in the T_LAT gap and one in the window give OVERRUNS 3 and one    3.6
-                                        window
-top ``ownership_underrun_delays``       host SDRAM writes throughout and three triggers at window ends give UNDERRUNS  10.3
-                                        3, then every event fires in order
-top ``ownership_force_during_control``  a 100 ns interlock opening 0 to 850 ns after the control frame (mux_settle     8.1
-                                        100). Frames sent again, event fired, no underrun
-top ``template_rewrite_takes_effect``   template 1 rewritten over RGMII after event 3 is prepared. Events 2 and 3 play 8.1
-                                        the old one and events 4 and 5 the new one, against ``top_rewrite``
-top ``watchdog_trip``                   40 µs time-out. The trip comes 39 to 40 µs after the last kick takes effect,   7.6
-                                        safe frames and hv_enable low within 200 ns, STATUS bits 5 and 6, then event 1
-                                        plays after the clear
-top ``replay_stale_after_restart``      A's held write, released after B's open and B's write of the same number, gets 1.1
-                                        no reply and B's value stays
-top ``replay_delayed_duplicate``        a copy of request n after n + 1 gets no reply and n + 1's value stays          1.9
-top ``ownership_force_last_beat``       mux_settle 0, a 45 ns interlock opening in 19 placements, beginning 1 edge     17.0
-                                        before to 6 edges after the last control beat. Frames sent again for every
-                                        force up to 2 edges after it, 24 events compared
-top ``ownership_trigger_at_ready``      a trigger decided on the readiness edge counts an underrun (events 0 and 2),   5.0
-                                        one cycle later it fires (events 1 and 3)
-top ``ownership_reset_in_issue``        dp_reset 0 to 13 clk_host cycles after run starts, landing on the select,      16.6
-                                        read and allocation edges among others. Event 0 sent again and compared
-top ``ownership_reset_half_issued``     18 dp_resets 7 to 12 clk_host cycles after run starts, two of them one edge    22.2
-                                        after a request was taken. No request taken while the old acknowledge
-                                        stands, event 0 compared each time
-top ``ownership_reset_short_command``   dp_resets of 140 to 147 ns, six with the acknowledge in flight. The first      29.2
-                                        request after each release gets its own acknowledge
-top ``ownership_reset_during_cancel``   a second dp_reset 0 to 14 clk_host cycles after a first in the template        33.4
-                                        stream or in a window ends, all 16 during the FIFO clear. Two events
-                                        compared after each
-top ``ownership_reset_trigger_counts``  triggers inside a reference loss and a dp_reset, one held across the           6.3
-                                        release, count nothing. Three after the release count underruns
-top ``ownership_reject_then_reset``     each reset kind with the rejected event 3 ready. It is sent again, plays       12.1
-                                        silent and REJECTS is 1
-top ``replay_retransmit_during_erase``  a 300 µs erase of sector 0. Three repeats dropped, ARP answered, one reply,    9.1
-                                        a later repeat gets the cache, one erase
-top ``replay_open_while_running``       an open during the erase dropped, the one after it gives the next count        6.1
-top ``replay_old_open_reopens``         A's held open opens a new count, A's and B's requests are dropped, B opens     1.9
-                                        again and goes on
-top ``replay_device_reset_old_session`` after a clk_host reset B opens with count 0, and A's request with count 0      4.3
-                                        and number 1 is dropped
-top ``replay_quiet_time``               a write cut by a clk_host reset, then open, ARP and write every 10 µs. First   3.4
-                                        reply 117.7 µs after the release (quiet time 100 µs), no register access
-top ``replay_open_repeat``              two repeats of the open return count and last unchanged, the cache still       2.0
-                                        answers
-top ``replay_cache_mismatch``           repeats of last with a wrong nonce or count dropped, the right one cached      1.8
-top ``ethernet_dropped_frames``         16 bad or misaddressed frames get no reply and no register access, four        2.1
-                                        registers unchanged, then the good copy is served once
-top ``ethernet_arp``                    broadcast and unicast ARP requests answered once, fields checked               1.3
-top ``ethernet_back_to_back``           frames at the minimum gap: a request after three bad frames, ARP before a      1.7
-                                        read, and the last of twelve frames, each served once
-top ``ethernet_slow_host``              15-byte and 1-byte preambles, 200-byte gaps, a resend after 300 µs, three      6.1
-                                        quick copies. Each request executed once
-top ``trigger_launch_ends``             events 0 to 2 launched 1.7 ns and events 3 to 5 6.3 ns after the reference     13.5
-                                        edge, every one of the 32 channels matching a whole window at T_LAT at both
-top ``mdio``                            PHY ID and control register through the MDIO window, the self-timed PHY_RESET  2.4
-                                        pulse on phy_reset_n, no MDC or MDIO timing error at the PHY model
-top ``encoders``                        both encoders at once, 915 steps each in six runs with index pulses, counts    2.4
-                                        and index counts against the bench, then a load of each and 915 more steps
-top ``monitor``                         event 0 captured after an arm, 32 start samples and 32,768 samples read        53.7
-                                        over RGMII and compared with ``starts.hex`` and ``events.hex``
+=========================================== ============================================================================== ======
+Run                                         What is checked                                                                Time
+=========================================== ============================================================================== ======
+engine                                      every law of ``tests/cases/engine/``: reasons, select, words, gains and slots  0.5
+pair                                        every case of ``tests/cases/pair/`` on both cycles of each sample              0.1
+decoder                                     link decoder against a generated stream                                        0.0
+sdram                                       SDRAM model timing and data                                                    0.1
+unit_link                                   ``tb/unit/link/run.sh``, build included                                        37
+unit_sdram                                  ``tb/unit/sdram/run.sh``, with its build already made                          5
+unit_sequencer                              ``tb/unit/sequencer/run.sh``, build included                                   47
+unit_host_proto                             ``tb/unit/host_proto/run.sh``, build included                                  35
+unit_monitor                                ``tb/unit/monitor/run.sh``, build included                                     32
+top ``short``                               six events at 20,000 events/s, one silent, and the counters                    6.5
+top ``tlat_reset``                          dp_reset between windows and in a window, T_LAT on every window                6.2
+top ``ref_stop``                            30 µs reference stop in a window, safe frames, resumption                      9.4
+top ``interlock``                           interlock opened in a window and while event 1 settles                         3.3
+top ``trigger_counts``                      underrun, overruns in the gap and the window, and fired plus missed equal to   5.0
+                                            sent
+top ``host_short``                          ``short`` configured through RGMII, every register and SDRAM word read back    11.2
+top ``ownership_reset_in_window``           dp_reset, then reference loss, in window 1 with event 2 ready. EVENTS_FIRED 2, 10.1
+                                            ABORTS 1, event 2 sent again and events 2 to 4 compared
+top ``ownership_reset_mid_template``        each reset kind in the law record and at the first (words 3 and 8) and last    28.5
+                                            (words 2,038 and 2,042) words of event 2's templates, then events 1 to 4
+                                            compared
+top ``ownership_reset_at_fire``             dp_reset in 4 ns steps from before the fire to 4 cycles after it, reference    45.6
+                                            loss in 20 ns steps. Counters, the resumed event and its window
+top ``ownership_trigger_two_cycles``        edges two cycles apart on a ready event give one window and OVERRUNS 1         3.5
+top ``ownership_overrun``                   two triggers in the T_LAT gap and one in the window give OVERRUNS 3 and one    3.6
+                                            window
+top ``ownership_underrun_delays``           host SDRAM writes throughout and three triggers at window ends give UNDERRUNS  10.3
+                                            3, then every event fires in order
+top ``ownership_force_during_control``      a 100 ns interlock opening 0 to 850 ns after the control frame (mux_settle     8.1
+                                            100). Frames sent again, event fired, no underrun
+top ``template_rewrite_takes_effect``       template 1 rewritten over RGMII after event 3 is prepared. Events 2 and 3 play 8.1
+                                            the old one and events 4 and 5 the new one, against ``top_rewrite``
+top ``watchdog_trip``                       40 µs time-out. The trip comes 39 to 40 µs after the last kick takes effect,   7.6
+                                            safe frames and hv_enable low within 200 ns, STATUS bits 5 and 6, then event 1
+                                            plays after the clear
+top ``replay_stale_after_restart``          A's held write, released after B's open and B's write of the same number, gets 1.1
+                                            no reply and B's value stays
+top ``replay_delayed_duplicate``            a copy of request n after n + 1 gets no reply and n + 1's value stays          1.9
+top ``ownership_force_last_beat``           mux_settle 0, a 45 ns interlock opening in 19 placements, beginning 1 edge     17.0
+                                            before to 6 edges after the last control beat. Frames sent again for every
+                                            force up to 2 edges after it, 24 events compared
+top ``ownership_trigger_at_ready``          a trigger decided on the readiness edge counts an underrun (events 0 and 2),   5.0
+                                            one cycle later it fires (events 1 and 3)
+top ``ownership_reset_in_issue``            dp_reset 0 to 13 clk_host cycles after run starts, landing on the select,      16.6
+                                            read and allocation edges among others. Event 0 sent again and compared
+top ``ownership_reset_half_issued``         18 dp_resets 7 to 12 clk_host cycles after run starts, two of them one edge    22.2
+                                            after a request was taken. No request taken while the old acknowledge
+                                            stands, event 0 compared each time
+top ``ownership_reset_short_command``       dp_resets of 140 to 147 ns, six with the acknowledge in flight. The first      29.2
+                                            request after each release gets its own acknowledge
+top ``ownership_reset_during_cancel``       a second dp_reset 0 to 14 clk_host cycles after a first in the template        33.4
+                                            stream or in a window ends, all 16 during the FIFO clear. Two events
+                                            compared after each
+top ``ownership_reset_trigger_counts``      triggers inside a reference loss and a dp_reset, one held across the           6.3
+                                            release, count nothing. Three after the release count underruns
+top ``ownership_reject_then_reset``         each reset kind with the rejected event 3 ready. It is sent again, plays       12.1
+                                            silent and REJECTS is 1
+top ``replay_retransmit_during_erase``      a 300 µs erase of sector 0. Three repeats dropped, ARP answered, one reply,    9.1
+                                            a later repeat gets the cache, one erase
+top ``replay_open_while_running``           an open during the erase dropped, the one after it gives the next count        6.1
+top ``replay_old_open_reopens``             A's held open opens a new count, A's and B's requests are dropped, B opens     1.9
+                                            again and goes on
+top ``replay_device_reset_old_session``     after a clk_host reset B opens with count 0, and A's request with count 0      4.3
+                                            and number 1 is dropped
+top ``replay_quiet_time``                   a write cut by a clk_host reset, then open, ARP and write every 10 µs. First   3.4
+                                            reply 117.7 µs after the release (quiet time 100 µs), no register access
+top ``replay_open_repeat``                  two repeats of the open return count and last unchanged, the cache still       2.0
+                                            answers
+top ``replay_cache_mismatch``               repeats of last with a wrong nonce or count dropped, the right one cached      1.8
+top ``ethernet_dropped_frames``             16 bad or misaddressed frames get no reply and no register access, four        2.1
+                                            registers unchanged, then the good copy is served once
+top ``ethernet_arp``                        broadcast and unicast ARP requests answered once, fields checked               1.3
+top ``ethernet_back_to_back``               frames at the minimum gap: a request after three bad frames, ARP before a      1.7
+                                            read, and the last of twelve frames, each served once
+top ``ethernet_slow_host``                  15-byte and 1-byte preambles, 200-byte gaps, a resend after 300 µs, three      6.1
+                                            quick copies. Each request executed once
+top ``trigger_launch_ends``                 events 0 to 2 launched 1.7 ns and events 3 to 5 6.3 ns after the reference     13.5
+                                            edge, every one of the 32 channels matching a whole window at T_LAT at both
+top ``mdio``                                PHY ID and control register through the MDIO window, the self-timed PHY_RESET  2.4
+                                            pulse on phy_reset_n, no MDC or MDIO timing error at the PHY model
+top ``encoders``                            both encoders at once, 915 steps each in six runs with index pulses, counts    2.4
+                                            and index counts against the bench, then a load of each and 915 more steps
+top ``monitor``                             event 0 captured after an arm, 32 start samples and 32,768 samples read        53.7
+                                            over RGMII and compared with ``starts.hex`` and ``events.hex``
 
 The time of ``trigger_launch_ends`` is from a run of its own on the shared machine, on the
 bench of commit 60b3ecc.
 
-The last three times come from one run of those three side by side on the shared machine,
+The last three times come from one run of   those three side by side on the shared machine,
 on commit 179acf2.
-top ``reset_dp_lock``                   PLL_A lock loss in window 1, a trigger in the first clk_dp cycle after the     6
-                                        release, ABORTS 1 and REF_LOSSES 1, events 2 to 4 compared
-top ``reset_host_lock``                 PLL_B lock loss in window 1 with a request on the pins. The window ends, the   10
-                                        request gets no reply, registers read their reset values, restart
-top ``reset_host_first``                register read and MUX_SETTLE write in the first clk_host cycle after a reset,  7
-                                        a trigger during a third reset fires the ready event
-top ``reset_sdram_lock``                PLL_C lock loss in event 2's template stream, host SDRAM writes running.       9
-                                        Event 1 prepared again after init_done, events 1 to 4 compared
-top ``reset_sdram_window``              PLL_C lock loss in window 1, safe frames, ABORTS 1, events 2 to 4 compared     7
-top ``reset_rx_stop``                   RXC stopped in a register write, resent and applied once. A request in the     9
-                                        first clk_rx cycle after a reset is dropped and served on its resend
-top ``reset_power_on``                  triggers and packets from power-up, nothing counted or answered, two events    6
-top ``reset_power_on_first``            register read in the first clk_host cycle after power-up, trigger in the first 3
-                                        clk_dp cycle after the first release
-top ``drift_opposite``                  reference +100 ppm, oscillator -100 ppm, twelve passes of six events, 87       56
-                                        clk_dp cycles of slip against clk_sdram
-======================================= ============================================================================== ======
+top ``reset_dp_lock``                       PLL_A lock loss in window 1, a trigger in the first clk_dp cycle after the     6
+                                            release, ABORTS 1 and REF_LOSSES 1, events 2 to 4 compared
+top ``reset_host_lock``                     PLL_B lock loss in window 1 with a request on the pins. The window ends, the   10
+                                            request gets no reply, registers read their reset values, restart
+top ``reset_host_first``                    register read and MUX_SETTLE write in the first clk_host cycle after a reset,  7
+                                            a trigger during a third reset fires the ready event
+top ``reset_sdram_lock``                    PLL_C lock loss in event 2's template stream, host SDRAM writes running.       9
+                                            Event 1 prepared again after init_done, events 1 to 4 compared
+top ``reset_sdram_window``                  PLL_C lock loss in window 1, safe frames, ABORTS 1, events 2 to 4 compared     7
+top ``reset_rx_stop``                       RXC stopped in a register write, resent and applied once. A request in the     9
+                                            first clk_rx cycle after a reset is dropped and served on its resend
+top ``reset_power_on``                      triggers and packets from power-up, nothing counted or answered, two events    6
+top ``reset_power_on_first``                register read in the first clk_host cycle after power-up, trigger in the first 3
+                                            clk_dp cycle after the first release
+top ``drift_opposite``                      reference +100 ppm, oscillator -100 ppm, twelve passes of six events, 87       56
+                                            clk_dp cycles of slip against clk_sdram
+=========================================== ============================================================================== ======
 
 The rows from ``reset_dp_lock`` on were run three at a time on commit 5695e97, after a
 build with ``TOP_BUILD_JOBS=4``. Every top-level scenario and planted run passed on that
@@ -406,17 +422,17 @@ from a range of its lines, and picks the fault from the fixed operator list of
 ``tests/mutants/operators.py``. Rows are only added. A row whose line has moved is planted
 on the nearest line that still reads as drawn, and a row whose line is gone fails the run.
 
-=== ============================== ================================================ ==================== ==========
-Row File and line (as drawn)       Fault                                            Check                Outcome
-=== ============================== ================================================ ==================== ==========
-1   ``channel_pair.sv`` 85         ``==`` to ``!=`` in the template read enable     pair bench           caught
-2   ``focal_law_engine.sv`` 201    ``+`` to ``-`` in the square recursion           engine bench         caught
+=== ============================== ================================================ ====================== ==========
+Row File and line (as drawn)       Fault                                            Check                  Outcome
+=== ============================== ================================================ ====================== ==========
+1   ``channel_pair.sv`` 85         ``==`` to ``!=`` in the template read enable     pair bench             caught
+2   ``focal_law_engine.sv`` 201    ``+`` to ``-`` in the square recursion           engine bench           caught
 3   ``diorite.lpf`` 310            LVCMOS33 to LVCMOS18 on ``sdram_dq[6]``          ``pinplan.py --check`` caught
-4   ``ref_monitor.sv`` 26          reference divider counts down                    link unit bench      equivalent
-5   ``host_proto.sv`` 337          cached reply on ``is_last || cache_valid``       host_proto unit      caught
+4   ``ref_monitor.sv`` 26          reference divider counts down                    link unit bench        equivalent
+5   ``host_proto.sv`` 337          cached reply on ``is_last || cache_valid``       host_proto unit        caught
 6   ``diorite.lpf`` 133            ``fe_c_data[1]`` moved from D23 to E23           ``pinplan.py --check`` caught
-7   ``ref_monitor.sv`` 99          good-cycle count compared with ``==``            link unit bench      caught
-=== ============================== ================================================ ==================== ==========
+7   ``ref_monitor.sv`` 99          good-cycle count compared with ``==``            link unit bench        caught
+=== ============================== ================================================ ====================== ==========
 
 Rows 1 to 3 were drawn with seed 20261220. Rows 4 to 6 were drawn with seed 20261221 from
 the reference monitor, the session rule of ``host_proto.sv`` (lines 311 to 341) and the LPF,

@@ -13,8 +13,10 @@ longint select_edge  = -1;   // first preparation select after it
 longint accept_edge  = -1;   // first prefetch request taken after it
 longint sent_edge    = -1;   // first ctl_sent on connector A after the last mark clear
 longint fields_edge  = -1;   // last edge before rst_fields rose
+longint fields_end   = -1;   // last edge before rst_fields fell
+real    fields_time  = 0.0;
+longint copy_edge    = -1;   // clk_host edge of the first snapshot that carries run
 longint release_edge = -1;   // first edge after rst_dp fell
-real    fire_time    = 0.0;
 longint fire_mark    = -1;
 bit     run_seen     = 1'b0;
 
@@ -41,6 +43,7 @@ task automatic clear_marks();
   sent_edge          = -1;
   first_accept_after = -1;
   stale_at_accept    = 1'b0;
+  copy_edge          = -1;
 endtask
 
 always @(negedge dut.clk_dp) begin
@@ -70,13 +73,28 @@ always @(negedge dut.clk_dp) begin
 end
 
 always @(posedge dut.clk_dp) begin
-  if (dut.u_sequencer.cnt_fired === 1'b1) begin
-    fire_mark = dp_edges;
-    fire_time = $realtime;
-  end
+  if (dut.u_sequencer.cnt_fired === 1'b1) fire_mark = dp_edges;
 end
 
-always @(posedge dut.rst_fields) fields_edge = dp_edges;
+always @(posedge dut.rst_fields) begin
+  fields_edge = dp_edges;
+  fields_time = $realtime;
+end
+
+always @(negedge dut.rst_fields) fields_end = dp_edges;
+
+// run copy
+// The snapshot and its acknowledge toggle are written on the same clk_host edge, so both are
+// read at the falling edge after it.
+logic copy_toggle = 1'b0;
+
+always @(negedge dut.clk_host) begin
+  if (dut.u_host_regs.acknowledge_host !== copy_toggle) begin
+    copy_toggle = dut.u_host_regs.acknowledge_host;
+    if (copy_edge < 0 && dut.u_host_regs.snapshot[$bits(dut.u_host_regs.snapshot) - 1] === 1'b1)
+      copy_edge = host_edges;
+  end
+end
 
 always @(posedge dut.rst_dp) begin
   reset_rise_time      = $realtime;
@@ -109,15 +127,23 @@ task automatic stop_and_idle();
   check(!status[0], "sequencer stopped within 100 us");
 endtask
 
-// Run cleared and set again, then a host dp_reset after the given number of clk_host cycles.
+// Run cleared and set again, then a host dp_reset after the given number of clk_host cycles,
+// counted from the end of the run write or from the snapshot that carries run to clk_dp.
 // Both writes start on a clk_host edge, so the cycle count sweeps the reset across the
-// first clk_dp cycles of the run in steps of 0.8 cycle.
-task automatic run_then_reset(input int cycles);
+// first clk_dp cycles of the run in steps of 0.8 cycle. The copy handshake runs free, and its
+// first snapshot after the write comes anywhere in a loop of about seven clk_host cycles, so
+// a count from the write moves the landing by up to that much from one try to the next.
+task automatic run_then_reset(input int cycles, input bit from_copy = 1'b0);
   stop_and_idle();
   checker_restart();
   clear_marks();
   backdoor_reg_write_now(REG_CONTROL, 32'h1);
-  repeat (cycles) @(posedge dut.clk_host);
+  if (from_copy) begin
+    wait (copy_edge >= 0);
+    while (host_edges < copy_edge + cycles) @(negedge dut.clk_host);
+  end else begin
+    repeat (cycles) @(posedge dut.clk_host);
+  end
   transition = 1'b1;
   backdoor_reg_write_now(REG_CONTROL, 32'h3);
   wait (dut.rst_dp === 1'b1);
@@ -146,13 +172,13 @@ task automatic scenario_reset_in_issue();
     longint first_reset_edge;
     int step;
     string what;
-    run_then_reset(cycles);
+    run_then_reset(cycles, 1'b1);
     first_reset_edge = reset_edge + 1;
     step = int'(first_reset_edge - (run_edge + 1));
     if (select_edge >= 0 && select_edge <= reset_edge)
       check(select_edge == run_edge + 1, $sformatf("select %0d edges after the run went active, 1 expected",
                                                    select_edge - run_edge));
-    what = $sformatf("dp_reset %0d clk_host cycles after run, first edge in reset %0d after the select edge",
+    what = $sformatf("dp_reset %0d clk_host cycles after the copy of run, first edge in reset %0d after the select edge",
                      cycles, step);
     $display("[%0t] %s", $time, what);
     if (step >= 0 && step < 3) hit[step] = 1'b1;
@@ -415,7 +441,8 @@ endtask
 
 // ownership_force_last_beat: mux_settle 0 and the shortest interlock opening placed around the
 // edge at which the last control beat enters the output cells. The edge is predicted from the
-// fire of the event before, with the distance measured on the first event.
+// fire of the event before, with the distance measured on the first event. A 10 ns opening
+// always contains a clk_host edge.
 task automatic scenario_force_last_beat();
   longint distance = -1;
   int seen [int];
@@ -449,19 +476,26 @@ task automatic scenario_force_last_beat();
       predicted = fire_mark + distance;
       for (int x = 0; x < 4; x++) resends_before[x] = u_checker.resends[x];
 
-      // the pin reaches rst_fields through two clk_osc flops and a register, 80 to 120 ns
-      pin_time = fire_time + 10.0 * distance - 110.0 + 3.0 * (placement % 16);
-      #(pin_time - $realtime);
+      // The pin reaches rst_fields on the third clk_host edge after it, 16 to 24 ns. The
+      // opening is placed from the falling clk_dp edge five edges ahead, which is counted
+      // rather than timed because the reference drifts by up to 4 ns over the distance. Steps
+      // of 4 ns over 60 ns put the force from two edges before to four after the last beat.
+      // A force from five edges ahead can cut the last frame of the window before.
+      wait (dp_edges >= predicted - 5);
+      @(negedge dut.clk_dp);
+      #(4.0 * (placement % 16));
+      pin_time     = $realtime;
       transition   = 1'b1;
       interlock_ok = 1'b0;
-      #(45.0);
+      #(10.0);
       interlock_ok = 1'b1;
       wait_us(1.5);
       transition = 1'b0;
       begin
         int offset = int'(fields_edge + 1 - predicted);
         string what = $sformatf("event %0d: force from %0d edges after the last beat", k, offset);
-        $display("[%0t] %s, connector A sent %0d times", $time, what, u_checker.resends[0] - resends_before[0] + 1);
+        $display("[%0t] %s, %.1f ns after the pin, %0d edges long, connector A sent %0d times", $time, what,
+                 fields_time - pin_time, fields_end - fields_edge, u_checker.resends[0] - resends_before[0] + 1);
         seen[offset] = 1;
         if (offset <= 2)
           for (int x = 0; x < 4; x++)
