@@ -75,8 +75,7 @@ commit 6edcf4c, whose RTL is that of commit ae65941. Rows that name another sour
 so. Release run A's own place and route met the bar too, with seed 4 failing hold on the
 clk_ref divider, which the floorplan of commit ae65941 boxes. The commits after ae65941
 change testbench scenarios, the hold self-test and documents only, and `bash .ci/run`
-passed on commit 5da3f8f
-(Commands).
+passed on commit 5da3f8f (Commands).
 
 | Requirement | State | Figure and source |
 |---|---|---|
