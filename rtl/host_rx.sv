@@ -147,6 +147,10 @@ module host_rx
           udp_active  <= 1'b0;
           udp_final   <= 1'b0;
           data_words  <= '0;
+          mac_zone    <= 1'b0;
+          ip_zone     <= 1'b0;
+          sha_zone    <= 1'b0;
+          pseudo_zone <= 1'b0;
           udp_zone    <= 1'b0;
           data_zone   <= 1'b0;
           long_enough <= 1'b0;
