@@ -485,6 +485,7 @@ module diorite_top #(
   logic signed [15:0] trim_data;
   logic [3:0]  eng_reject_reasons;
   logic [63:0] eng_mux_select;
+  logic [15:0] eng_residual_limit;
   logic        tw_en, tw_bank;
   logic [1:0]  tw_slot;
   logic [8:0]  tw_addr;
@@ -509,6 +510,7 @@ module diorite_top #(
     .seq_length(dp_seq_length), .law_base(dp_law_base),
     .template_base(dp_template_base), .mux_settle(dp_mux_settle),
     .trim_base(dp_trim_base), .trim_set_request(dp_trim_set), .trim_enable_request(dp_trim_enable),
+    .residual_limit(dp_residual_limit),
     .clk_host, .seq_we, .seq_addr, .seq_wdata,
     .trigger_q,
     .frame_align, .frame_phase, .frame_stretch,
@@ -516,7 +518,7 @@ module diorite_top #(
     .eng_start, .eng_set, .eng_mode, .eng_first_element, .eng_pitch, .eng_focal_x, .eng_focal_z,
     .ap_we, .ap_index, .ap_gain, .ap_slot,
     .eng_trim_enable, .trim_we, .trim_index, .trim_data,
-    .eng_busy, .eng_done, .eng_reject_reasons, .eng_mux_select,
+    .eng_busy, .eng_done, .eng_reject_reasons, .eng_mux_select, .eng_residual_limit,
     .tw_en, .tw_bank, .tw_slot, .tw_addr, .tw_data,
     .sample_phase, .window_active, .sample_index, .event_set, .window_enable,
     .ctl_req, .ctl_payload, .ctl_sent,
@@ -539,7 +541,7 @@ module diorite_top #(
     .clk(clk_dp), .rst(rst_dp),
     .start(eng_start), .set(eng_set), .mode(eng_mode), .first_element(eng_first_element),
     .pitch(eng_pitch), .focal_x(eng_focal_x), .focal_z(eng_focal_z),
-    .residual_limit(dp_residual_limit),
+    .residual_limit(eng_residual_limit),
     .ap_we, .ap_index, .ap_gain, .ap_slot,
     .trim_enable(eng_trim_enable), .trim_we, .trim_index, .trim_data,
     .clk_host, .cal_we, .cal_addr, .cal_data,

@@ -20,6 +20,7 @@ module event_sequencer
   input  logic [23:5]       trim_base,
   input  logic              trim_set_request,
   input  logic              trim_enable_request,
+  input  logic [15:0]       residual_limit,
 
   // SEQUENCE TABLE WRITE PORT
   input  logic              clk_host,
@@ -61,6 +62,7 @@ module event_sequencer
   input  logic              eng_done,
   input  logic [3:0]        eng_reject_reasons,
   input  logic [63:0]       eng_mux_select,
+  output logic [15:0]       eng_residual_limit,
 
   // TEMPLATE WRITE BUS
   output logic              tw_en,
@@ -234,6 +236,9 @@ module event_sequencer
   logic          word_taken;
   logic          request_taken;
   logic          fetch_loaded;
+  logic [23:0]   fetch_law_base;
+  logic [23:0]   fetch_template_base;
+  logic [23:5]   fetch_trim_base;
 
   // Law record fields
   logic          record_mode;        // word 0, bit 0
@@ -266,19 +271,19 @@ module event_sequencer
       template_asked <= '0;
     end else if (fetch_state == FETCH_LAW && !law_asked) begin
       pf_req_valid   <= 1'b1;
-      pf_req_addr    <= law_base + {6'd0, fetch_law, 6'd0};
+      pf_req_addr    <= fetch_law_base + {6'd0, fetch_law, 6'd0};
       pf_req_len     <= 10'(LAW_WORDS);
       law_asked      <= 1'b1;
     end else if ((fetch_state == FETCH_LAW || fetch_state == FETCH_TRIM) && trim_due &&
                  (!pf_req_valid || pf_req_ready)) begin
       pf_req_valid   <= 1'b1;
-      pf_req_addr    <= {trim_base + {8'd0, fetch_trim_set, fetch_index}, 5'd0};
+      pf_req_addr    <= {fetch_trim_base + {8'd0, fetch_trim_set, fetch_index}, 5'd0};
       pf_req_len     <= 10'(NUM_CHANNELS);
       trim_asked     <= 1'b1;
     end else if ((fetch_state == FETCH_LOAD || fetch_state == FETCH_TRIM) && !trim_due && !template_asked[2] &&
                  (!pf_req_valid || pf_req_ready)) begin
       pf_req_valid   <= 1'b1;
-      pf_req_addr    <= template_base + {7'd0, template_number[template_asked[1:0]], 9'd0};
+      pf_req_addr    <= fetch_template_base + {7'd0, template_number[template_asked[1:0]], 9'd0};
       pf_req_len     <= 10'(TEMPLATE_LEN);
       template_asked <= template_asked + 3'd1;
     end else if (request_taken) begin
@@ -324,6 +329,9 @@ module event_sequencer
   assign eng_first_element = record_first[7] ? 7'd127 : record_first[6:0];
 
   // Fetch sequence
+  // The bases and the residual limit are taken in the cycle of the allocation, which
+  // also reads the trim request and the length, so one preparation sees one copy of
+  // the configuration however the copy changes while it runs.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_state <= FETCH_IDLE;
@@ -333,10 +341,14 @@ module event_sequencer
       case (fetch_state)
         FETCH_IDLE:
           if (alloc_valid && run_state == RUN_ACTIVE) begin
-            fetch_state       <= FETCH_LAW;
-            fetch_slot        <= alloc_slot;
-            fetch_trim_set    <= alloc_trim_set;
-            fetch_trim_enable <= alloc_trim_enable;
+            fetch_state         <= FETCH_LAW;
+            fetch_slot          <= alloc_slot;
+            fetch_trim_set      <= alloc_trim_set;
+            fetch_trim_enable   <= alloc_trim_enable;
+            fetch_law_base      <= law_base;
+            fetch_template_base <= template_base;
+            fetch_trim_base     <= trim_base;
+            eng_residual_limit  <= residual_limit;
           end
         FETCH_LAW:
           if (word_taken && law_word == 6'(LAW_WORDS - 1)) begin
@@ -435,6 +447,7 @@ module event_sequencer
   logic trigger_edge;
   logic fire_slot;
   logic fire_ready;
+  logic force_seen;
   logic decide_valid;
   logic decide_slot;
   logic window_close;
@@ -446,7 +459,8 @@ module event_sequencer
 
   assign trigger_edge = trigger_q && !trigger_prev;
   assign fire_slot    = next_fire[0];
-  assign fire_ready   = slot_state[fire_slot] == SLOT_READY && slot_owner[fire_slot] == next_fire;
+  assign fire_ready   = slot_state[fire_slot] == SLOT_READY && slot_owner[fire_slot] == next_fire &&
+                        !force_seen;
   assign window_close = window_open && window_cycle == WINDOW_W'(CLOSE_CYCLE - 1);
 
   // Nothing may sit between the decision and the fire: a second trigger two
@@ -541,7 +555,6 @@ module event_sequencer
   logic [3:0]  control_sent;
   logic [3:0]  sent_now;
   logic [3:0]  force_history;
-  logic        force_seen;
   logic [16:0] settle_count;
   logic        settle_zero;    // settle_count == 0, kept beside it
   logic        owner_match  [2];
@@ -628,8 +641,11 @@ module event_sequencer
           // A force in the same cycle as the end of the count wins
           if (safe_forced)            slot_state[s] <= SLOT_CONTROL;
           else if (settle_zero)       slot_state[s] <= SLOT_READY;
+        // A force after the settling sends the control frames again. A fire already
+        // decided goes ahead, because its trigger came before the force was seen.
         SLOT_READY:
           if (decide_valid && decide_slot == 1'(s)) slot_state[s] <= SLOT_PLAYING;
+          else if (force_seen)                      slot_state[s] <= SLOT_CONTROL;
         SLOT_PLAYING:
           if (window_close && window_slot == 1'(s)) slot_state[s] <= SLOT_FREE;
         default:

@@ -30,6 +30,7 @@ module tb_sequencer;
   logic [15:0] mux_settle = 16'd100;
   logic [23:5] trim_base = TRIM_BASE[23:5];
   logic trim_set_request = 0, trim_enable_request = 0;
+  logic [15:0] residual_limit = 16'd4096, eng_residual_limit;
   logic trim_status_set, trim_status_enable;
   logic trim_follow = 0;
   localparam int SYNC_ALLOWANCE = 2;   // settling runs on past mux_settle by the force synchronizer's depth

@@ -20,7 +20,7 @@ module tb_xcheck;
   event_sequencer #(.START_OFFSET(41)) dut (
     .clk(clk), .rst(rst), .run(run), .trim_follow(1'b0), .resume_event(32'd0), .resume_index(10'd0),
     .seq_length(11'd1), .law_base(24'h000800), .template_base(24'h040000), .mux_settle(16'd10),
-    .trim_base(19'h00100), .trim_set_request(1'b1), .trim_enable_request(1'b1),
+    .trim_base(19'h00100), .trim_set_request(1'b1), .trim_enable_request(1'b1), .residual_limit(16'd4096),
     .clk_host(clk_host), .seq_we(seq_we), .seq_addr(10'd0), .seq_wdata(12'd3),
     .trigger_q(trigger_q), .frame_align(frame_align), .frame_phase(phase), .frame_stretch(1'b0),
     .pf_req_valid(pf_req_valid), .pf_req_ready(pf_req_ready), .pf_req_addr(pf_req_addr), .pf_req_len(pf_req_len),
@@ -28,7 +28,7 @@ module tb_xcheck;
     .eng_start(eng_start), .eng_set(eng_set), .eng_mode(), .eng_first_element(), .eng_pitch(),
     .eng_focal_x(), .eng_focal_z(), .ap_we(ap_we), .ap_index(), .ap_gain(), .ap_slot(),
     .eng_trim_enable(eng_trim_enable), .trim_we(trim_we), .trim_index(), .trim_data(),
-    .eng_busy(eng_busy), .eng_done(eng_done), .eng_reject_reasons(4'd0), .eng_mux_select(64'd0),
+    .eng_busy(eng_busy), .eng_done(eng_done), .eng_reject_reasons(4'd0), .eng_mux_select(64'd0), .eng_residual_limit(),
     .tw_en(tw_en), .tw_bank(), .tw_slot(), .tw_addr(), .tw_data(),
     .sample_phase(sample_phase), .window_active(window_active), .sample_index(sample_index),
     .event_set(event_set), .window_enable(window_enable),
