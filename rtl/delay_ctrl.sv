@@ -341,9 +341,13 @@ module delay_ctrl #(
 
   assign trial_start = accept_target[TXC] || accept_target[RX];
   assign trial_end   = trial_holding && microsecond && trial_left == 16'd1;
-  assign trial_home  = trial_returning && !(trial_delay ? moving[RX] : moving[TXC]);
-  assign trial_back  = {2'b00, trial_end && trial_delay, trial_end && !trial_delay};
+  assign trial_home  = trial_returning && trial_back == '0 && !(trial_delay ? moving[RX] : moving[TXC]);
   assign trial_load  = {2'b00, trial_home && trial_delay, trial_home && !trial_delay};
+
+  // The step back starts a cycle after the end of the hold, from a register, because
+  // MOVE of the RX cell sits in the I/O logic of the RGMII pins across the device.
+  always_ff @(posedge clk_host)
+    trial_back <= reloading ? '0 : {2'b00, trial_end && trial_delay, trial_end && !trial_delay};
 
   always_ff @(posedge clk_host) begin
     microsecond <= trial_holding && prescale == PRESCALE_W'(MICROSECOND_CYCLES - 2);

@@ -17,7 +17,7 @@ declare -A edits=(
   [count_kept]="s/^      if (reloading || load_left\[d\] != '0)\$/      if (load_left[d] != '0)/"
   [dq_port_ignored]="s/allowed\[DQ\]      <= !busy\[DQ\] \&\& stopped \&\& port_idle;/allowed[DQ]      <= !busy[DQ] \&\& stopped;/"
   [no_restore]="s/^  assign trial_load  = .*/  assign trial_load  = '0;/"
-  [jump_back]="s/^  assign trial_back  = .*/  assign trial_back  = '0;/"
+  [jump_back]="s/^    trial_back <= reloading .*/    trial_back <= '0;/"
   [short_reset_missed]="s/\.d(reset_held\[2\])/.d(rst_rx)/"
 )
 declare -A markers=(
