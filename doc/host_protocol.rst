@@ -169,8 +169,8 @@ Op       Name           count       Address            Request data          Rep
 
 Words are big-endian. Register word i is at address + 4 i and SDRAM word i at
 address + i. The UDP checksum of a reply is zero. Replies go to the source MAC, IP and
-port of the request they answer, and the IPv4 header carries DF, identification 0 and
-TTL 64.
+port of the request they answer, from MAC_ADDRESS, IP_ADDRESS and UDP_PORT, and the IPv4
+header carries DF, identification 0 and TTL 64.
 
 An open-session request carries the host nonce. Its session and sequence fields are
 ignored. The reply carries the nonce, the session count and, in the sequence field,
@@ -182,7 +182,7 @@ sequence number.
 Status  Meaning
 ======= ======================================================================
 0x00    done
-0x01    unknown op
+0x01    unknown op, any op other than 0x01 to 0x05, bit 7 set or not
 0x02    count 0, or above 64 (registers) or 256 (SDRAM)
 0x03    the data length is not 4 count (register write), 2 count (SDRAM write),
         or 0 (reads)
@@ -231,8 +231,7 @@ dropped, open-session included, and the host resends. For QUIET_CYCLES after a
 clk_host reset every packet is dropped, ARP included.
 
 A dropped packet gets no reply and changes no state. This covers every frame that fails
-the checks above, every packet to another address or port, replies and unknown
-EtherTypes.
+the checks above, every packet to another address or port and unknown EtherTypes.
 
 Request execution
 -----------------

@@ -24,7 +24,7 @@ flash_cs_n, flash_mosi, flash_miso  both   SPI flash on the configuration pins, 
 enc0_*, enc1_*                      in     two quadrature encoders (A, B, index), asynchronous
 interlock_ok                        in     high when the probe interlock is closed, asynchronous
 hv_enable                           out    pulser high-voltage enable
-led[3:0]                            out    reference_ok, running, sdram_ready, safe_forced
+led[3:0]                            out    bit 0 reference_ok, 1 running, 2 sdram_ready, 3 safe_forced
 =================================== ====== =============================================================
 
 Trigger timing
@@ -99,8 +99,8 @@ Address Name              Mode Contents
                                bit 3 sdram_ready, bit 4 interlock_ok, bit 5 watchdog_tripped,
                                bit 6 safe_forced, bit 7 monitor_done
 0x0010  SEQ_LENGTH        RW   number of sequence entries played, 1 to 1,024 (reset 1)
-0x0014  LAW_BASE          RW   SDRAM word address of law 0, 24 bits
-0x0018  TEMPLATE_BASE     RW   SDRAM word address of template 0, 24 bits
+0x0014  LAW_BASE          RW   SDRAM word address of law 0, 24 bits (reset 0)
+0x0018  TEMPLATE_BASE     RW   SDRAM word address of template 0, 24 bits (reset 0)
 0x001C  MUX_SETTLE        RW   multiplexer settling time in clk_dp cycles, 16 bits (reset 100)
 0x0020  FIR_TAP0          RW   signed 18 bits (reset 5,461)
 0x0024  FIR_TAP1          RW   signed 18 bits (reset 0)
@@ -173,12 +173,21 @@ Address Name              Mode Contents
 
 Setting run from 0 to 1 starts the sequence at entry 0 with event number 0. The
 sequence wraps from entry SEQ_LENGTH - 1 to entry 0 and the event number keeps counting.
-Clearing run lets the event in its window finish, discards prepared events and stops. The
-host must read STATUS running as 0 before it sets run again. A 0 to 1 write made while
-the sequencer still reports running is not seen as a new start, and event numbers then
-continue from the previous run.
-A write of CONTROL always sets run from bit 0, so an arm or a dp_reset while running is
-written with bit 0 set.
+SEQ_LENGTH is read when the preparation of an event starts (its allocation), to choose the
+entry of the event after it: the next entry, or entry 0 once that entry + 1 reaches
+SEQ_LENGTH. A length written while running therefore applies from the next allocation,
+and the events whose entries were already chosen (at most three) play them even at or
+past a shorter length.
+
+Clearing run lets the event in its window finish, discards prepared events and stops. Run
+reaches the sequencer with its next configuration copy, which is held while a window
+plays, and until then triggers are handled as in a run. A trigger between the write that
+clears run and STATUS running reading 0 may therefore count an overrun or an underrun, or
+fire the next event, whose window then plays to its end. The host must read STATUS
+running as 0 before it sets run again. A 0 to 1 write made while the sequencer still
+reports running is not seen as a new start, and event numbers then continue from the
+previous run. A write of CONTROL always sets run from bit 0, so an arm or a dp_reset while
+running is written with bit 0 set.
 
 Bus timing
 ~~~~~~~~~~
@@ -242,10 +251,11 @@ bits 15:8 without waiting. Read ID (JEDEC 0x9F) puts the manufacturer, type and 
 bytes into FLASH_BUFFER bytes 0 to 2. The flash layout and its golden sectors are described in
 ``flash.rst``.
 
-- A command that is refused sends nothing to the flash, sets refused and completes at
-  once. Program and erase are refused in sectors 32 to 63 (the golden image) and in
-  sector 255 (the boot jump) while FLASH_UNLOCK does not hold the key. Command codes 0,
-  6 and 7 are refused always.
+- Every command write clears refused and timed_out, so both describe the last command
+  written. A command that is refused sends nothing to the flash, sets refused and
+  completes at once. Program and erase are refused in sectors 32 to 63 (the golden
+  image) and in sector 255 (the boot jump) while FLASH_UNLOCK does not hold the key.
+  Command codes 0, 6 and 7 are refused always.
 - Read, read ID, program and erase first wait until the flash is idle. A command after a clk_host
   reset that cut an erase or program short therefore waits for it to finish.
 - A command whose wait exceeds 4 s sets timed_out and completes.
@@ -318,9 +328,11 @@ for the 10 ms pulse and the time it needs after its reset, and requests sent mea
 lost and must be resent. The MDIO master keeps working during the pulse, although a PHY in
 reset ignores its frames.
 
-A clk_host reset stops a frame at once, with MDC low and MDIO released, and clears the
-window. The PHY is held in reset with it, so it cannot complete the cut frame from the
-next frame's preamble.
+A clk_host reset pulls phy_reset_n low at once. The MDIO master takes the reset on
+clk_host edges, so it stops a frame at the second clk_host edge after the reset asserts,
+with MDC low and MDIO released, and clears the window. While clk_host is stopped (an
+oscillator stop) MDC keeps its level. The PHY is in reset throughout, so it ignores MDC
+and cannot complete the cut frame from the next frame's preamble.
 
 Test-mode registers
 ~~~~~~~~~~~~~~~~~~~
@@ -554,9 +566,14 @@ that fraction of the kHz figure.
 Writes during a sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration registers written while run is set are taken at the next preparation's
-configuration copy. FIR taps and the residual limit are held during a window and take
-effect for the next window.
+The sequencer works from a clk_dp copy of the configuration registers, which is renewed
+continually between windows and held while a window plays. A preparation takes LAW_BASE,
+TEMPLATE_BASE, TRIM_BASE and RESIDUAL_LIMIT from the one copy that stands at its
+allocation, the cycle in which it also reads SEQ_LENGTH for the next entry and, when its
+entry is 0, TRIM_CONTROL. A write of these therefore reaches the first event allocated
+after the copy has taken it, and no event mixes two copies. MUX_SETTLE is read when the
+event's control frames have all been sent, and the FIR taps are taken at the start of
+each window.
 
 SEQ_TABLE and CAL_TABLE are read on clk_dp while a sequence runs, and a write that met a
 read of the same entry could return a corrupt word to that preparation. A write to either
@@ -639,11 +656,11 @@ Flip (TRIM_CONTROL write) while running        taken by the first preparation of
 Second flip before TRIM_STATUS has followed    breaks the host rule. Only the request that
                                                stands at the next preparation of entry 0 is
                                                taken.
-TRIM_BASE written while running                taken, like LAW_BASE, by the next
-                                               preparation's configuration copy, so the
-                                               preparations of one pass can read two bases.
-                                               The host writes TRIM_BASE with the sequence
-                                               stopped.
+TRIM_BASE written while running                taken, like LAW_BASE, by the first
+                                               allocation after it reaches the
+                                               configuration copy, so the preparations of
+                                               one pass can read two bases. The host
+                                               writes TRIM_BASE with the sequence stopped.
 Flip with the sequence stopped                 while run is 0 and STATUS running reads 0, the
                                                next configuration snapshot makes TRIM_STATUS
                                                follow the request.

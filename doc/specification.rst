@@ -382,8 +382,11 @@ Preparation, in order: read the sequence entry, fetch the law record and then th
 entry's 32 trim words, start the delay engine, stream the four templates into the bank,
 and (after window N has ended) send the control frames of N+1 on all four connectors.
 The event becomes ready when the control frames have left every connector unforced and
-the multiplexer settling time (register ``mux_settle``) has passed. A forced safe frame (reference loss, interlock,
-watchdog) during that time clears readiness and the control frames are sent again.
+the multiplexer settling time (register ``mux_settle``) has passed. A forced safe frame
+(reference loss, interlock, watchdog) at any time from the control frames until the event
+fires clears readiness, and the control frames are sent again. Outside a window, a
+trigger decided while the sequencer sees the force counts an underrun. A fire decided
+before the force goes ahead.
 
 A trigger that arrives during a window fires nothing and counts an overrun. A trigger
 that finds no ready event fires nothing and counts an underrun, and the event that was
@@ -425,18 +428,18 @@ preparation) and next_fire (event number of the next fire). Each step below is
 registered at the clk_dp edge given in its cycle column, from the table values that
 stood before that edge.
 
-============================ ===== =========================================================
-Step                         Cycle Action
-============================ ===== =========================================================
-Preparation select           p     reads the slot of next_prep as free, starts the issue
-Sequence table read          p+1   EBR read of the entry at the sequence index
-Allocation                   p+2   writes the slot (owner, law), advances next_prep and index
-Trigger register             t0    the trigger I/O register first holds 1
-Fire decision                t0+1  reads window open, slot of next_fire ready
-Fire                         t0+2  writes the slot playing, opens the window, advances
-                                   next_fire
-Window end                   any   frees the slot and closes the window
-============================ ===== =========================================================
+==================== ======== ==============================================================
+Step                 Cycle    Action
+==================== ======== ==============================================================
+Preparation select   p        reads the slot of next_prep as free, starts the issue
+Sequence table read  p+1      EBR read of the entry at the sequence index
+Allocation           p+2      writes the slot (owner, law), advances next_prep and the index
+                              (SEQ_LENGTH), takes the three bases and the residual limit
+Trigger register     t0       the trigger I/O register first holds 1
+Fire decision        t0+1     reads window open, slot of next_fire ready and no force seen
+Fire                 t0+2     writes the slot playing, opens the window, advances next_fire
+Window end           t0+3,811 frees the slot and closes the window
+==================== ======== ==============================================================
 
 - The select stalls while an issue is in the read or allocation step, because next_prep
   moves only at allocation. No other stall or bypass is used.
@@ -446,8 +449,12 @@ Window end                   any   frees the slot and closes the window
   at least two cycles apart, and with one more step the second trigger would read the
   old next_fire and fire the same event again. A stage added for timing goes after the
   fire and comes out of the pad.
-- A trigger decided in the gap between the fire and the first sample (T_LAT) counts an
-  overrun, because the window is open from the fire on.
+- The window is open from the fire until its last sample has entered the link
+  transmitters, and it closes at edge t0 + 3,811 (START_OFFSET 37, 2 x 1,875 cycles of
+  samples and the 24 cycles from the sequencer to the links), one cycle before that
+  sample's frame begins at the pins. A trigger whose t0 lies 2 to 3,810 cycles after the
+  t0 of the window's own trigger therefore counts an overrun, in the gap before the first
+  sample too. The control frames of the next event may follow at once.
 
 Trims
 -----
@@ -540,7 +547,10 @@ Interlock and watchdog
 The interlock and the host watchdog force the same safe frames as a reference loss, through
 the field reset, and hold hv_enable low. The force lasts while the interlock is open or the
 watchdog stays tripped, and play then goes on as after any force: the control frames of the
-next event are sent again and it fires once they have settled.
+next event are sent again and it fires once they have settled. A window that the force
+meets runs on, and its frames are safe while the force lasts. The rest of its samples
+play with enable once the force has been released, so a window whose sample 0 falls
+under the force has no first sample at T_LAT.
 
 =============================== ========================================================
 Fault                           Pins safe and hv_enable low
@@ -563,6 +573,15 @@ partial. The trip asserts the field reset asynchronously (pins safe within 10 ns
 clears hv_enable at the next clk_host edge (8 ns). The pins are therefore safe at most
 T µs + 10 ns after the kick. A clk_host reset disables the watchdog and clears hv_enable at
 once.
+
+The release of a force takes longer. When interlock_ok rises, interlock_open falls at the
+third clk_host edge (24 ns), and hv_enable rises at that edge when nothing else holds it
+low. The field reset leaves its bridge at the second clk_dp edge after that (20 ns), and
+the link transmitters put the next frame of the sequencer on the pins three to five
+clk_dp cycles later (LINK_LATENCY, up to one cycle to the next frame start and up to one
+stretch cycle, 50 ns). The pins therefore follow the sequencer at most 94 ns after
+interlock_ok rises, and at most 78 ns after the WATCHDOG_KICK write that clears a trip
+takes effect.
 
 Test modes and the output stage
 -------------------------------
@@ -684,6 +703,10 @@ clk_host reset:
   flash command in progress is cut (``interface.rst``).
 - The link test pattern mode ends. A running SDRAM self-test stops as for a stop and its
   outcome is lost. The clock meters restart their gates.
+- An oscillator stop resets clk_sdram, and through it clk_dp, together with clk_host. A
+  window that it cuts is counted in ABORTS when clk_dp is released, 32 clk_sdram cycles
+  after the clk_sdram release, so ABORTS can read 1 after the reset while EVENTS_FIRED
+  reads 0.
 
 clk_sdram reset:
 
