@@ -759,8 +759,11 @@ module sdram_ctrl #(
   // READ DATA RETURN
   // ================================================================
 
-  // tag[k] belongs to the word on sd_dq_i k cycles after the command left
-  logic [READ_LATENCY:0] tag_valid, tag_host, tag_test;
+  // tag[k] belongs to the word on sd_dq_i k cycles after the command left. The attribute
+  // carries CAPTURE_CYCLES into the netlist, where the SDRAM read budget check reads it.
+  (* capture_cycles = CAPTURE_CYCLES *)
+  logic [READ_LATENCY:0] tag_valid;
+  logic [READ_LATENCY:0] tag_host, tag_test;
   logic                  pf_arrive, hs_arrive, st_arrive;
   logic [3:0]            job_burst_less1;
   logic                  room_host, room_test;
