@@ -86,14 +86,14 @@ $(BUILD)/pack/inputs.sha256: $(BUILD)/synth/diorite.json FORCE
 	$(call stamp,$@,$(PACK_FLAGS),$(BUILD)/synth/diorite.json $(LPF) $(FLOORPLAN))
 
 # Every delay cell, with its built value in the I/O logic of its own register, the trigger
-# register and the PLL_D feedback are checked in the packed design, where synthesis or
-# packing could have dropped or moved them.
-$(BUILD)/pack/done: $(BUILD)/pack/inputs.sha256 $(BUILD)/synth/diorite.json flow/io_figures.py
+# register, the PLL_D feedback, the SDRAM clock phase and the read capture cycle are
+# checked in the packed design, where synthesis or packing could have dropped or moved them.
+$(BUILD)/pack/done: $(BUILD)/pack/inputs.sha256 $(BUILD)/synth/diorite.json flow/io_figures.py flow/io_budget.py
 	nextpnr-ecp5 $(PACK_FLAGS) --json $(BUILD)/synth/diorite.json --write $(@D)/packed.json \
 	  --log $(@D)/nextpnr.log -q
 	python3 flow/io_figures.py --packed $(@D)/packed.json > $(@D)/io_cells.txt \
 	  || { tail -n 5 $(@D)/io_cells.txt; exit 1; }
-	tail -n 9 $(@D)/io_cells.txt
+	tail -n 11 $(@D)/io_cells.txt
 	touch $@
 
 pack: $(BUILD)/pack/done

@@ -205,6 +205,7 @@ class Netlist:
             raise CrossingError(f"{path}: no placed cell, not a routed design")
 
         self.clocks = clocks
+        self.netnames = netnames
         self.names = {}
         for name, entry in netnames.items():
             for bit in entry["bits"]:

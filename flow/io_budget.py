@@ -34,8 +34,10 @@ SDRAM_INPUT_SETUP = 1.5           # tIS, tDS
 SDRAM_INPUT_HOLD = 0.8            # tIH, tDH
 
 # CHOSEN SETTINGS
-# These are the RTL's values. The check reads them from the routed I/O cells and stops on
-# a difference.
+# These are the RTL's values. The routed budgets use the tap counts of the I/O cells. The
+# packed and routed checks read the SDRAM clock phase from the sdram_clk ODDRX1F and the
+# capture cycle from CAPTURE_CYCLES of sdram_ctrl and the DQ capture edge, and stop when
+# either differs from its setting here.
 TXC_DELAY_TAPS = 78
 RX_DELAY_TAPS = 0
 SDRAM_CLOCK_INVERTED = True

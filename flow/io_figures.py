@@ -229,6 +229,81 @@ def taps_of(netlist, cells):
     return counts.pop()
 
 
+# SDRAM CLOCK PHASE AND READ CAPTURE
+# The packed ODDRX1F of sdram_clk takes D0 on TXDATA0 and D1 on TXDATA1. D0 leaves at the
+# rising edge of clk_sdram and D1 at the falling edge, so D0 low and D1 high give the
+# SDRAM clock at 180 degrees.
+CONSTANT_DRIVERS = {"$PACKER_GND": 0, "$PACKER_VCC": 1}
+
+
+def tied_level(netlist, cell, port):
+    bit = netlist.bit(cell, port)
+    driver = netlist.driver.get(bit) if bit is not None else None
+    level = CONSTANT_DRIVERS.get(driver[0]) if driver else None
+    if level is None:
+        raise io_budget.BudgetError(f"{cell}: {port} is not tied high or low")
+    return level
+
+
+def sdram_clock_inverted(netlist):
+    cells = pad_cells(netlist, r"sdram_clk", "logic")
+    mode = parameter(netlist, cells[0], "MODE")
+    if len(cells) != 1 or "ODDRX1" not in mode:
+        raise io_budget.BudgetError(f"sdram_clk: no ODDRX1F in its I/O logic ({', '.join(cells)}, mode {mode})")
+    levels = (tied_level(netlist, cells[0], "TXDATA0"), tied_level(netlist, cells[0], "TXDATA1"))
+    if levels not in ((0, 1), (1, 0)):
+        raise io_budget.BudgetError(f"sdram_clk: ODDRX1F D0 and D1 both tied to {levels[0]}, no clock")
+    return levels == (0, 1)
+
+
+# The RTL takes DQ with the falling-edge bit of an IDDRX1F (RXDATA1 used, RXDATA0 left
+# open), which presents it at the next rising edge, or with an IREG on the rising edge.
+def capture_edge(netlist, cell):
+    mode = parameter(netlist, cell, "MODE")
+    if "IDDRX1" in mode:
+        used = tuple(port for port in ("RXDATA0", "RXDATA1") if netlist.users.get(netlist.bit(cell, port)))
+        return "falling" if used == ("RXDATA1",) else None
+    if "IREG" in mode and parameter(netlist, cell, "CLKIMUX") == "CLK":
+        return "rising"
+    return None
+
+
+# sdram_ctrl puts its CAPTURE_CYCLES, as elaborated, into the capture_cycles attribute of
+# its tag pipeline, which the nets of the pipeline keep through packing and routing.
+def built_capture_cycles(netlist):
+    values = {str(entry["attributes"]["capture_cycles"]).strip() for entry in netlist.netnames.values()
+              if "capture_cycles" in entry.get("attributes", {})}
+    if len(values) != 1:
+        raise io_budget.BudgetError(f"capture_cycles attribute of sdram_ctrl: {sorted(values) or 'none'}")
+    try:
+        return int(values.pop(), 2)
+    except ValueError:
+        raise io_budget.BudgetError("unparsed capture_cycles attribute of sdram_ctrl")
+
+
+def sdram_settings(netlist):
+    inverted = sdram_clock_inverted(netlist)
+    dq = sorted(pad_cells(netlist, r"sdram_dq\[\d+\]", "logic"))
+    edges = {capture_edge(netlist, cell) for cell in dq}
+    if len(edges) != 1 or None in edges:
+        raise io_budget.BudgetError("DQ capture cells disagree on their clock edge or have none the RTL builds")
+    edge = edges.pop()
+    cycles = built_capture_cycles(netlist)
+    capture = cycles - 0.5 if edge == "falling" else float(cycles)
+    print(f"\nSDRAM clock {'180' if inverted else '0'} degrees from the sdram_clk ODDRX1F, read capture on the "
+          f"{edge} edge of {len(dq)} DQ cells, CAPTURE_CYCLES {cycles}: {capture} cycles after READ")
+    differences = []
+    if inverted != io_budget.SDRAM_CLOCK_INVERTED:
+        differences.append(f"SDRAM clock at {'180' if inverted else '0'} degrees, the budget is set for "
+                           f"{'180' if io_budget.SDRAM_CLOCK_INVERTED else '0'}")
+    if capture != io_budget.SDRAM_CAPTURE_CYCLES:
+        differences.append(f"read capture {capture} cycles after READ, the budget is set for "
+                           f"{io_budget.SDRAM_CAPTURE_CYCLES}")
+    if differences:
+        raise io_budget.BudgetError("; ".join(differences))
+    return {"sdram_clock_inverted": inverted, "capture_cycles": capture}
+
+
 def budget_figures(netlist, delays):
     logic = {name: pad_cells(netlist, pattern, "logic") for name, pattern in [
         ("txc", r"rgmii_txc"), ("txd", r"rgmii_(txd\[\d\]|tx_ctl)"), ("rxd", r"rgmii_(rxd\[\d\]|rx_ctl)"),
@@ -245,18 +320,11 @@ def budget_figures(netlist, delays):
         "sdram_command_out": span("SDRAM command I/O cells to pads", arcs_from(delays, logic["command"], "IOLDO")),
         "sdram_dq_to_di": span("DQ pads to their I/O cells", arcs_into(delays, logic["dq"], "PADDI")),
     }
-    # The falling edge is taken either by an IREG on the inverted clock or by the falling
-    # bit of an IDDRX1F, whose rising bit is left unused.
-    edges = {("INV" if "IDDRX1" in parameter(netlist, cell, "MODE") else parameter(netlist, cell, "CLKIMUX"))
-             for cell in logic["dq"]}
-    if len(edges) != 1 or next(iter(edges)) not in ("CLK", "INV"):
-        raise io_budget.BudgetError("DQ capture cells disagree on their clock edge or have none")
     settings = {
         "txc_taps": taps_of(netlist, logic["txc"]),
         "rx_taps": taps_of(netlist, logic["rxd"]),
         "dq_taps": taps_of(netlist, logic["dq"]),
-        "capture_cycles": io_budget.SDRAM_CAPTURE_CYCLES if edges.pop() == "INV"
-        else io_budget.SDRAM_CAPTURE_CYCLES - 0.5,
+        **sdram_settings(netlist),
     }
     return routes, settings
 
@@ -444,6 +512,7 @@ def main():
             check_trigger_cell(netlist)
             check_delay_cells(netlist)
             check_rx_feedback(netlist)
+            sdram_settings(netlist)
         if args.routed:
             if not os.path.isfile(args.routed):
                 raise CrossingError(f"{args.routed}: no such file")
