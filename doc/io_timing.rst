@@ -244,11 +244,12 @@ Routed figures
 
 The routed arcs of both RGMII budgets and of the SDRAM budget (``sdram.rst``) are read
 from every routed design by ``flow/io_figures.py``, which then recomputes each budget
-with ``flow/io_budget.py`` and fails on a negative margin or a missing arc. The plan took
-the arcs of the routing of commit 75ef194 (0.250 and 0.050 ns), and the arcs inside an
-I/O cell and from the global network are zero in nextpnr-ecp5 0.11.1. The routed column
-is from run B of the second release (commit 2d5bf17), the same on all four seeds and the
-golden image.
+with ``flow/io_budget.py`` and fails on a negative margin or a missing arc. It stops
+earlier when the SDRAM clock phase or read capture cycle of the design differs from the
+budget's (``sdram.rst``). The plan took the arcs of the routing of commit 75ef194 (0.250
+and 0.050 ns), and the arcs inside an I/O cell and from the global network are zero in
+nextpnr-ecp5 0.11.1. The routed column is from run B of the second release (commit
+2d5bf17), the same on all four seeds and the golden image.
 
 ============================================= ================ ================
 Arc                                           Plan (ns)        Routed (ns)
@@ -510,3 +511,15 @@ What was run and what was not:
   with ``not the clk_rx global``. The first-release form of this check, CLKFB straight
   from CLKOP, failed on a copy of the routed design of commit 75ef194 with CLKFB moved to
   CLKOS.
+- The same packed check prints the SDRAM clock phase and read capture cycle of the design
+  (``SDRAM clock 180 degrees from the sdram_clk ODDRX1F, read capture on the falling edge
+  of 16 DQ cells, CAPTURE_CYCLES 5: 4.5 cycles after READ``). It failed, as it must, on a
+  design packed from a synthesis with ``-G SDRAM_CAPTURE_CYCLES=4 -G
+  SDRAM_CLOCK_INVERTED=0`` (``SDRAM clock at 0 degrees, the budget is set for 180; read
+  capture 3.5 cycles after READ, the budget is set for 4.5``), on one with ``-G
+  SDRAM_READ_FALLING=0`` (``read capture 5.0 cycles after READ``), and on copies of the
+  packed design with the ODDRX1F inputs of ``sdram_clk`` swapped, with that cell removed
+  and without the ``capture_cycles`` attribute. ``tests/flow/test_io_figures.py`` gives the
+  routed check a reduced routed design with the arcs of the plan, which passes, and the
+  same design with each of these faults, which fails. No full-size routed design has been
+  checked since the phase and the capture cycle are read from the design.

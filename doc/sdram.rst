@@ -356,6 +356,14 @@ Read capture edge           falling edge of clk_sdram, 4.5 cycles after the edge
 Output delays               none
 =========================== ===============================================================
 
+``flow/io_budget.py`` holds these settings. The packed and routed checks of
+``flow/io_figures.py`` read the clock phase and the capture cycle back from the design
+and stop when either differs. The phase comes from the constants on D0 and D1 of the
+ODDRX1F in the I/O logic of ``sdram_clk``. The capture cycle is ``CAPTURE_CYCLES`` of
+``sdram_ctrl`` as elaborated, which the ``capture_cycles`` attribute of its tag pipeline
+carries into the netlist, less half a cycle when the DQ cells take the falling-edge bit of
+an IDDRX1F. The routed budgets use the DQ tap count of the I/O cells.
+
 Before the second release the clock left PLL_C's second output through general routing,
 and the same budget gave -1.51 ns on the first write word and -0.04 ns of read hold on
 the routing of commit 75ef194.
