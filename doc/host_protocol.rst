@@ -323,7 +323,7 @@ ready and gaps. It builds with Verilator 5.046 into ``build/tb_unit_host_proto/`
 QUIET_CYCLES 20,000 and SDRAM_TIMEOUT_CYCLES 5,000, and closes with one line
 ``<passed> passed, <failed> failed``. A scenario that does not report PASS counts as
 failed, and the script exits non-zero on any failure or a failed build. One run takes
-about 90 s, most of it the build, and sends 169 frames and receives 139.
+about 90 s, most of it the build, and sends 202 frames and receives 156.
 
 =================================== ================================================
 Scenario                            Checked
@@ -359,6 +359,17 @@ replay_device_reset_old_session     after the reset B gets count 0, A's request 
 rx_reset_mid_frame                  frame lost and resent, executed once; a frame in
                                     the first cycle after the reset is served at
                                     most once
+runt_then_read                      runts with a good FCS, 24 to 41 bytes after the
+                                    SFD, ending inside the IPv4 header or the UDP
+                                    pseudo header, get no reply and no bus access;
+                                    a read with the same number 10 µs later is
+                                    answered at its first send, with a UDP checksum
+                                    and, after the runts of 24 to 32 bytes, also
+                                    with checksum 0
+rx_reset_in_header                  a clk_rx reset 17 to 46 bytes after the SFD of
+                                    a write; the write is lost, and a read with the
+                                    same number after the FIFO clear is answered at
+                                    its first send
 sdram_timeout                       status 5, then the port works again
 sdram_write_read_behind             the read behind is at the last word, issued
                                     after every word, and the reply waits while the

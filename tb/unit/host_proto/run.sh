@@ -58,7 +58,8 @@ grep -E "ERROR|^FAIL|^frames sent" "$build/run.log" | head -20
 scenarios="quiet_at_power_up arp_reply replay_open_repeat register_transfers status_codes sdram_transfers
   bad_frames_dropped replay_delayed_duplicate replay_retransmit_during_erase arp_while_running
   replay_open_while_running replay_cache_mismatch replay_stale_after_restart replay_old_open_reopens
-  host_reset_mid_request replay_quiet_time replay_device_reset_old_session rx_reset_mid_frame sdram_timeout
+  host_reset_mid_request replay_quiet_time replay_device_reset_old_session rx_reset_mid_frame runt_then_read
+  rx_reset_in_header sdram_timeout
   sdram_write_read_behind sdram_reset_on_write sdram_reset_cached_retransmit sdram_reset_resend
   sdram_reset_mid_burst sdram_reset_on_read sdram_reset_resend_early back_to_back_frames host_link_rules"
 passed=0

@@ -617,6 +617,82 @@ module tb_host_proto;
     end
   endtask
 
+  // RUNTS THAT END INSIDE THE IPV4 OR UDP PSEUDO HEADER
+  // Each runt is the start of a write, with a good FCS of its own, and its length counts
+  // the bytes after the SFD, FCS included. The read that follows carries the same number,
+  // because the runt must not have used it. Runts of 34 bytes and more end past the IPv4
+  // header, so their read carries a UDP checksum.
+  bytes_t read_frame;
+
+  // A read left unanswered is sent again, so that the session stays in step for the
+  // scenarios after a failure.
+  task automatic expect_read(input string what);
+    collect(1_000);
+    check(collected.size() == 1 && collected[0].op == (OP_REG_READ | 8'h80) && collected[0].seq == seq &&
+          collected[0].status == 0 && collected[0].data.size() == 4 && host.get32(collected[0].data, 0) == 32'h3,
+          $sformatf("read after %s: %0d replies", what, collected.size()));
+    if (collected.size() == 0) begin
+      host.send_frame(read_frame);
+      collect(1_000);
+    end
+    host.last_seq = seq;
+  endtask
+
+  task automatic runt_then_read();
+    int lengths[$] = '{24, 28, 32, 34, 37, 38, 40, 41, 24, 28, 32};
+    scenario("runt_then_read");
+    foreach (lengths[i]) begin
+      bit udp_checksum;
+      string kind;
+      bytes_t runt;
+      udp_checksum = i < 8;
+      kind  = udp_checksum ? "a UDP checksum" : "UDP checksum zero";
+      seq   = host.last_seq + 1;
+      frame = request(OP_REG_WRITE, 1, seq, 32'h0730, word_data(32'h6));
+      runt  = frame[0:lengths[i] - 5];
+      read_frame = host.udp_frame(host.request_payload(OP_REG_READ, 1, host.nonce, host.session, seq, 32'h0710, none),
+                                  host.DEVICE_MAC, host.DEVICE_IP, host.DEVICE_PORT, udp_checksum);
+      host.send_frame(runt, 1'b0);
+      repeat (1_250) @(posedge clk_host);
+      host.send_frame(read_frame);
+      expect_read($sformatf("a runt of %0d bytes, read with %s", lengths[i], kind));
+    end
+    check(writes(16'h0730) == 0, "a runt reached the register bus");
+  endtask
+
+  // CLK_RX RESET INSIDE THE IPV4 OR UDP PSEUDO HEADER
+  // A clk_rx reset cuts a write at a chosen byte after its SFD. Once the FIFO has cleared,
+  // a read with the same number must be answered at its first send. The parser is about six
+  // bytes behind the line when the reset asserts, so cuts of 20 to 46 bytes leave it inside
+  // the IPv4 header or the UDP pseudo header, and a cut of 17 bytes ahead of both.
+  int   cut_bytes;
+  event rx_reset_cut;
+
+  always @(rx_reset_cut) begin
+    @(posedge rgmii_rx_ctl);
+    repeat (8 + cut_bytes) @(posedge rgmii_rxc);
+    rst_rx_request = 1'b1;
+    repeat (10) @(posedge rgmii_rxc);
+    rst_rx_request = 1'b0;
+  end
+
+  task automatic rx_reset_in_header();
+    int cuts[$] = '{17, 20, 25, 33, 38, 46};
+    scenario("rx_reset_in_header");
+    foreach (cuts[i]) begin
+      seq   = host.last_seq + 1;
+      frame = request(OP_REG_WRITE, 1, seq, 32'h0740, word_data(32'h7));
+      read_frame = request(OP_REG_READ, 1, seq, 32'h0710, none);
+      cut_bytes = cuts[i];
+      -> rx_reset_cut;
+      host.send_frame(frame);
+      repeat (200) @(posedge clk_host);
+      host.send_frame(read_frame);
+      expect_read($sformatf("a write cut %0d bytes after its SFD", cuts[i]));
+    end
+    check(writes(16'h0740) == 0, "a cut write reached the register bus");
+  endtask
+
   // SDRAM TIME-OUT
   task automatic sdram_timeout();
     scenario("sdram_timeout");
@@ -826,6 +902,8 @@ module tb_host_proto;
     replay_old_open_reopens();
     host_reset_mid_request();
     rx_reset_mid_frame();
+    runt_then_read();
+    rx_reset_in_header();
     sdram_timeout();
     sdram_write_read_behind();
     sdram_reset_on_write();
