@@ -423,8 +423,8 @@ data_word_late      reply buffer read at the old position with the   register_tr
 
 The top-level testbench runs every replay case of ``test_plan.rst`` again through the same
 host model, on the whole image, and adds the Ethernet cases ``ethernet_dropped_frames``,
-``ethernet_arp``, ``ethernet_back_to_back`` and ``ethernet_slow_host``
-(``verification.rst``).
+``ethernet_runt_read``, ``ethernet_arp``, ``ethernet_back_to_back`` and
+``ethernet_slow_host`` (``verification.rst``).
 
 Resources and timing
 --------------------

@@ -340,6 +340,12 @@ Scenario                        Stimulus and expected result
                                 byte at the flash, and no other SPI error is allowed.
 ``reset_rx_from_zero``          rst_rx reads 1 at time zero, never falls while PLL_D is unlocked, and
                                 falls within 30 ns (two clk_rx cycles and margin) of PLL_D's first lock.
+``rx_stop_in_header``           Host path. RXC stops for 5 µs 18, 25, 33 and 40 bytes after the SFD of
+                                a register write, which leaves the parser inside the IPv4 header or the
+                                UDP pseudo header, and rst_rx is high before RXC returns. The write gets no reply and reaches no register.
+                                A read with the same sequence number, sent 30 µs after RXC returns, is
+                                answered at its first send, and MAC_RX_FRAMES counts every frame sent
+                                except the cut write.
 =============================== ==========================================================================
 
 Reconfiguration

@@ -382,6 +382,10 @@ top ``bringup_mac_counters``                the four MAC counters against frames
                                             reset (25 checks)
 top ``bringup_meters_drift``                every meter against the edges of its own gate on drifting clocks, with a step  57
                                             (55 checks)
+top ``ethernet_runt_read``                  a runt of 20 bytes and its FCS, then a read with the next number answered at   3.3
+                                            its first send, MAC_RX_FRAMES counting both (7 checks)
+top ``rx_stop_in_header``                   RXC stopped 18, 25, 33 and 40 bytes after the SFD of a write, a read with the  6.7
+                                            same number answered at its first send 30 µs after RXC returns (21 checks)
 =========================================== ============================================================================== ======
 
 The bring-up rows were run four or five at a time on commit d125c10's bench, on the shared
@@ -390,6 +394,9 @@ machine with a load average near 60. The two new unit directories were not timed
 The rows from ``reset_dp_lock`` on were run three at a time on commit 5695e97, after a
 build with ``TOP_BUILD_JOBS=4``. Every top-level scenario and planted run passed on that
 build, 2,948 checks in the 26 scenarios.
+
+The last two rows were run two at a time on the shared machine, with a load average
+near 11.
 
 Planted faults
 --------------

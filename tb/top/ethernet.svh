@@ -7,6 +7,8 @@ localparam logic [7:0]  OP_OPEN           = 8'h01;
 localparam logic [7:0]  OP_READ           = 8'h02;
 localparam logic [7:0]  OP_WRITE          = 8'h03;
 
+localparam logic [15:0] REG_MAC_RX_FRAMES = 16'h0150;
+
 // BUS OBSERVATION
 int bus_writes [logic [15:0]];
 int bus_accesses   = 0;
@@ -473,6 +475,45 @@ task automatic scenario_ethernet_dropped();
   host_rules_hold();
 endtask
 
+// A runt of 20 bytes and its FCS, the start of a write that ends inside the IPv4 header,
+// gets no reply and changes no register. A read with the same number 10 us later is
+// answered at its first send, and MAC_RX_FRAMES counts both frames, the runt having a good FCS.
+task automatic scenario_ethernet_runt_read();
+  rgmii_host_pkg::bytes_t runt, read_frame;
+  logic [31:0] seq, frames_before, frames_after;
+  int unsigned sent;
+  attach_ready();
+  host_write(REG_FLASH_ADDRESS, 32'h0000_0C20);
+  host_read(REG_MAC_RX_FRAMES, frames_before);
+  sent = u_host.frames_sent;
+  seq  = u_host.last_seq + 1;
+  runt = write_request(seq, REG_FLASH_ADDRESS, 32'h0000_0BAD);
+  runt = runt[0:19];
+  read_frame = raw_request(OP_READ, 16'd1, u_host.nonce, u_host.session, seq, 32'(REG_FLASH_ADDRESS),
+                           u_host.no_data);
+
+  u_host.send_frame(runt, 1'b0);
+  wait_us(10.0);
+  u_host.send_frame(read_frame);
+  collect(20.0);
+  check(collected.size() == 1 && collected[0].op == (OP_READ | 8'h80) && collected[0].seq == seq &&
+        collected[0].status == 0 && collected[0].data.size() == 4 && u_host.get32(collected[0].data, 0) == 32'h0C20,
+        $sformatf("the read after a runt of 20 bytes answered at its first send, got%s", reply_list()));
+  if (collected.size() == 0) begin
+    u_host.send_frame(read_frame);
+    collect(20.0);
+  end
+  u_host.last_seq = seq;
+
+  host_read(REG_MAC_RX_FRAMES, frames_after);
+  check(frames_after - frames_before == u_host.frames_sent - sent,
+        $sformatf("MAC_RX_FRAMES counted %0d frames, %0d sent", frames_after - frames_before,
+                  u_host.frames_sent - sent));
+  check(writes_to(REG_FLASH_ADDRESS) == 1, $sformatf("%0d writes to FLASH_ADDRESS, the runt's not executed",
+                                                     writes_to(REG_FLASH_ADDRESS)));
+  host_rules_hold();
+endtask
+
 // ARP requests, broadcast and to the station address, each answered once with the
 // device's addresses, while a protocol session goes on
 task automatic scenario_ethernet_arp();
@@ -609,6 +650,7 @@ endtask
 `SCENARIO("replay_open_repeat", scenario_replay_open_repeat, 1, 3000)
 `SCENARIO("replay_cache_mismatch", scenario_replay_cache_mismatch, 1, 3000)
 `SCENARIO("ethernet_dropped_frames", scenario_ethernet_dropped, 1, 3000)
+`SCENARIO("ethernet_runt_read", scenario_ethernet_runt_read, 1, 3000)
 `SCENARIO("ethernet_arp", scenario_ethernet_arp, 1, 3000)
 `SCENARIO("ethernet_back_to_back", scenario_ethernet_back_to_back, 1, 3000)
 `SCENARIO("ethernet_slow_host", scenario_ethernet_slow_host, 1, 3000)

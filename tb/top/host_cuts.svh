@@ -1,6 +1,6 @@
 // REQUESTS CUT BY A RESET
 // Host SDRAM requests cut by a clk_sdram reset, a flash command cut by a clk_host reset,
-// and the clk_rx reset from time zero.
+// the clk_rx reset from time zero, and register writes cut by RXC stops in their headers.
 
 // HOST PORT OF THE SDRAM CONTROLLER
 int port_requests   = 0;
@@ -190,6 +190,77 @@ task automatic scenario_reset_rx_from_zero();
   check(rx_released_unlocked == 0, $sformatf("rst_rx fell %0d times with PLL_D unlocked", rx_released_unlocked));
 endtask
 
+// rx_stop_in_header: RXC stops for 5 us 18, 25, 33 and 40 bytes after the SFD of a register
+// write, and PLL_D loses lock. The parser is about four bytes behind the pins, so the first
+// three cuts leave it inside the IPv4 header and the last inside the UDP pseudo header. The
+// write is lost without a reply. A read with the same number, sent 30 us after RXC returns,
+// is answered at its first send, and MAC_RX_FRAMES counts every frame sent but the cut write.
+int rx_stop_bytes;
+bit rx_stop_done;
+bit rx_stop_reset_seen;
+
+always begin
+  wait (rx_stop_bytes != 0 && !rx_stop_done);
+  @(posedge rgmii_rx_ctl);
+  repeat (8 + rx_stop_bytes) @(posedge rgmii_rxc);
+  @(negedge rgmii_rxc);
+  force rgmii_rxc = 1'b0;
+  wait_us(5.0);
+  rx_stop_reset_seen = dut.rst_rx === 1'b1;
+  release rgmii_rxc;
+  rx_stop_done = 1'b1;
+end
+
+task automatic scenario_rx_stop_in_header();
+  int cuts[$] = '{18, 25, 33, 40};
+  rgmii_host_pkg::bytes_t read_frame;
+  logic [31:0] seq, value, frames_before, frames_after;
+  int unsigned sent;
+  attach_ready();
+  host_write(REG_FLASH_ADDRESS, 32'h0000_0C17);
+  foreach (cuts[i]) begin
+    host_read(REG_MAC_RX_FRAMES, frames_before);
+    sent = u_host.frames_sent;
+    seq  = u_host.last_seq + 1;
+    read_frame = raw_request(OP_READ, 16'd1, u_host.nonce, u_host.session, seq, 32'(REG_FLASH_ADDRESS),
+                             u_host.no_data);
+
+    // the cut write
+    rx_stop_done  = 1'b0;
+    rx_stop_bytes = cuts[i];
+    u_host.send_frame(write_request(seq, REG_FLASH_ADDRESS, 32'h0000_0BAD));
+    wait (rx_stop_done);
+    rx_stop_bytes = 0;
+    check(rx_stop_reset_seen, $sformatf("cut at %0d bytes: rst_rx high while RXC is stopped", cuts[i]));
+    wait_us(30.0);
+    check(dut.rst_rx === 1'b0, $sformatf("cut at %0d bytes: rst_rx released 30 us after RXC returned", cuts[i]));
+
+    // the read with the same number
+    u_host.send_frame(read_frame);
+    collect(20.0);
+    check(collected.size() == 1 && collected[0].op == (OP_READ | 8'h80) && collected[0].seq == seq &&
+          collected[0].status == 0 && collected[0].data.size() == 4 && u_host.get32(collected[0].data, 0) == 32'h0C17,
+          $sformatf("cut at %0d bytes: the read after it answered at its first send, got%s", cuts[i], reply_list()));
+    if (collected.size() == 0) begin
+      u_host.send_frame(read_frame);
+      collect(20.0);
+    end
+    u_host.last_seq = seq;
+
+    // the counter read is counted before it is served
+    host_read(REG_MAC_RX_FRAMES, frames_after);
+    check(frames_after - frames_before == u_host.frames_sent - sent - 1,
+          $sformatf("cut at %0d bytes: MAC_RX_FRAMES counted %0d frames, %0d sent with the cut write", cuts[i],
+                    frames_after - frames_before, u_host.frames_sent - sent));
+  end
+  host_read(REG_FLASH_ADDRESS, value);
+  check(value == 32'h0000_0C17 && writes_to(REG_FLASH_ADDRESS) == 1,
+        $sformatf("FLASH_ADDRESS reads %h after %0d writes, the cut writes not executed", value,
+                  writes_to(REG_FLASH_ADDRESS)));
+  host_rules_hold();
+endtask
+
 `SCENARIO("sdram_reset_host_requests", scenario_sdram_reset_host_requests, 1, 4000)
 `SCENARIO("flash_host_reset", scenario_flash_host_reset, 1, 3000)
 `SCENARIO("reset_rx_from_zero", scenario_reset_rx_from_zero, 0, 200)
+`SCENARIO("rx_stop_in_header", scenario_rx_stop_in_header, 1, 1000)
