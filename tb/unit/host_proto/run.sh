@@ -20,9 +20,9 @@ if [ "${1:-}" = "--plant" ]; then
     fcs_unchecked)   file=eth_rx.sv;     edit="s/assign fcs_bad = too_long || crc != CRC_RESIDUE;/assign fcs_bad = too_long;/" ;;
     buffer_noreg)    file=host_proto.sv; edit="s/.REGMODE_B(\"OUTREG\")/.REGMODE_B(\"NOREG\")/" ;;
     fifo_after)      file=async_fifo.sv; edit="s/else if (rd_pop)  rd_bin_after <= rd_bin_plus2\[ADDR_W-1:0\];/else if (rd_pop)  rd_bin_after <= rd_bin_plus1[ADDR_W-1:0];/" ;;
-    header_ahead)    file=eth_tx.sv;     edit="s/if (ahead\[2:0\] == 3'(k))/if (lead[2:0] == 3'(k))/" ;;
+    header_ahead)    file=eth_tx.sv;     edit="s/ahead_select <= {ahead_select\[6:0\], ahead_select\[7\]};/ahead_select <= {ahead_select[5:0], ahead_select[7:6]};/" ;;
     reply_when_queued) file=host_proto.sv; edit="s/            state        <= SD_BEHIND;/            state        <= FINISH;/" ;;
-    reset_ignored)   file=host_proto.sv; edit="s/      if (sdram_active \&\& sdram_reset) begin/      if (1'b0) begin/" ;;
+    reset_ignored)   file=host_proto.sv; edit="s/      if (sdram_in_request \&\& sdram_reset) begin/      if (1'b0) begin/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
   build=$build/plant_$plant
