@@ -114,6 +114,12 @@ force_during_control_resends            tb_sequencer A one-cycle link force plac
                                                      end of a 100-cycle count (103 events), then around the last
                                                      beat with a zero count, by the link force and by safe_forced
                                                      alone. Each resends the frames before the event fires.
+force_after_ready_resends               tb_sequencer A link force on a ready event, with a trigger inside it. The
+                                                     trigger counts an underrun, ctl_req rises during the force,
+                                                     and the event fires after its frames are sent again and have
+                                                     settled. safe_forced alone in the cycle of a trigger edge
+                                                     does the same, and in the cycle after the decision it leaves
+                                                     the fire alone.
 reject_costs_one_event                  tb_sequencer Entries 1, 2 and 4 of five rejected. Twelve triggers fire
                                                      twelve events in order, seven silent, REJECTS 7, no underrun.
 seq_reset_in_window                     tb_sequencer A reset mid-window counts one abort, and the next law fires.
@@ -221,6 +227,9 @@ mode_swap           DCSC mode select inverted                    ref_stop_safe_w
 force_ignored       control done without the force term          force_during_control_resends
 no_history          force history dropped                        force_during_control_resends
 settle_force        force while settling ignored                 force_during_control_resends
+ready_force_kept    a ready slot kept through a force            force_after_ready_resends
+fire_force_ignored  fire decided while the force is seen         force_after_ready_resends (ctl_req and control
+                                                                 frames inside the window)
 silent_stuck        silent event never sends control frames      21 of 24, reject_costs_one_event among them
 silent_skipped      rejection never marks the slot silent        eight scenarios, reject_costs_one_event among them
 fetch_kept          fetch state kept through the reset           reset_mid_stream_clean_restart and the four other

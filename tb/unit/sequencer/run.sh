@@ -18,6 +18,8 @@ if [ "${1:-}" = "--plant" ]; then
     force_ignored)   edit="s/slot_state\[s\] == SLOT_CONTROL \&\& !force_seen \&\& \&sent_now;/slot_state[s] == SLOT_CONTROL \&\& \&sent_now;/" ;;
     no_history)      edit="s/assign force_seen = safe_forced || |force_history;/assign force_seen = safe_forced;/" ;;
     settle_force)    edit="s/if (safe_forced)            slot_state\[s\] <= SLOT_CONTROL;/if (1'b0) slot_state[s] <= SLOT_CONTROL;/" ;;
+    ready_force_kept)     edit="s/else if (force_seen)                      slot_state\[s\] <= SLOT_CONTROL;/else if (1'b0) slot_state[s] <= SLOT_CONTROL;/" ;;
+    fire_force_ignored)   edit="s/^                        !force_seen;\$/                        1'b1;/" ;;
     silent_stuck)    edit="s/owner_match\[s\] \&\& !window_open;/owner_match[s] \&\& !window_open \&\& !slot_silent[s];/" ;;
     silent_skipped)  edit="s/slot_silent\[s\] <= eng_reject_reasons != 0;/slot_silent[s] <= 1'b0;/" ;;
     fetch_kept)      edit="0,/      fetch_state <= FETCH_IDLE;/s//      fetch_state <= fetch_state;/" ;;
@@ -79,7 +81,7 @@ wait
 # Every scenario below must report PASS. One that is missing counts as failed.
 declare -A scenarios=(
   [sequencer]="seq_full_rate_alternating seq_overrun_gap_and_window seq_underrun_then_fire seq_trigger_at_readiness
-               force_during_control_resends reject_costs_one_event seq_reset_in_window reset_mid_stream_clean_restart
+               force_during_control_resends force_after_ready_resends reject_costs_one_event seq_reset_in_window reset_mid_stream_clean_restart
                seq_reset_in_issue_stages seq_stop_and_restart seq_reset_then_restart ownership_reject_then_reset
                ownership_reset_during_cancel ownership_reset_trigger_counts trim_burst_address_full_rate
                trim_set_taken_at_entry_0 trim_kept_across_reset trim_reset_after_entry_0_prepared

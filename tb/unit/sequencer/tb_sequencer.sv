@@ -88,7 +88,8 @@ module tb_sequencer;
 
   // SCENARIO BOOKKEEPING
   string names[$] = '{"seq_full_rate_alternating", "seq_overrun_gap_and_window", "seq_underrun_then_fire",
-                      "seq_trigger_at_readiness", "force_during_control_resends", "seq_reset_in_window",
+                      "seq_trigger_at_readiness", "force_during_control_resends", "force_after_ready_resends",
+                      "seq_reset_in_window",
                       "reset_mid_stream_clean_restart", "seq_reset_in_issue_stages", "seq_stop_and_restart",
                       "seq_reset_then_restart", "reject_costs_one_event", "ownership_reject_then_reset",
                       "ownership_reset_during_cancel", "ownership_reset_trigger_counts",
@@ -1326,6 +1327,53 @@ module tb_sequencer;
     check(last_rounds >= 3, $sformatf("frames forced twice were sent %0d times", last_rounds));
     wait_window_closed();
     expect_counts("safe_forced during control", n_fired, 2, 2);
+
+    // ---- FORCE AFTER THE SETTLING
+    // A link force on a ready event, with a trigger inside it, then a force on safe_forced alone
+    // in the cycle of a trigger edge and in the cycle after its decision.
+    begin_scenario("force_after_ready_resends");
+    base_fired = n_fired; base_under = n_underrun; base_over = n_overrun;
+    mux_settle = 16'd100;
+    wait_window_closed();
+    wait_ready(host_fired);
+    wait_cycles(20);
+    check(!ctl_req, "ctl_req high with the event ready");
+    force_async = 1;
+    trigger_in(10);
+    wait_cycles(30);
+    check(ctl_req, "no ctl_req during a force on a ready event");
+    check(dut.slot_state[host_fired % 2] != 3'd5, "event still ready during the force");
+    expect_counts("trigger during the force", base_fired, base_under + 1, base_over);
+    force_async = 0;
+    fire_next();
+    check(last_rounds >= 2, $sformatf("frames of the event forced while ready were sent %0d times", last_rounds));
+    wait_window_closed();
+    expect_counts("force while ready", base_fired + 1, base_under + 1, base_over);
+
+    for (int late = 0; late < 2; late++) begin
+      int edge_at;
+      base_fired = n_fired; base_under = n_underrun;
+      wait_window_closed();
+      wait_ready(host_fired);
+      wait_cycles(20);
+      edge_at = cyc + 5;
+      trig_at[edge_at] = 1;
+      force_at[edge_at + late] = 1;
+      wait_cycles(7);
+      check(ctl_req == !late, $sformatf("ctl_req %0d two cycles after a force %0d cycles after the trigger edge",
+                                        ctl_req, late));
+      wait_cycles(3);
+      if (late) begin
+        expect_counts("force in the cycle after the decision", base_fired + 1, base_under, base_over);
+        check(last_rounds == 1, $sformatf("force after the decision: frames sent %0d times", last_rounds));
+      end else begin
+        expect_counts("force in the cycle of the trigger edge", base_fired, base_under + 1, base_over);
+        fire_next();
+        check(last_rounds >= 2, $sformatf("force at the trigger edge: frames sent %0d times", last_rounds));
+      end
+    end
+    wait_window_closed();
+    expect_counts("force at and after the decision", base_fired + 1, base_under, base_over);
 
     // ---- REJECTED LAWS COST ONE EVENT EACH
     // Entries 1, 2 and 4 of five are rejected, two in a row among them. Every trigger fires, in
