@@ -27,6 +27,10 @@ ownership_reject_then_reset         Events, rejection count   A clk_dp reset whi
 ownership_force_during_control      ownership 3               An interlock pulse of one cycle, placed in turn on every cycle from the first control beat
                                                               to the end of settling, with mux_settle 100. The control frames are sent again and the
                                                               event fires after the second set has settled.
+ownership_force_after_ready         Interlock and watchdog    An interlock opening of 1 µs, or a watchdog trip, with the next event ready. A trigger
+                                                              during the force or while the event settles again counts an underrun, the control frames
+                                                              are sent again after the force, and the first trigger after they have settled fires the
+                                                              event with its own law.
 ownership_force_last_beat           prefetch_pipeline 2       mux_settle 0 and a one-cycle force on the cycle that the last control beat reaches the
                                                               pins. The frames are sent again, and the event never fires with the previous select.
 ownership_trigger_at_ready          Events, cycle table       A trigger edge whose decision cycle is the one in which readiness is written counts an
@@ -619,6 +623,8 @@ ownership_full_rate_alternating     ``short`` plays six events, not sixty-four  
 ownership_reject_silent             ``short`` (entry 3 is rejected)                sequencer ``reject_costs_one_event``
 ownership_reject_then_reset         ``ownership_reject_then_reset``                sequencer ``ownership_reject_then_reset``
 ownership_force_during_control      ``ownership_force_during_control``             sequencer ``force_during_control_resends``
+ownership_force_after_ready         ``ownership_interlock_after_ready``,           sequencer ``force_after_ready_resends``
+                                    ``ownership_watchdog_after_ready``
 ownership_force_last_beat           ``ownership_force_last_beat``                  sequencer ``force_during_control_resends``
 ownership_trigger_at_ready          ``ownership_trigger_at_ready``                 sequencer ``seq_trigger_at_readiness``
 ownership_trigger_two_cycles        ``ownership_trigger_two_cycles``               \-

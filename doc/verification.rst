@@ -382,6 +382,12 @@ top ``bringup_mac_counters``                the four MAC counters against frames
                                             reset (25 checks)
 top ``bringup_meters_drift``                every meter against the edges of its own gate on drifting clocks, with a step  57
                                             (55 checks)
+top ``ownership_interlock_after_ready``     a 1 µs interlock opening with event 0 ready. Event 0 sent again, a trigger     3
+                                            while it settles counts an underrun, the trigger 20 µs after the close fires
+                                            it
+top ``ownership_watchdog_after_ready``      a 3 µs watchdog time-out tripped with event 0 ready. A trigger 1 µs after the  3
+                                            trip counts an underrun with the pins safe. After the clear event 0 is sent
+                                            again and fires once it has settled
 =========================================== ============================================================================== ======
 
 The bring-up rows were run four or five at a time on commit d125c10's bench, on the shared
@@ -390,6 +396,9 @@ machine with a load average near 60. The two new unit directories were not timed
 The rows from ``reset_dp_lock`` on were run three at a time on commit 5695e97, after a
 build with ``TOP_BUILD_JOBS=4``. Every top-level scenario and planted run passed on that
 build, 2,948 checks in the 26 scenarios.
+
+The two rows after the bring-up rows were run side by side with the eight other scenarios of
+``tb/top/ownership.svh``, four at a time on the shared machine.
 
 Planted faults
 --------------

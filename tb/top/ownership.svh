@@ -520,6 +520,153 @@ task automatic scenario_force_last_beat();
         "forces on the edge before, at and after the last control beat");
 endtask
 
+// FORCES AFTER READINESS
+// Until the slot of `number` is in `state` and owned by it, or the limit has passed.
+task automatic wait_slot(input int number, input logic [2:0] state, input real limit_us, input string what);
+  int  slot  = number % 2;
+  real start = $realtime;
+  while (!(dut.u_sequencer.slot_state[slot] == state && dut.u_sequencer.slot_owner[slot] == number) &&
+         $realtime - start < limit_us * 1000.0) @(negedge dut.clk_dp);
+  check(dut.u_sequencer.slot_state[slot] == state && dut.u_sequencer.slot_owner[slot] == number,
+        $sformatf("%s within %.0f us", what, limit_us));
+endtask
+
+// One trigger pulse, and the slot state that its decision read.
+task automatic decided_trigger(output logic [2:0] state);
+  decision_seen = 1'b0;
+  trigger_pulse(8);
+  wait (decision_seen && !decision_next);
+  state = decision_state;
+endtask
+
+// Every connector has sent the control frames of event 0 again since `marks`.
+function automatic bit resent_everywhere(input int marks [4]);
+  for (int x = 0; x < 4; x++) if (u_checker.resends[x] <= marks[x] || u_checker.last_event[x] != 0) return 1'b0;
+  return 1'b1;
+endfunction
+
+// Pins free from the end of the force. The tolerance for the partial frame at the release of
+// the field reset ends 1 us later, while the scenario goes on.
+task automatic release_force();
+  must_be_safe = 1'b0;
+  transition   = 1'b1;
+  fork
+    begin
+      wait_us(1.0);
+      transition = 1'b0;
+    end
+  join_none
+endtask
+
+// ownership_interlock_after_ready: the interlock opens for 1 us with event 0 ready. Event 0 is
+// sent again after the close, a trigger while it settles counts an underrun, and the trigger
+// 20 us after the close fires it.
+task automatic scenario_interlock_after_ready();
+  int marks [4];
+  int first_played;
+  real closed;
+  logic [2:0] state;
+  configure();
+  checker_restart();
+  first_played = played();
+  reg_write(REG_CONTROL, 32'h1);
+  wait_slot(0, SLOT_READY, 200.0, "event 0 ready");
+  wait_us(5.0);
+  for (int x = 0; x < 4; x++) marks[x] = u_checker.resends[x];
+
+  // opening
+  interlock_ok = 1'b0;
+  force_window_start(INTERLOCK_SAFE_NS);
+  check(hv_enable === 1'b0, "hv_enable low within the interlock safe time");
+  wait_us(1.0 - INTERLOCK_SAFE_NS / 1000.0);
+  check(hv_enable === 1'b0, "hv_enable low while the interlock is open");
+  interlock_ok = 1'b1;
+  closed = $realtime;
+  release_force();
+
+  // frames of event 0 again, and a trigger while they settle
+  wait_slot(0, SLOT_SETTLING, 10.0, "event 0 settling again after the close");
+  check(resent_everywhere(marks), "control frames of event 0 sent again on every connector after the close");
+  decided_trigger(state);
+  check(state == SLOT_SETTLING, $sformatf("trigger during the settling read slot state %0d", state));
+  $display("[%0t] event 0 settling again %.2f us after the close, trigger decided in slot state %0d", $time,
+           ($realtime - closed) / 1000.0, state);
+  wait_us(1.0);
+  expect_counters(0, 1, 0, 0);
+
+  // the trigger 20 us after the close
+  if ($realtime < closed + 20_000.0) #(closed + 20_000.0 - $realtime);
+  check(dut.u_sequencer.slot_state[0] == SLOT_READY, "event 0 ready again 20 us after the close");
+  decided_trigger(state);
+  check(state == SLOT_READY, $sformatf("trigger 20 us after the close read slot state %0d", state));
+  wait_us(42.0);
+  wait_no_window(20.0);
+  wait_us(2.0);
+  expect_counters(1, 1, 0, 0);
+  check(played() - first_played == 1, $sformatf("%0d events complete, 1 expected", played() - first_played));
+  stop_and_idle();
+endtask
+
+// ownership_watchdog_after_ready: the watchdog trips with event 0 ready, and a trigger 1 us
+// later counts an underrun while the pins stay safe. After the clear event 0 is sent again and
+// fires on the first trigger once it has settled.
+task automatic scenario_watchdog_after_ready();
+  int marks [4];
+  int first_played;
+  real kicked, trip;
+  logic [2:0] state;
+  configure();
+  checker_restart();
+  first_played = played();
+  reg_write(REG_CONTROL, 32'h1);
+  wait_slot(0, SLOT_READY, 200.0, "event 0 ready");
+  for (int x = 0; x < 4; x++) marks[x] = u_checker.resends[x];
+
+  // trip
+  reg_write(REG_WD_TIMEOUT, 32'd3);
+  reg_write(REG_WD_KICK, 32'h1);
+  kicked = kick_effect;
+  while (dut.watchdog_tripped !== 1'b1 && $realtime < kicked + 5_000.0) #(2.0);
+  trip = $realtime;
+  check(dut.watchdog_tripped === 1'b1 && trip <= kicked + 3_010.0,
+        $sformatf("watchdog tripped %.3f us after the kick, time-out 3 us", (trip - kicked) / 1000.0));
+  force_window_start(WATCHDOG_SAFE_NS);
+  check(hv_enable === 1'b0, "hv_enable low within the watchdog safe time");
+  foreach (u_checker.safe_frames[x]) u_checker.safe_frames[x] = 0;
+
+  // a trigger with the trip standing
+  #(trip + 1_000.0 - $realtime);
+  decided_trigger(state);
+  $display("[%0t] trigger %.2f us after the trip decided in slot state %0d", $time, ($realtime - trip) / 1000.0,
+           state);
+  wait_us(5.0);
+  expect_counters(0, 1, 0, 0);
+  check(dut.watchdog_tripped === 1'b1 && hv_enable === 1'b0, "trip and hv_enable low held until the clear");
+  for (int x = 0; x < 4; x++)
+    check(u_checker.safe_frames[x] >= 150,
+          $sformatf("connector %0d carried %0d safe frames during the trip", x, u_checker.safe_frames[x]));
+
+  // clear, frames of event 0 again, then the first trigger after they have settled
+  fork
+    reg_write(REG_WD_TIMEOUT, 32'h0);
+    begin
+      wait (dut.watchdog_tripped === 1'b0);
+      release_force();
+    end
+  join
+  wait_slot(0, SLOT_SETTLING, 10.0, "event 0 settling again after the clear");
+  check(resent_everywhere(marks), "control frames of event 0 sent again on every connector after the clear");
+  wait_slot(0, SLOT_READY, 10.0, "event 0 ready again after the clear");
+  decided_trigger(state);
+  check(state == SLOT_READY, $sformatf("trigger after the settling read slot state %0d", state));
+  wait_us(42.0);
+  wait_no_window(20.0);
+  wait_us(2.0);
+  expect_counters(1, 1, 0, 0);
+  check(played() - first_played == 1, $sformatf("%0d events complete, 1 expected", played() - first_played));
+  stop_and_idle();
+endtask
+
 `SCENARIO("ownership_force_last_beat", scenario_force_last_beat, 0, 3000)
 `SCENARIO("ownership_trigger_at_ready", scenario_trigger_at_ready, 0, 3000)
 `SCENARIO("ownership_reset_half_issued", scenario_reset_half_issued, 0, 6000)
@@ -528,3 +675,5 @@ endtask
 `SCENARIO("ownership_reject_then_reset", scenario_reject_then_reset, 0, 3000)
 `SCENARIO("ownership_reset_during_cancel", scenario_reset_during_cancel, 0, 6000)
 `SCENARIO("ownership_reset_trigger_counts", scenario_reset_trigger_counts, 0, 3000)
+`SCENARIO("ownership_interlock_after_ready", scenario_interlock_after_ready, 0, 3000)
+`SCENARIO("ownership_watchdog_after_ready", scenario_watchdog_after_ready, 0, 3000)
