@@ -290,7 +290,7 @@ top ``template_rewrite_takes_effect``       template 1 rewritten over RGMII afte
                                             the old one and events 4 and 5 the new one, against ``top_rewrite``
 top ``watchdog_trip``                       40 µs time-out. The trip comes 39 to 40 µs after the last kick takes effect,   7.6
                                             safe frames and hv_enable low within 200 ns, STATUS bits 5 and 6, then event 1
-                                            plays after the clear
+                                            sent again and played after the clear
 top ``replay_stale_after_restart``          A's held write, released after B's open and B's write of the same number, gets 1.1
                                             no reply and B's value stays
 top ``replay_delayed_duplicate``            a copy of request n after n + 1 gets no reply and n + 1's value stays          1.9

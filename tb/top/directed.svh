@@ -472,6 +472,7 @@ task automatic scenario_watchdog_trip();
   logic [31:0] status;
   real kicked, trip;
   int first_played;
+  int resends_before [4];
   configure();
   start_run();
   first_played = played();
@@ -503,14 +504,25 @@ task automatic scenario_watchdog_trip();
   check(status[5] && status[6], $sformatf("STATUS %h shows watchdog_tripped and safe_forced", status));
   check(hv_enable === 1'b0, "hv_enable low while tripped");
 
-  // a kick clears the trip, and the event that was ready plays after its frames are sent again
-  reg_write(REG_WD_TIMEOUT, 32'h0);
-  must_be_safe = 1'b0;
-  transition   = 1'b1;
-  wait_us(1.0);
-  transition = 1'b0;
+  // a zero time-out clears the trip, and the event that was ready plays after its frames are
+  // sent again. The host write is answered only after the clear has reached the pins, so the
+  // pins are freed at the clear itself.
+  for (int x = 0; x < 4; x++) resends_before[x] = u_checker.resends[x];
+  fork
+    reg_write(REG_WD_TIMEOUT, 32'h0);
+    begin
+      wait (dut.watchdog_tripped === 1'b0);
+      must_be_safe = 1'b0;
+      transition   = 1'b1;
+      wait_us(1.0);
+      transition = 1'b0;
+    end
+  join
   check(hv_enable === 1'b1, "hv_enable high again after the time-out is cleared");
   wait_us(5.0);
+  for (int x = 0; x < 4; x++)
+    check(u_checker.resends[x] > resends_before[x],
+          $sformatf("connector %0d sent event 1 again after the clear", x));
   play_next();
   expect_counters(2, 0, 0, 0);
   stop_run();
