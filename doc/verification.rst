@@ -290,7 +290,7 @@ top ``template_rewrite_takes_effect``       template 1 rewritten over RGMII afte
                                             the old one and events 4 and 5 the new one, against ``top_rewrite``
 top ``watchdog_trip``                       40 µs time-out. The trip comes 39 to 40 µs after the last kick takes effect,   7.6
                                             safe frames and hv_enable low within 200 ns, STATUS bits 5 and 6, then event 1
-                                            plays after the clear
+                                            sent again and played after the clear
 top ``replay_stale_after_restart``          A's held write, released after B's open and B's write of the same number, gets 1.1
                                             no reply and B's value stays
 top ``replay_delayed_duplicate``            a copy of request n after n + 1 gets no reply and n + 1's value stays          1.9
@@ -386,6 +386,12 @@ top ``ethernet_runt_read``                  a runt of 20 bytes and its FCS, then
                                             its first send, MAC_RX_FRAMES counting both (7 checks)
 top ``rx_stop_in_header``                   RXC stopped 18, 25, 33 and 40 bytes after the SFD of a write, a read with the  6.7
                                             same number answered at its first send 30 µs after RXC returns (21 checks)
+top ``ownership_interlock_after_ready``     a 1 µs interlock opening with event 0 ready. Event 0 sent again, a trigger     3
+                                            while it settles counts an underrun, the trigger 20 µs after the close fires
+                                            it
+top ``ownership_watchdog_after_ready``      a 3 µs watchdog time-out tripped with event 0 ready. A trigger 1 µs after the  3
+                                            trip counts an underrun with the pins safe. After the clear event 0 is sent
+                                            again and fires once it has settled
 =========================================== ============================================================================== ======
 
 The bring-up rows were run four or five at a time on commit d125c10's bench, on the shared
@@ -395,8 +401,9 @@ The rows from ``reset_dp_lock`` on were run three at a time on commit 5695e97, a
 build with ``TOP_BUILD_JOBS=4``. Every top-level scenario and planted run passed on that
 build, 2,948 checks in the 26 scenarios.
 
-The last two rows were run two at a time on the shared machine, with a load average
-near 11.
+The ``ethernet_runt_read`` and ``rx_stop_in_header`` rows were run two at a time on the
+shared machine, with a load average near 11. The two ownership rows were run side by side
+with the eight other scenarios of ``tb/top/ownership.svh``, four at a time.
 
 Planted faults
 --------------
