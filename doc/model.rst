@@ -21,6 +21,7 @@ Module                    Contents
 ``gen_tables.py``         ``rtl/generated/rsqrt_seed_table.svh``
 ``gen_cases.py``          ``tests/cases/engine``, ``pair`` and ``top_short``
 ``gen_rewrite.py``        ``tests/cases/top_rewrite``, the template rewrite case
+``gen_base_switch.py``    the template base switch case, written to ``build/`` at run time
 ``gen_full_rate.py``      the 1,024-law full-rate set, written to ``build/`` at run time,
                           with trim sets behind ``--trims`` and host uploads behind
                           ``--host``

@@ -39,6 +39,12 @@ ownership_trigger_two_cycles        prefetch_pipeline 4       Two trigger edges 
 ownership_underrun_delays           Events                    Host SDRAM writes slow the prefetch so that three triggers find nothing ready. UNDERRUNS
                                                               is 3 and the late events fire in order with no law skipped.
 ownership_overrun                   Events                    A trigger during a window and one in the T_LAT gap after a fire. Both count overruns.
+preparation_one_copy                Interface, writes during  One entry plays four template numbers, held with other contents at a second base.
+                                    a sequence                TEMPLATE_BASE is switched so that its clk_dp copy changes 0.5 to 1.2 µs after a window,
+                                                              while the next preparation fetches. Every event plays all four templates from one base,
+                                                              and every preparation that starts after the change plays the new one. In the unit bench
+                                                              the bases and the residual limit change between the requests of one preparation, which
+                                                              keeps those of its allocation.
 =================================== ========================= ==========================================================================================
 
 clk_dp reset
@@ -636,6 +642,7 @@ ownership_trigger_at_ready          ``ownership_trigger_at_ready``              
 ownership_trigger_two_cycles        ``ownership_trigger_two_cycles``               \-
 ownership_underrun_delays           ``ownership_underrun_delays``                  sequencer ``seq_underrun_then_fire``
 ownership_overrun                   ``ownership_overrun``, ``trigger_counts``      sequencer ``seq_overrun_gap_and_window``
+preparation_one_copy                ``template_base_switch``                       sequencer ``seq_bases_taken_at_allocation``
 ownership_reset_mid_template        ``ownership_reset_mid_template``               sequencer ``reset_mid_stream_clean_restart``
 ownership_reset_half_issued         ``ownership_reset_half_issued``                sdram ``dp_reset_mid_prefetch``, SDRAM side
 ownership_reset_during_cancel       ``ownership_reset_during_cancel``              sequencer ``ownership_reset_during_cancel``

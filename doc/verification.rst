@@ -131,6 +131,11 @@ The checker compares, on every connector:
 - that no data appears outside a window and no control frame inside one
 - event numbers, which may repeat (a resend) or advance by one
 
+A scenario in which an event may play either of two configurations loads a second set of
+windows beside ``events.hex``. A window then passes when it matches either set in full,
+and the checker records which one it matched, so the scenario can require one set per
+event on all four connectors.
+
 The capture edge is taken at the pins. The forwarded clock lags clk_dp by a quarter period
 (2.5 ns), so the capture edge is the first forwarded-clock rising edge whose time less
 2.5 ns follows the trigger's rising edge. A trigger in the T_LAT gap is an overrun, so the
@@ -392,6 +397,10 @@ top ``ownership_interlock_after_ready``     a 1 µs interlock opening with event
 top ``ownership_watchdog_after_ready``      a 3 µs watchdog time-out tripped with event 0 ready. A trigger 1 µs after the  3
                                             trip counts an underrun with the pins safe. After the clear event 0 is sent
                                             again and fires once it has settled
+top ``template_base_switch``                TEMPLATE_BASE switched once in each of nine runs of four events, its clk_dp    38
+                                            copy 0.6 to 1.1 µs after window 0 (five points), in the window and 0.2, 3 and
+                                            6 µs after it. Events 0 and 1 play the old base, event 3 the new one and event
+                                            2 either, all four templates from one base on every connector
 =========================================== ============================================================================== ======
 
 The bring-up rows were run four or five at a time on commit d125c10's bench, on the shared
@@ -404,6 +413,9 @@ build, 2,948 checks in the 26 scenarios.
 The ``ethernet_runt_read`` and ``rx_stop_in_header`` rows were run two at a time on the
 shared machine, with a load average near 11. The two ownership rows were run side by side
 with the eight other scenarios of ``tb/top/ownership.svh``, four at a time.
+
+``template_base_switch`` was timed in a run of every top-level scenario and planted run,
+four at a time on the shared machine.
 
 Planted faults
 --------------

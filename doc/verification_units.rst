@@ -182,6 +182,11 @@ trim_follows_request_stopped            tb_sequencer While stopped TRIM_STATUS f
 trim_disabled_no_burst                  tb_sequencer Nine events at full rate with the enable clear: no trim
                                                      burst, no trim word written, and the engine started with
                                                      its trim enable low.
+seq_bases_taken_at_allocation           tb_sequencer LAW_BASE, TEMPLATE_BASE, TRIM_BASE and the residual limit
+                                                     change together in five preparations with the trims
+                                                     enabled, in the cycle after the allocation, in the first
+                                                     cycle of the law request and in the first cycle of each
+                                                     of template requests 0 to 2.
 seq_xcheck_icarus                       tb_xcheck    No unknown control output after reset, in Icarus 13.
 ======================================= ============ ===========================================================
 
@@ -196,6 +201,9 @@ The following hold in every sequencer scenario:
   round that made the event ready.
 - The trigger edge that fires is at least ctl_sent + 2 + ``mux_settle`` cycles, so readiness
   is written one cycle after the count ends.
+- Every law, trim and template request of a preparation is at the address given by the
+  law_base, trim_base and template_base of its allocation cycle, and eng_residual_limit
+  holds that cycle's residual_limit from the next cycle through the engine start.
 
 Planted faults
 --------------
@@ -272,6 +280,10 @@ owner_compare_prep  registered owner compare made against        all 24 (RTL ass
                     next_prep
 settle_flag_early   settle flag raised one count early           23, all but seq_xcheck_icarus (RTL assertion on
                                                                  the settle flag)
+template_base_live  templates requested from the live base       seq_bases_taken_at_allocation (templates 1 to 3
+                                                                 of a preparation from the new base)
+trim_base_live      trim request from the live trim_base         seq_bases_taken_at_allocation
+limit_fixed         engine residual limit always 4,096           seq_bases_taken_at_allocation
 =================== ============================================ ===============================================
 
 The four-state check was seen to fail with ``+no_table``, which leaves the sequence table

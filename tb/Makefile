@@ -162,6 +162,20 @@ $(BUILD)/results/trim_request_planted.result: $(BUILD)/attempt/$(TOP_BIN) $(TRIM
 	@cd $(ROOT) && $(RUN) $@ "fail:frames differ" $(BUILD)/$(TOP_BIN) +verilator+quiet \
 	  +test=trim_reset_mid_pass +trim_request_planted +trim_cases=$(dir $(TRIM_CASES))
 
+# TEMPLATE BASE SWITCH
+# The events of one sequence entry with its templates at each of two bases, written by the
+# model like the trim sets.
+BASE_SWITCH_CASES := $(BUILD)/cases/top_base_switch/meta.hex
+
+$(BASE_SWITCH_CASES): $(wildcard $(ROOT)/model/*.py)
+	@mkdir -p $(dir $@)
+	cd $(ROOT) && python3 -m model.gen_base_switch --output $(dir $@) >$(BUILD)/base_switch_cases.log 2>&1 \
+	  || (rm -f $@; tail -n 20 $(BUILD)/base_switch_cases.log; false)
+
+$(BUILD)/results/top_template_base_switch.result: $(BUILD)/attempt/$(TOP_BIN) $(BASE_SWITCH_CASES)
+	@cd $(ROOT) && $(RUN) $@ pass $(BUILD)/$(TOP_BIN) +verilator+quiet +test=template_base_switch \
+	  +base_cases=$(dir $(BASE_SWITCH_CASES))
+
 # the unit scenarios against a reference with one value changed must fail on that value
 WRONG_TESTS         := mdio encoders monitor bringup_mac_counters
 WRONG_MARK_mdio     := PHY register 2 reads

@@ -27,6 +27,14 @@ module frontend_checker #(
   logic [384:0] lines [MAX_EVENTS * EVENT_LINES];
   int           event_count;
 
+  // SECOND EXPECTATION
+  // Where an event may play either of two configurations, a scenario loads the second set of
+  // windows. A window then passes when it matches either set in full, and window_match keeps
+  // which one it matched.
+  logic [384:0] second_lines [MAX_EVENTS * EVENT_LINES];
+  bit           second_loaded;
+  int           window_match [4][MAX_EVENTS];   // -1 none, 0 the first set, 1 the second
+
   // RESULTS
   int passed;
   int failed;
@@ -51,8 +59,13 @@ module frontend_checker #(
   longint window_start   [4];
   int     window_frame   [4];
   int     window_errors  [4];
+  int     second_errors  [4];
+  int     frames_shown   [4];
   bit     channel_differs [4][8];
+  bit     second_differs  [4][8];
   bit     channel_active  [4][8];
+  real    window_start_ns [4];   // pin time of the first sample frame
+  real    window_end_ns   [4];   // pin time at which the last sample frame ended
   longint control_index  [4];
   int     trigger_before [4];  // decoder trigger count at the control frame
   longint first_trigger  [4];  // capture cycle of the first trigger after it, -1 before one
@@ -68,7 +81,7 @@ module frontend_checker #(
       seen++;
       take(x, u_decoder.report_kind, u_decoder.report_bits, u_decoder.report_enable,
            u_decoder.report_index, u_decoder.trigger_index, u_decoder.trigger_count,
-           u_decoder.report_reason);
+           u_decoder.report_reason, u_decoder.report_time);
     end
   end
 
@@ -77,6 +90,8 @@ module frontend_checker #(
     failed      = 0;
     event_count = 0;
     allow_skip  = 1'b0;
+    second_loaded = 1'b0;
+    clear_matches();
     for (int x = 0; x < 4; x++) begin
       windows_checked[x]  = 0;
       windows_cut[x]      = 0;
@@ -91,6 +106,8 @@ module frontend_checker #(
       window_seen[x]      = 1'b0;
       armed[x]            = 1'b0;
       in_window[x]        = 1'b0;
+      window_start_ns[x]  = -1.0;
+      window_end_ns[x]    = -1.0;
     end
     foreach (channel_windows[c]) channel_windows[c] = 0;
   end
@@ -113,6 +130,25 @@ module frontend_checker #(
     loaded      = events;
   endtask
 
+  // The second set, with the same number of events as the first.
+  task automatic load_second(input string path, output int loaded);
+    loaded = 0;
+    for (int i = 0; i < event_count * EVENT_LINES; i++) second_lines[i] = {1'b1, 384'h0};
+    $readmemh(path, second_lines, 0, event_count * EVENT_LINES - 1);
+    for (int i = 0; i < event_count * EVENT_LINES; i++)
+      if (second_lines[i][384]) begin
+        $display("checker: %s ends at line %0d of %0d", path, i, event_count * EVENT_LINES);
+        return;
+      end
+    second_loaded = event_count > 0;
+    loaded        = event_count;
+  endtask
+
+  function automatic void clear_matches();
+    for (int x = 0; x < 4; x++)
+      for (int e = 0; e < MAX_EVENTS; e++) window_match[x][e] = -1;
+  endfunction
+
   function automatic string name(input int x);
     return $sformatf("%c", 8'd65 + x[7:0]);
   endfunction
@@ -134,6 +170,10 @@ module frontend_checker #(
     return lines[number * EVENT_LINES + 5 + n][96 * x +: 96];
   endfunction
 
+  function automatic logic [95:0] second_samples(input int number, input int x, input int n);
+    return second_lines[number * EVENT_LINES + 5 + n][96 * x +: 96];
+  endfunction
+
   function automatic bit trigger_seen(input int x, input longint capture);
     case (x)
       0:       return g_link[0].u_decoder.trigger_at(capture);
@@ -153,6 +193,20 @@ module frontend_checker #(
     end
   endfunction
 
+  // Counts a frame against the second set and returns whether it differs from it as well.
+  function automatic bit differs_from_second(input int x, input logic [95:0] bits, input bit enable,
+                                             input int number, input int n);
+    logic [95:0] expected;
+    if (!second_loaded) return 1'b1;
+    expected = second_samples(number, x, n);
+    for (int c = 0; c < 8; c++) if (bits[12 * c +: 12] !== expected[12 * c +: 12]) second_differs[x][c] = 1'b1;
+    if (!enable || bits !== expected) begin
+      second_errors[x]++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // WINDOW CLOSE
   function automatic void close_window(input int x, input bit cut_short);
     int number = last_event[x];
@@ -166,7 +220,16 @@ module frontend_checker #(
     end else if (window_errors[x] == 0) begin
       passed++;
       windows_checked[x]++;
+      if (number < MAX_EVENTS) window_match[x][number] = 0;
       for (int c = 0; c < 8; c++) if (!channel_differs[x][c] && channel_active[x][c]) channel_windows[8 * x + c]++;
+    end else if (second_loaded && second_errors[x] == 0) begin
+      passed++;
+      windows_checked[x]++;
+      if (number < MAX_EVENTS) window_match[x][number] = 1;
+      for (int c = 0; c < 8; c++) if (!second_differs[x][c] && channel_active[x][c]) channel_windows[8 * x + c]++;
+    end else if (second_loaded) begin
+      fail(x, $sformatf("window of event %0d, %0d frames differ from the first set and %0d from the second",
+                        number, window_errors[x], second_errors[x]));
     end else begin
       fail(x, $sformatf("window of event %0d, %0d frames differ", number, window_errors[x]));
     end
@@ -236,7 +299,7 @@ module frontend_checker #(
   // SAMPLE OR SAFE FRAME
   function automatic void take_samples(input int x, input int kind, input logic [95:0] bits,
                                        input bit enable, input longint index,
-                                       input longint trigger_index, input int triggers);
+                                       input longint trigger_index, input int triggers, input real time_ns);
     int number = last_event[x];
 
     if (must_be_safe && kind != KIND_SAFE && !transition)
@@ -245,6 +308,7 @@ module frontend_checker #(
 
     if (in_window[x]) begin
       int n = window_frame[x];
+      bit differs_second;
       if (index != window_start[x] + 2 * n) begin
         if (transition || must_be_safe) close_window(x, 1'b1);
         else begin
@@ -255,19 +319,26 @@ module frontend_checker #(
         return;
       end
       if (n == WINDOW) begin
-        if (enable) window_errors[x]++;
+        if (enable) begin
+          window_errors[x]++;
+          second_errors[x]++;
+        end
+        window_end_ns[x] = time_ns;
         close_window(x, 1'b0);
         return;
       end
       compare_channels(x, bits, samples(number, x, n));
+      differs_second = differs_from_second(x, bits, enable, number, n);
       if (!enable || bits !== samples(number, x, n)) begin
         if (transition || must_be_safe) begin
           close_window(x, 1'b1);
           return;
         end
-        if (window_errors[x] < SHOW_LIMIT)
+        if (frames_shown[x] < SHOW_LIMIT && differs_second) begin
           $display("[%0t] connector %s event %0d sample %0d: enable %0d %h, expected %h", $time,
                    name(x), number, n, enable, bits, samples(number, x, n));
+          frames_shown[x]++;
+        end
         window_errors[x]++;
       end
       window_frame[x]++;
@@ -304,21 +375,30 @@ module frontend_checker #(
     window_start[x]  = index;
     window_frame[x]  = 1;
     window_errors[x] = 0;
+    second_errors[x] = 0;
+    frames_shown[x]  = 0;
+    window_start_ns[x] = time_ns;
     for (int c = 0; c < 8; c++) begin
       channel_differs[x][c] = 1'b0;
+      second_differs[x][c]  = 1'b0;
       channel_active[x][c]  = 1'b0;
     end
     compare_channels(x, bits, samples(number, x, 0));
     if (bits !== samples(number, x, 0)) begin
-      $display("[%0t] connector %s event %0d sample 0: %h, expected %h", $time, name(x), number,
-               bits, samples(number, x, 0));
+      if (differs_from_second(x, bits, enable, number, 0)) begin
+        $display("[%0t] connector %s event %0d sample 0: %h, expected %h", $time, name(x), number,
+                 bits, samples(number, x, 0));
+        frames_shown[x]++;
+      end
       window_errors[x]++;
+    end else begin
+      void'(differs_from_second(x, bits, enable, number, 0));
     end
   endfunction
 
   function automatic void take(input int x, input int kind, input logic [95:0] bits,
                                input bit enable, input longint index, input longint trigger_index,
-                               input int triggers, input string reason);
+                               input int triggers, input string reason, input real time_ns);
     // triggers come tens of microseconds apart, so the next report still sees this capture
     if (armed[x] && first_trigger[x] < 0 && triggers > trigger_before[x]) first_trigger[x] = trigger_index;
     case (kind)
@@ -336,7 +416,7 @@ module frontend_checker #(
         end
       end
       KIND_CONTROL: take_control(x, bits, index, triggers, trigger_index);
-      default:      take_samples(x, kind, bits, enable, index, trigger_index, triggers);
+      default:      take_samples(x, kind, bits, enable, index, trigger_index, triggers, time_ns);
     endcase
   endfunction
 

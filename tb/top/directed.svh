@@ -559,6 +559,122 @@ task automatic scenario_template_rewrite();
   check(played() - first_played == 6, $sformatf("%0d events complete, 6 expected", played() - first_played));
 endtask
 
+// CONFIGURATION COPY OF A PREPARATION
+// One sequence entry plays four template numbers from slots 0 to 3, and the two bases of
+// top_base_switch hold other templates under the same numbers. Each sub-run plays events 0 to
+// 3 at the nominal rate and switches TEMPLATE_BASE once, placed by the change of its clk_dp
+// copy against the end of window 0 at the pins, where the preparation of event 2 starts.
+// Events 0 and 1 must play the old base, event 3 the new one, and event 2 either base, the
+// same on every connector. The checker passes a window that matches either base in full.
+localparam logic [15:0] REG_TEMPLATE_BASE = 16'h0018;
+
+real         base_copy_ns   = -1.0;   // last change of the clk_dp copy of TEMPLATE_BASE
+logic [23:0] base_copy_seen = '0;
+
+always @(posedge dut.clk_dp)
+  if (dut.dp_template_base !== base_copy_seen) begin
+    base_copy_seen = dut.dp_template_base;
+    base_copy_ns   = $realtime;
+  end
+
+function automatic string base_played(input int match, input int old);
+  return match < 0 ? "neither base" : match == old ? "the old base" : "the new base";
+endfunction
+
+task automatic scenario_template_base_switch();
+  localparam int  EVENTS        = 4;
+  localparam int  WINDOW_FRAMES = 1875;
+  localparam real FRAME_NS      = 20.0;
+  localparam real EARLIEST      = 0.5;   // us after window 0, where a copy can split a preparation
+  localparam real LATEST        = 1.2;
+  localparam int  POINTS        = 9;
+  real offsets [POINTS] = '{0.6, 0.84, 0.9, 0.96, 1.1, -10.0, 0.2, 3.0, 6.0};
+  logic [31:0] base_meta [5];
+  logic [23:0] bases [2];
+  real latency = 0.0;
+  int loaded;
+  if (!$value$plusargs("base_cases=%s", cases_dir)) cases_dir = "build/tb/cases/top_base_switch";
+  $readmemh({cases_dir, "/meta.hex"}, base_meta);
+  bases[0] = base_meta[3][23:0];
+  bases[1] = base_meta[4][23:0];
+  configure();
+  u_checker.load_second({cases_dir, "/events_second.hex"}, loaded);
+  check(loaded == event_count, $sformatf("%0d events of the second base loaded", loaded));
+
+  // write to copy latency, with the sequence stopped
+  for (int k = 0; k < 4; k++) begin
+    real start = $realtime;
+    backdoor_reg_write_now(REG_TEMPLATE_BASE, 32'(bases[(k + 1) % 2]));
+    while (dut.dp_template_base != bases[(k + 1) % 2] && $realtime - start < 5000.0) #(10.0);
+    check(dut.dp_template_base == bases[(k + 1) % 2], "TEMPLATE_BASE reached the clk_dp copy within 5 us");
+    repeat (2) @(posedge dut.clk_dp);
+    latency += (base_copy_ns - start) / 4.0;
+  end
+  $display("[%0t] TEMPLATE_BASE write to clk_dp copy %.0f ns", $time, latency);
+
+  for (int point = 0; point < POINTS; point++) begin
+    int old = point % 2;
+    int first_played;
+    int first_sent;
+    int second_choice;
+    real window_end, write_ns, copy_us;
+    string what;
+    u_checker.clear_matches();
+    start_run();
+    first_played = played();
+    first_sent   = u_trigger.sent;
+    u_trigger.start(NOMINAL_PERIOD);
+
+    // window 0 ends 1,875 frames after its first sample left the pins
+    begin
+      real start = $realtime;
+      while (!u_checker.in_window[0] && $realtime - start < 100_000.0) #(20.0);
+    end
+    window_end = u_checker.window_start_ns[0] + WINDOW_FRAMES * FRAME_NS;
+    if (window_end + 1000.0 * offsets[point] - latency > $realtime)
+      #(window_end + 1000.0 * offsets[point] - latency - $realtime);
+    write_ns = $realtime;
+    backdoor_reg_write_now(REG_TEMPLATE_BASE, 32'(bases[1 - old]));
+    while ((u_checker.in_window[0] || dut.dp_template_base != bases[1 - old]) && $realtime - write_ns < 50_000.0)
+      #(10.0);
+    repeat (2) @(posedge dut.clk_dp);
+    check(u_checker.window_end_ns[0] > window_end - FRAME_NS && u_checker.window_end_ns[0] < window_end + FRAME_NS,
+          $sformatf("window 0 ended at %.1f ns, %.1f expected", u_checker.window_end_ns[0], window_end));
+    window_end = u_checker.window_end_ns[0];
+    copy_us = (base_copy_ns - window_end) / 1000.0;
+    what = $sformatf("TEMPLATE_BASE %06h to %06h, written %.2f us and copied %.2f us after window 0", bases[old],
+                     bases[1 - old], (write_ns - window_end) / 1000.0, copy_us);
+    if (offsets[point] >= EARLIEST && offsets[point] <= LATEST)
+      check(copy_us >= EARLIEST && copy_us <= LATEST,
+            $sformatf("%s: copy %.1f to %.1f us after the window expected", what, EARLIEST, LATEST));
+    if (offsets[point] < 0.0) check(write_ns < window_end, $sformatf("%s: write inside the window expected", what));
+
+    stop_triggers_after(first_sent + EVENTS);
+    wait_windows(first_played + EVENTS, 300.0);
+    wait_us(5.0);
+    expect_counters(EVENTS, 0, 0, 0);
+    stop_run();
+    check(played() - first_played == EVENTS, $sformatf("%s: %0d events complete, %0d expected", what,
+                                                       played() - first_played, EVENTS));
+
+    // one base for every template of an event, the old one before the switch, the new one after
+    second_choice = u_checker.window_match[0][2];
+    for (int e = 0; e < EVENTS; e++)
+      for (int x = 0; x < 4; x++) begin
+        int match = u_checker.window_match[x][e];
+        if (e == 2)
+          check(match >= 0 && match == second_choice,
+                $sformatf("%s: event 2 on connector %0d played %s, connector 0 %s", what, x,
+                          base_played(match, old), base_played(second_choice, old)));
+        else
+          check(match == (e < 2 ? old : 1 - old),
+                $sformatf("%s: event %0d on connector %0d played %s, %s expected", what, e, x,
+                          base_played(match, old), base_played(e < 2 ? old : 1 - old, old)));
+      end
+    $display("[%0t] %s: event 2 played %s", $time, what, base_played(second_choice, old));
+  end
+endtask
+
 // REGISTER PROTOCOL
 // replay_stale_after_restart: session A's request is held while the host restarts as B
 task automatic scenario_replay_stale();
@@ -652,6 +768,7 @@ endtask
 `SCENARIO("ownership_underrun_delays", scenario_underrun_delays, 1, 3000)
 `SCENARIO("ownership_force_during_control", scenario_force_during_control, 0, 3000)
 `SCENARIO("template_rewrite_takes_effect", scenario_template_rewrite, 1, 3000)
+`SCENARIO("template_base_switch", scenario_template_base_switch, 0, 4000)
 `SCENARIO("watchdog_trip", scenario_watchdog_trip, 1, 3000)
 `SCENARIO("replay_stale_after_restart", scenario_replay_stale, 1, 3000)
 `SCENARIO("replay_delayed_duplicate", scenario_replay_duplicate, 1, 3000)

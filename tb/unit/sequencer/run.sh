@@ -44,6 +44,9 @@ if [ "${1:-}" = "--plant" ]; then
     owner_compare_prep)   edit="s/owner_match\[s\] <= slot_owner\[s\] == next_fire;/owner_match[s] <= slot_owner[s] == next_prep;/" ;;
     settle_flag_early)    edit="s/settle_zero  <= settle_count == 17'd1;/settle_zero  <= settle_count == 17'd2;/" ;;
     trim_start_early)     edit="s/if (!eng_busy \&\& fetch_state == FETCH_LOAD) begin/if (!eng_busy) begin/" ;;
+    template_base_live)   edit="s/pf_req_addr    <= fetch_template_base + /pf_req_addr    <= template_base + /" ;;
+    trim_base_live)       edit="s/{fetch_trim_base + /{trim_base + /" ;;
+    limit_fixed)          edit="s/eng_residual_limit  <= residual_limit;/eng_residual_limit  <= 16'd4096;/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
   sed -i "$edit" "$rtl/event_sequencer.sv"
@@ -86,7 +89,7 @@ declare -A scenarios=(
                ownership_reset_during_cancel ownership_reset_trigger_counts trim_burst_address_full_rate
                trim_set_taken_at_entry_0 trim_kept_across_reset trim_reset_after_entry_0_prepared
                trim_entry_0_after_reset trim_restart_mid_pass trim_follow_only_stopped_snapshot
-               trim_follows_request_stopped trim_disabled_no_burst"
+               trim_follows_request_stopped trim_disabled_no_burst seq_bases_taken_at_allocation"
   [xcheck]="seq_xcheck_icarus"
 )
 passed=0

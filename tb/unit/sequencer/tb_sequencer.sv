@@ -11,6 +11,7 @@ module tb_sequencer;
   localparam int NUM_TPL     = 32;
   localparam int PERIOD      = 5000;     // 20,000 events/s
   localparam int REJECT_LAW  = 5;
+  localparam int MOVED       = 24'h200000;   // every base moved by this reads the same words
 
   // CLOCKS
   logic clk = 0, clk_link = 0, clk_host = 0;
@@ -96,7 +97,7 @@ module tb_sequencer;
                       "trim_burst_address_full_rate", "trim_set_taken_at_entry_0", "trim_kept_across_reset",
                       "trim_reset_after_entry_0_prepared", "trim_entry_0_after_reset", "trim_restart_mid_pass",
                       "trim_follow_only_stopped_snapshot", "trim_follows_request_stopped",
-                      "trim_disabled_no_burst"};
+                      "trim_disabled_no_burst", "seq_bases_taken_at_allocation"};
   int errors_of [string];
   bit ran [string];
   string scenario = "setup";
@@ -171,6 +172,7 @@ module tb_sequencer;
   endfunction
 
   function automatic logic [15:0] mem_read(int addr);
+    if (addr >= MOVED) addr -= MOVED;
     if (addr >= TRIM_BASE && addr < TRIM_BASE + 2 * 32768)
       return trim_word((addr - TRIM_BASE) / 32768, ((addr - TRIM_BASE) % 32768) / 32, (addr - TRIM_BASE) % 32);
     if (addr >= LAW_BASE && addr < LAW_BASE + 64 * NUM_LAWS)
@@ -199,6 +201,56 @@ module tb_sequencer;
   bit first_after_reset = 0, reset_seen = 0;
   int resets_checked = 0;
 
+  // BASES OF EACH PREPARATION
+  // The bases and the residual limit of the allocation cycle, which every request of the
+  // preparation and the engine start must use, however the configuration changes meanwhile.
+  int prep_law_base = LAW_BASE, prep_template_base = TPL_BASE, prep_trim_base = TRIM_BASE;
+  int prep_residual_limit = 4096;
+  int prep_law = -1, prep_entry = -1, templates_taken = 0;
+  bit limit_due = 0;
+  int base_requests = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      limit_due = 0;
+    end else begin
+      if (limit_due) check(eng_residual_limit == 16'(prep_residual_limit),
+                           $sformatf("engine residual limit %0d, allocation's %0d", eng_residual_limit, prep_residual_limit));
+      if (eng_start) limit_due = 0;
+      if (dut.alloc_valid && dut.run_state == 1) begin
+        prep_law_base       = law_base;
+        prep_template_base  = template_base;
+        prep_trim_base      = {trim_base, 5'd0};
+        prep_residual_limit = residual_limit;
+        prep_entry          = dut.alloc_index;
+        prep_law            = seq[dut.alloc_index];
+        templates_taken     = 0;
+        limit_due           = 1;
+      end
+    end
+  end
+
+  // Called by the responder for every request it takes.
+  function automatic void check_request_base();
+    if (prep_law < 0) return;
+    case (pf_req_len)
+      10'd64:
+        check(pf_req_addr == 24'(prep_law_base + 64 * prep_law),
+              $sformatf("law request at %h, allocation's base %h", pf_req_addr, prep_law_base));
+      10'd32:
+        check(pf_req_addr == 24'(prep_trim_base + 32 * prep_entry) ||
+              pf_req_addr == 24'(prep_trim_base + 32768 + 32 * prep_entry),
+              $sformatf("trim request at %h, allocation's base %h", pf_req_addr, prep_trim_base));
+      default: begin
+        check(templates_taken < 4 && pf_req_addr == 24'(prep_template_base + 512 * law_tpl[prep_law][templates_taken % 4]),
+              $sformatf("template request %0d at %h, allocation's base %h", templates_taken, pf_req_addr,
+                        prep_template_base));
+        templates_taken++;
+      end
+    endcase
+    base_requests++;
+  endfunction
+
   assign pf_req_ready = !rst && flush_left == 0 && req_addr_q.size() < 2 && ready_rand;
 
   always @(posedge clk) begin
@@ -218,13 +270,14 @@ module tb_sequencer;
         check(pf_req_len == 64 || pf_req_len == 512 || pf_req_len == 32, $sformatf("request length %0d", pf_req_len));
         if (pf_req_len == 32) begin
           int entry;
-          entry = ((pf_req_addr - TRIM_BASE) % 32768) / 32;
+          entry = ((pf_req_addr - prep_trim_base) % 32768) / 32;
           trim_bursts++;
-          check(pf_req_addr >= TRIM_BASE && pf_req_addr < TRIM_BASE + 2 * 32768 && pf_req_addr % 32 == 0 &&
-                entry < seq_length && last_request_len == 64 && last_request_addr == LAW_BASE + 64 * seq[entry],
+          check(pf_req_addr >= prep_trim_base && pf_req_addr < prep_trim_base + 2 * 32768 && pf_req_addr % 32 == 0 &&
+                entry < seq_length && last_request_len == 64 && last_request_addr == prep_law_base + 64 * seq[entry],
                 $sformatf("trim burst at %h after a %0d-word request at %h", pf_req_addr, last_request_len,
                           last_request_addr));
         end
+        check_request_base();
         last_request_len = pf_req_len; last_request_addr = pf_req_addr;
         if (first_after_reset) begin
           check(pf_req_len == 64 && pf_req_addr == 24'(LAW_BASE + 64 * seq[host_position]),
@@ -1209,6 +1262,59 @@ module tb_sequencer;
       check(!preparations[k].enable, $sformatf("preparation of entry %0d with the trims enabled", preparations[k].entry));
   endtask
 
+  // BASES AND RESIDUAL LIMIT OF A PREPARATION
+  // LAW_BASE, TEMPLATE_BASE, TRIM_BASE and the residual limit change together in the middle
+  // of one preparation's fetch: in the first cycle after its allocation, in the first cycle of
+  // its law request, and in the first cycle of each of its first three template requests.
+  // Every request of the preparation and its engine start must keep the allocation's values.
+  task automatic run_bases_at_allocation();
+    localparam int POINTS = 5;
+    string points [POINTS] = '{"allocation", "law request", "template request 0", "template request 1",
+                               "template request 2"};
+    int changes = 0, first_requests;
+    begin_scenario("seq_bases_taken_at_allocation");
+    stop_run();
+    trim_enable_request = 1;
+    wait_copies(2);
+    start_run();
+    first_requests = base_requests;
+    wait_cycles(10);
+    for (int k = 0; k < POINTS + 2; k++) trigger_in(PERIOD * (k + 1));
+    wait_cycles(PERIOD / 2);
+    for (int point = 0; point < POINTS; point++) begin
+      int t = 0;
+      bit moved = law_base != LAW_BASE;
+      bit hit = 0;
+      while (!(dut.alloc_valid && dut.run_state == 1) && t < 2 * PERIOD) begin step(); t++; end
+      check(t < 2 * PERIOD, "no allocation");
+      step();
+      while (!hit && t < 2 * PERIOD) begin
+        case (point)
+          0:       hit = 1;
+          1:       hit = pf_req_valid && pf_req_len == 10'd64;
+          default: hit = pf_req_valid && pf_req_len == 10'd512 && templates_taken == point - 2;
+        endcase
+        if (!hit) begin step(); t++; end
+      end
+      check(hit, $sformatf("preparation never reached its %s", points[point]));
+      if (hit) changes++;
+      law_base       = moved ? LAW_BASE : LAW_BASE + MOVED;
+      template_base  = moved ? TPL_BASE : TPL_BASE + MOVED;
+      trim_base      = moved ? TRIM_BASE[23:5] : 19'((TRIM_BASE + MOVED) >> 5);
+      residual_limit = moved ? 16'd4096 : 16'd1234 + 16'(point);
+      $display("%-36s bases moved at the %s, cycle %0d", "bases taken at allocation", points[point], cyc);
+    end
+    wait_cycles(PERIOD * 3);
+    expect_counts("bases taken at allocation", POINTS + 2, 0, 0);
+    check(changes == POINTS, $sformatf("%0d of %0d changes placed", changes, POINTS));
+    check(base_requests - first_requests >= 6 * (POINTS + 2), $sformatf("%0d requests checked",
+                                                                         base_requests - first_requests));
+    stop_run();
+    law_base = LAW_BASE; template_base = TPL_BASE; trim_base = TRIM_BASE[23:5]; residual_limit = 16'd4096;
+    trim_enable_request = 0;
+    wait_copies(2);
+  endtask
+
   initial begin
     int base_fired, base_under, base_over, s_at, first_sent;
     int prep_max = 0, close_to_loaded_max = 0, close_to_ready_max = 0, slack_min = 1 << 30;
@@ -1490,6 +1596,7 @@ module tb_sequencer;
     run_reset_during_cancel();
     run_reset_trigger_counts();
     run_trim_sets();
+    run_bases_at_allocation();
     stop_run();
     close_pins_window();
 
