@@ -63,8 +63,16 @@ $(TRIM_VECTORS): $(wildcard model/*.py)
 	python3 -m model.gen_trim_cases --output $(@D)/ > $(@D)/generate.log 2>&1 \
 	  || { tail -n 20 $(@D)/generate.log; rm -f $@; exit 1; }
 
+# The template base switch reads the windows of both bases from the same folder.
+BASE_SWITCH_VECTORS := $(BUILD)/tb/cases/top_base_switch/meta.hex
+
+$(BASE_SWITCH_VECTORS): $(wildcard model/*.py)
+	@mkdir -p $(@D)
+	python3 -m model.gen_base_switch --output $(@D)/ > $(@D)/generate.log 2>&1 \
+	  || { tail -n 20 $(@D)/generate.log; rm -f $@; exit 1; }
+
 # A scenario that fails still counts its lines. Its closing line goes into the report.
-$(COVERAGE)/runs/top_%.dat: $(COVERAGE)/top/Vtop $(TRIM_VECTORS)
+$(COVERAGE)/runs/top_%.dat: $(COVERAGE)/top/Vtop $(TRIM_VECTORS) $(BASE_SWITCH_VECTORS)
 	@mkdir -p $(@D)
 	-timeout 1800 $< +verilator+quiet +test=$* +verilator+coverage+file+$@.tmp > $(@D)/top_$*.log 2>&1
 	@test -s $@.tmp || { tail -n 20 $(@D)/top_$*.log; echo "top $*: no coverage written" >&2; exit 1; }
