@@ -45,5 +45,5 @@ unchanged), the placement picture, the images and the flash check passed. Seed 2
 29,030 LUT4 (34.7%) and 36,712 flip-flops (43.9%), the golden image 29,082 and 36,713.
 
 Not run here: the release simulation checks, and the SDRAM clock-phase and capture-cycle
-read-back of `flow/io_figures.py`, which came after this commit. The release run of the
-same RTL is `2026-12-22-release.md`.
+read-back of `flow/io_figures.py`, which came after this commit. The release runs of the
+same RTL are `2026-12-22-release-a.md` and `2026-12-22-release-b.md`.
