@@ -5,7 +5,7 @@ const
   CONNECTORS     : 4;
   FIFO_DEPTH     : 2;
   TEMPLATE_BEATS : 2;
-  BROKEN         : 0;   -- 0 is the specified rule, the runner sets 1 to 7
+  BROKEN         : 0;   -- 0 is the specified rule, the runner sets 1 to 8
 
 type
   event_t     : 0..EVENT_MOD-1;
@@ -76,6 +76,7 @@ var
 
   -- FRONT END MULTIPLEXERS, event of the last control frame received
   mux        : array[connector_t] of event_t;
+  mux_safe   : array[connector_t] of boolean;   -- a safe frame came after the last control frame
 
   -- COMMAND MAILBOX, FOUR-PHASE ACROSS CLK_DP TO CLK_SDRAM
   dp_req      : boolean;
@@ -312,6 +313,7 @@ ruleset s: slot_t; c: connector_t do
     assert !window_active "control frame inside a window";
     if !forced then
       mux[c] := slot[s].event;
+      mux_safe[c] := false;
     endif;
     slot[s].sent[c] := true;
     all_sent := true;
@@ -329,9 +331,12 @@ rule "force safe frames"
 ==>
 begin
   forced := true;
+  for c: connector_t do
+    mux_safe[c] := true;
+  end;
   if BROKEN != 3 then
     for s: slot_t do
-      if slot[s].state = CONTROL | slot[s].state = SETTLE then
+      if slot[s].state = CONTROL | slot[s].state = SETTLE | (slot[s].state = READY & BROKEN != 8) then
         start_control(s);
       endif;
     end;
@@ -368,6 +373,9 @@ begin
     for c: connector_t do
       if mux[c] != slot[s].event then
         error "event fired with the previous multiplexer settings";
+      endif;
+      if mux_safe[c] then
+        error "event fired after a force without its control frames";
       endif;
     end;
 
@@ -573,6 +581,7 @@ begin
   undefine window_event;
   for c: connector_t do
     mux[c] := EVENT_MOD - 1;
+    mux_safe[c] := false;
   end;
   dp_req := false;
   undefine dp_command;

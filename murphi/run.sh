@@ -28,6 +28,7 @@ ownership          4  prefetch beat with no preparation running
 ownership          5  event fired out of sequence order
 ownership          6  liveness property "a window starts again" violated
 ownership          7  acknowledge without a request
+ownership          8  event fired after a force without its control frames
 prefetch_pipeline  0  -
 prefetch_pipeline  1  slot allocated while owned
 prefetch_pipeline  2  event fired with the previous multiplexer settings
