@@ -32,12 +32,14 @@ go to ``build/murphi/``, with a summary in ``summary.txt``.
 The figures below come from one ``make model`` on commit 9ab97cb with rumur 2025.02.02
 (Debian package) on the 15-core build machine while other jobs loaded it. The whole run took
 9 min 48 s, most of it compiling the generated C. The longest verifier run took 52.2 s,
-against the 300 s allowed for each.
+against the 300 s allowed for each. The ownership row comes from ``murphi/run.sh`` on
+commit 994105a, which added the safe frame to the multiplexer and variant 8. That run
+took 4 min 24 s.
 
 =================== ========= ======= ==========================================
 Model               States    Seconds Result
 =================== ========= ======= ==========================================
-ownership           423,928   42.1    no error, liveness proved, no deadlock
+ownership           931,405   57.0    no error, liveness proved, no deadlock
 prefetch_pipeline   8,371     0.7     no error, liveness proved, no deadlock
 replay              616,299   52.2    no error, liveness proved, no deadlock
 trim_sets           6,762     0.1     no error, liveness proved, no deadlock
@@ -55,7 +57,10 @@ Ownership of banks and delay sets
 with event numbers counted modulo 4. Its processes are the prefetch, the delay engine
 (which may reject any law), the four connectors, the SDRAM side with a two-word read
 FIFO, the clk_host position counter, and playback. Triggers, window ends, forced safe
-frames (interlock or watchdog) and clk_dp resets arrive at any point. A law record is one
+frames (interlock or watchdog) and clk_dp resets arrive at any point. A safe frame
+leaves a connector's multiplexer without an event, so the next event sends its control
+frames again after every force, from any state up to READY. The preparation pipeline
+model below keeps the multiplexer through a force and does not check this rule. A law record is one
 FIFO word and the templates are two, which is enough for a reset to land between them.
 
 The SDRAM command crossing is a four-phase mailbox whose request and acknowledge are
@@ -67,7 +72,7 @@ Checks:
 
 - An event fires only as the next event of the sequence, with its own bank and delay
   set, both fully written, and with every connector's multiplexer holding its own
-  control frame.
+  control frame and no safe frame after it.
 - No bank or delay set is written while a window plays from it, and the multiplexer does
   not change during a window.
 - Every prefetch word, delay engine result and mailbox acknowledge arrives in a state
@@ -317,6 +322,7 @@ ownership 4              no cancel after a clk_dp reset                         
 ownership 5              reset released before the last notice is counted                event fired out of sequence order                         61
 ownership 6              a silent event sends no control frames                          liveness "a window starts again" violated                 154
 ownership 7              reset released before the mailbox is idle                       acknowledge without a request                             7
+ownership 8              a force leaves a ready event ready                              event fired after a force without its control frames      26
 prefetch_pipeline 1      select does not stall for the read stage                        slot allocated while owned                                4
 prefetch_pipeline 2      control frame counted as sent at the link input                 event fired with the previous multiplexer settings        9
 prefetch_pipeline 3      pipeline valid bits kept through the reset                      owners are the next two events                            12
