@@ -475,3 +475,59 @@ modes and the output stage). The top-level scenarios named here run on the backd
        (planted ``step_reload_planted``). ``host-tool-full``: a clk_rx reset in the middle
        of a DQ scan, which the tool reports and restarts, with every DQ cell and the
        trigger cell equal to their counts afterwards.
+
+Found in release 1.2
+--------------------
+
+These faults were found in release 1.2 after its layout and were repaired for a new
+layout. Each case named here fails on release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - A force that began after the next event had settled left it READY. A trigger
+       during a watchdog trip fired it into the forced output stage, and after an
+       interlock opening it fired without its control frames sent again.
+     - high
+     - A READY event returns to its control frames when a force is seen, and no fire is
+       decided while the force is seen. A fire decided before the force goes ahead.
+     - ``force_after_ready_resends`` in ``tb/unit/sequencer`` (planted
+       ``ready_force_kept`` and ``fire_force_ignored``), top-level
+       ``ownership_interlock_after_ready``, ``ownership_watchdog_after_ready`` and
+       ``watchdog_trip``, ``murphi/ownership.m`` (variant 8).
+   * - DR-22
+     - The receive parser's header byte ranges were cleared only at their own last byte.
+       A frame that ended or was cut inside the IPv4 header or the UDP pseudo header
+       carried its range into the next frame, whose checksum then failed, so a good
+       request after a runt or a clk_rx reset was dropped.
+     - medium
+     - The four ranges are cleared at the first byte of every frame.
+     - ``runt_then_read`` and ``rx_reset_in_header`` in ``tb/unit/host_proto``, top-level
+       ``ethernet_runt_read`` and ``rx_stop_in_header``.
+   * - DR-23
+     - The law, trim and template requests of one preparation read their bases from the
+       live configuration copy, which changes between windows, so one event could play
+       templates from two bases. The residual limit came from the copy at the engine start.
+     - medium
+     - LAW_BASE, TEMPLATE_BASE, TRIM_BASE and the residual limit are registered at the
+       preparation's allocation.
+     - ``seq_bases_taken_at_allocation`` in ``tb/unit/sequencer`` (planted
+       ``template_base_live``, ``trim_base_live``, ``limit_fixed``), top-level
+       ``template_base_switch``.
+   * - DR-24
+     - The routed SDRAM budget took the SDRAM clock phase from a constant and the read
+       capture cycle from the DQ cells' edge alone, so a build with another phase or
+       CAPTURE_CYCLES would have been checked against the wrong figures.
+     - medium
+     - ``flow/io_figures.py`` reads the phase from the sdram_clk ODDRX1F and the capture
+       cycle from the CAPTURE_CYCLES attribute and the DQ capture edge, and stops on a
+       difference from the budget's settings.
+     - ``tests/flow/test_io_figures.py`` (the clock at 0 degrees, capture cycles 4 on the
+       falling edge and seven more bad designs must fail).
