@@ -41,14 +41,15 @@ checks that the machine's EDA tools are on PATH, and runs `make ci`:
 - `make flash-ci`: the flash-image check on an image of the empty device's pattern, and seven bad images that must fail
 - `make mutants`: the planted faults of `tests/mutants/table.tsv`, each of which must be caught
 
-A clean clone of commit 0b4d8fe ran `bash .ci/run` with an empty HOME in 10 min 11 s, with
-nothing else on the machine but two place-and-route runs of another branch (mean load
-average 19.5, its own jobs included): lint and pins check clean (176 ports against release
-1.0's table), model, flow and tool tests 203 passed, hold self-test 23 passed,
-testbenches `11454 passed, 0 failed`, flash-image check 10 passed and seven bad images
+A clean clone of commit b1d2f0a ran `bash .ci/run` with an empty HOME in 5 min 20 s, with
+nothing else on the machine but the last minutes of one single-core simulation
+(`runs/2026-12-21-ci-time.md`): lint and pins check clean (176 ports against release
+1.0's table), model, flow and tool tests 216 passed, hold self-test 23 passed,
+testbenches `12128 passed, 0 failed`, flash-image check 10 passed and seven bad images
 failed as they must, planted faults `8 passed, 0 failed` (row 4 listed as equivalent),
-and synthesis and packing of the whole design with every delay cell in its I/O logic.
-The commits after 0b4d8fe change documents only.
+and synthesis and packing of the whole design with every delay cell in its I/O logic and
+the SDRAM clock phase and capture cycle read back. The commits after b1d2f0a change
+documents and run records only.
 
 Outside CI:
 
@@ -71,22 +72,22 @@ Outside CI:
 - `python3 tools/diorite_host.py --help` lists the host tool's commands (`doc/host_tool.rst`,
   and `doc/bringup.rst` for the board bring-up).
 
-## Status: release 1.2
+## Status: release 1.2.1
 
-Release 1.2 gives the first boards the means to measure what the external budgets assume,
-and the image the means to take the result: adjustable delays on TXC, the receive pins,
-the SDRAM DQ inputs and the trigger, clock meters, an SDRAM self-test, a link test pattern,
-MAC counters and a host tool. It also answers an SDRAM write only once the words are in
-the SDRAM (DR-19) and shows a whole trim set uploaded over Ethernet at full load. The pins
-are those of release 1.0 (`make pins-check`).
+Release 1.2.1 is release 1.2 with four repairs and a new layout. An event that is ready
+when a force starts sends its control frames again before it can fire (DR-21), the
+receive parser no longer carries a header byte range from a cut frame into the next one
+(DR-22), one preparation takes all its bases and its residual limit from one
+configuration copy (DR-23), and the routed SDRAM budget reads the SDRAM clock phase and
+the read capture cycle from the design (DR-24). The delay unit also starts a trial's
+step back from a register, which brings the golden image within clk_host. The design was
+synthesized, placed and routed again from the RTL. No ECO or netlist patch was used. The
+pins are those of release 1.0 (`make pins-check`).
 
-The figures come from bring-up run C (`runs/2026-12-21-bringup-c.md`): `make release` on
-a clean clone of commit 1397e0c with an empty build folder. Rows that name another source
-say so. The commits after 1397e0c change testbench plumbing, the coverage report's rule,
-the host tool's tests, time-outs and documents, not the RTL. The committed seed and two
-others meet every clock, but the golden image misses clk_host, so this release has no
-flash image (known issue 14), and `make release` exits non-zero on that check alone. Every
-other release check passed.
+The figures come from release run B (`runs/2026-12-22-release-b.md`): `make release` on
+a clean clone of commit 38ae907 with an empty build folder, in which every release check
+passed. Rows that name another source say so. The commits after 38ae907 change the
+ownership protocol model, documents and run records, not the RTL or the testbenches.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -97,38 +98,40 @@ other release check passed.
 | 1,024-law sequence at 20,000 events/s, four templates per event, no underrun, trims changing between passes | met in Verilator | two passes (2,048 events), 2,048 windows on every connector, 62 compared bit for bit, no CRC or framing error, 8,457 checks passed, 102.7 ms simulated; worst prefetch lead 40.11 µs (`make full-rate`) |
 | A whole trim set uploaded over Ethernet in every pass at full load | met in Verilator | 3,104 events over three passes and 32 events, one 64 KiB set uploaded through the RGMII pins into the free set in every pass under the host rule, 1,600 SDRAM writes and no error reply, every event's delays equal to the model on all 32 channels, 109 windows compared bit for bit, the monitor capture of one event read, 16,000 checks passed, 163.4 ms simulated; upload 2.554 to 2.575 ms at full load (25.5 MB/s), last word to first use 0.865 to 0.950 pass, worst prefetch lead 39.95 µs with host traffic and 40.11 µs without (`make full-rate-host`, `doc/interface.rst`) |
 | SDRAM write answered only when written, error status on a clk_sdram reset (DR-19) | met in simulation | reply after a read behind the last word, status 0x06 and resend (`doc/host_protocol.rst`); `trim_upload_sdram_reset`, `sdram_reset_host_requests`, `reset_sdram_lock` with its planted run; the same upload scenario on release 1.1's reply rule fails (`make write-reply-planted`: the scenario failed on the old rule, as it must); Murphi model `sdram_write` with seven broken variants |
+| Repairs of release 1.2 (DR-21 to DR-24 of `doc/design_review.rst`) | met in simulation and in the flow tests | each case fails on commit cc825b8 and passes now: `force_after_ready_resends` and `seq_bases_taken_at_allocation` in `tb/unit/sequencer`, `runt_then_read` and `rx_reset_in_header` in `tb/unit/host_proto`, top-level `ownership_interlock_after_ready`, `ownership_watchdog_after_ready`, `watchdog_trip`, `template_base_switch`, `ethernet_runt_read` and `rx_stop_in_header`; `tests/flow/test_io_figures.py` feeds the SDRAM budget nine bad designs that must fail |
 | Adjustable delays (DR-17, DR-20) | built | DELAYF on TXC (78 taps), trigger (85), DQ (87), RXD and RX_CTL (0), reloaded with their count by every reset through one LOADN, a reload counter each, RGMII moves only as self-ending trials, DQ and trigger steps refused while running (`doc/interface.rst`, Adjustable delays); `make pack` finds every cell in the I/O logic of its register with its built value; unit bench `tb/unit/delays` and top-level `bringup_delay_*`, `bringup_step_resets`, `bringup_trial_resets` |
 | Clock meters (DR-16) | built | clk_ref, clk_rx, clk_dp, clk_sdram on a clk_host gate, clk_osc against clk_ref, the DCSC selections; no new load outside globals 4 to 7 and the global plan still nine nets; `bringup_meters`, `bringup_meters_drift` against the testbench's drifting clock periods |
 | SDRAM self-test | built | address and PRBS-31 passes over a host-named range at 95% of the bus cycles (4 x 3,000 words in 94.5 µs, `tb/unit/modes`), only while stopped; error count, first failing address and data; `bringup_selftest` |
 | Link test pattern (DR-18) | built | PRBS-7 on every data line, 1, 0, 0, 1 on each strobe, below reference loss, interlock and watchdog; start refused while it runs; `bringup_pattern` checks the safe frame within 1 µs of each force and every event's control frame in a run after it |
 | MAC counters | built | frames received, FCS errors, RX_ER, frames sent; `bringup_mac_counters` against the frames of the PHY model |
-| Host tool, Python 3 standard library only | built | `tools/diorite_host.py`: identification, registers, SDRAM load and verify, trim upload under the host rule, start and stop, monitor readout, flash update with read-back and the golden slot refused, meters, delay scans with the reload check; 44 unit tests against a fake device in CI (`tests/tool/`); `make host-tool` runs the tool against the RTL through the PHY model: full session 44 passed and the planted DQ window failed its edge check (`make host-tool`); `doc/bringup.rst` |
+| Host tool, Python 3 standard library only | built | `tools/diorite_host.py`: identification, registers, SDRAM load and verify, trim upload under the host rule, start and stop, monitor readout, flash update with read-back and the golden slot refused, meters, delay scans with the reload check; 44 unit tests against a fake device in CI (`tests/tool/`); `make host-tool` runs the tool against the RTL through the PHY model: full session 43 passed (the count of meter reads follows the simulation's pace) and the planted DQ window failed its edge check (`make host-tool`, release run B); `doc/bringup.rst` |
 | Trigger-to-first-sample latency fixed on every channel | met in simulation | T_LAT 64 cycles on all 32 channels at both ends of the assumed trigger launch range, after every reset kind and after a trigger step (`trigger_launch_ends`, `tlat_reset`, `bringup_step_resets`, see known issue 8) |
 | Reference loss: midscale and enable low within 1 µs on the oscillator, unaided return | met in simulation | `ref_stop`, `ref_loss_host_reset`, `bringup_pattern` (loss during the pattern), link unit bench |
-| Golden fallback image | not built for release 1.2 | not built for this release: the golden image misses clk_host by 0.19 ns, so nextpnr wrote no golden configuration and `make images` and `make flash-check` could not run (known issue 14); release 1.1's images passed the flash check; `make flash-ci` passes and fails its seven bad images; the controller refuses writes and erases of the golden slot |
+| Golden fallback image | built | the golden image meets every clock on the committed seed (clk_host 129.32 MHz, +0.267 ns) and hold; both bitstreams and the 128 Mbit dual-boot flash image were packed, and the flash check passed 10 of 10 (update pattern at 0, golden pattern at 0x200000 in the locked sectors, jump at 0xFFFF00); not shown on a device (known issue 6); the controller refuses writes and erases of the golden slot |
 | Every port with its pin and I/O standard, the pins of release 1.0 | met | 176 ports (`make pins-check`: fresh pin plan, and every site and I/O standard against `constraints/release-1.0-pins.tsv`) |
-| Every clock crossing listed, synchronized and bounded | met on seed 2 | 81 rows of `doc/clock_reset.rst`, every crossing path within its allowance (`crossings: PASS`); the bring-up crossings are named and registered (`runs/2026-12-21-crossings.md`) |
-| Every clock met in setup on the committed seed and one of three others, all four reported | met | seed 2 (committed) clk_dp 109.97 MHz (+0.907 ns), clk_host 136.04 (+0.649), clk_sdram 167.70 (+1.537), clk_rx 199.24; seeds 4 and 5 meet every clock (worst clk_host +0.305 ns on seed 4); seed 3 misses clk_host by 0.856 ns and the golden image by 0.19 ns (known issue 14) |
-| Hold on every clock, committed seed and one other | met on the four seeds | seeds 2, 3, 4 and 5 pass with 0.155 ns on the worst fabric path (clk_dp), 0.166 ns or more on clk_host and clk_sdram fabric paths and 0.414 ns at the DQ capture (`flow/hold.py`, every register path); the golden image passes too |
+| Every clock crossing listed, synchronized and bounded | met on seed 2 | 81 rows of `doc/clock_reset.rst`, every crossing path within its allowance (`crossings: PASS`) |
+| Every clock met in setup on the committed seed and one of three others, all four reported | met | seed 2 (committed) clk_dp 114.04 MHz (+1.231 ns), clk_host 133.76 (+0.524), clk_sdram 160.36 (+1.264), clk_rx 206.95; seeds 3, 4 and 5 meet every clock too, the least margin being clk_host on seed 5 (+0.026 ns); the golden image meets every clock |
+| Hold on every clock, committed seed and one other | met on the four seeds | seeds 2, 3, 4 and 5 and the golden image pass; worst 0.062 ns on seed 2 (clk_dp, the sequencer's trim index into the engine's trim RAM write address), 0.155 ns or more on the other seeds and the golden image (`flow/hold.py`, every register path) |
 | Every clock net on the global plan | met | exactly nine globals as `flow/globals.py` plans them on every routed design, the meters adding no clock load outside globals 4 to 7 |
-| External interfaces with timing budgets, assumed figures marked, delays at their built values | written, two listed as short | on the routed arcs of seed 2 with every delay cell at its built value (TXC 78, RX 0, DQ 87, trigger 85 taps, `doc/io_timing.rst`, `doc/sdram.rst`): SDRAM commands +1.302/+2.494 ns, first write word +1.163/+2.494, read +0.500/+0.716; RGMII receive rising-edge bit +0.497/+0.235; front-end links, trigger, SPI flash and MDIO as in release 1.1; RGMII transmit -0.141/-0.142 and the RGMII receive falling-edge bit -0.003/-0.265 (known issues 1 and 2) |
-| Testbench line coverage of the RTL, 90%, passing scenarios only | met | 97.7% of 3,244 lines by the top-level testbench alone, all 80 scenarios and both unit benches passing (`make coverage`) |
+| External interfaces with timing budgets, assumed figures marked, delays at their built values | written, two listed as short | on the routed arcs of seed 2 with every delay cell at its built value (TXC 78, RX 0, DQ 87, trigger 85 taps) and the SDRAM clock phase (180 degrees) and read capture (4.5 cycles, CAPTURE_CYCLES 5 on the falling edge) read from the routed design (`doc/io_timing.rst`, `doc/sdram.rst`): SDRAM commands +1.302/+2.494 ns, first write word +1.163/+2.494, read +0.500/+0.716; RGMII receive rising-edge bit +0.497/+0.235; front-end links, trigger, SPI flash and MDIO as in release 1.1; RGMII transmit -0.141/-0.142 and the RGMII receive falling-edge bit -0.003/-0.265 (known issues 1 and 2) |
+| Testbench line coverage of the RTL, 90%, passing scenarios only | met | 97.7% of 3,255 lines by the top-level testbench alone, all 85 scenarios and both unit benches passing (`make coverage`) |
 | Smoke test on the synthesized netlist | met | `short` on the flattened netlist, 200 passed, 0 failed (`make netlist-smoke`) |
 | No unknown control output after reset (Icarus, four-state) | met | 19 control pins and none unknown after reset, 42 passed (`make xcheck`) |
 | Each reset alone, in mid-traffic, and an access in the first cycle after it | met in simulation | clk_dp, clk_host, clk_sdram, clk_rx and power-on scenarios with the port guard, each bring-up mode with a reset of each domain in the middle, the restart swept over every cycle until STATUS running falls (`doc/verification.rst`, `doc/test_plan.rst`) |
 | Drifting clocks | met in simulation | reference +100 ppm, oscillator -100 ppm (`drift_opposite`); meters with the reference, oscillator and RXC 1,500, -1,000 and 800 ppm off |
-| Protocol models (Murphi) | met | ownership, trim sets, preparation pipeline, replay and SDRAM write models and all broken-rule variants end as expected (`make model`: passed) |
+| Protocol models (Murphi) | met | ownership, trim sets, preparation pipeline, replay and SDRAM write models and all broken-rule variants end as expected (`make model` in release run B); the ownership model with the safe frame and its variant 8 (release 1.2's force rule, which must fail) on commit 994105a by `murphi/run.sh`, all as expected (`doc/protocol_models.rst`) |
 | Planted faults in CI, one in the constraints | met | 8 rows caught, among them row 9 in the delay unit's trial end; row 4 listed as equivalent (`make mutants`) |
-| Units alone a third faster than their clock | not met for host_proto | host_regs, the sequencer, the engine, sdram_ctrl, sdram_test, delay_ctrl and test_modes on all four seeds; host_proto misses clk_host by 0.03 to 0.22 ns (commit a486401, `runs/2026-12-21-ooc.md`, `runs/2026-12-21-sdram-selftest.md`, known issue 10) |
-| Resources | within the device | 29,043 LUT4 (34.7%), 36,627 flip-flops (43.8%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
-| CI within 20 minutes | met | 10 min 11 s on commit 0b4d8fe beside two place-and-route runs (Commands); 23 min 15 s beside a whole release run (commit 1397e0c, known issue 13) |
+| Units alone a third faster than their clock | met | event_sequencer, delay_ctrl and host_proto on all four seeds after the repairs (host_proto clk_host 170.79 to 179.89 MHz against 166.67, `runs/2026-12-22-ooc.md`); host_regs, the engine, sdram_ctrl, sdram_test and test_modes unchanged since `runs/2026-12-21-ooc.md` and `runs/2026-12-21-sdram-selftest.md` |
+| Resources | within the device | 29,030 LUT4 (34.7%), 36,712 flip-flops (43.9%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
+| CI within 20 minutes | met | 5 min 20 s on commit b1d2f0a on a machine near idle (Commands); 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
 
 ## Known issues
 
 Each entry says why it is open. Figures name the run or command that made them.
 
+
 1. **RGMII transmit budget short** (-0.141 ns setup, -0.142 ns hold at the PHY, seed 2 of
-   bring-up run C). TXC leaves an ODDRX1F on clk_host through 78 taps of DELAYF. The fixed terms
+   release run B of 2026-12-22). TXC leaves an ODDRX1F on clk_host through 78 taps of DELAYF. The fixed terms
    leave a window 0.692 ns wide for the delay, while the assumed ±25 % spread of a 1.95 ns
    delay line covers 0.975 ns. Three arrangements were tried (`doc/io_timing.rst`, RGMII
    transmit): a PLL_B output on general routing (release 1.0, -1.12/-0.65 ns), a PLL output
@@ -176,32 +179,32 @@ Each entry says why it is open. Figures name the run or command that made them.
    in the device's configuration logic.
 9. **The bring-up units have no resource estimate.** The estimates of
    `doc/specification.rst` predate the delay unit, the meters, the self-test and the
-   pattern, and `make unit-resources` was not run for release 1.2. In release 1.1 the
+   pattern, and `make unit-resources` was not run for release 1.2 or 1.2.1. In release 1.1 the
    transmit monitor exceeded its estimate by 23 LUT4 and the SDRAM controller by 1.
-10. **host_proto alone misses a third above clk_host.** Out of context at 166.67 MHz,
-    commit a486401, it reaches 160.85 to 165.78 MHz on seeds 2 to 5, with each late input
-    about 1.5 ns of logic and 4.5 ns of routing spread over the unit
-    (`runs/2026-12-21-ooc.md`). In the full-size runs its slowest input arrives 0.65 ns or
-    more before clk_host's edge, so it does not limit the device.
-11. **The images have not been loaded into a device.** Every timing figure is nextpnr's or
+10. **The images have not been loaded into a device.** Every timing figure is nextpnr's or
     the Trellis database's, and every board figure is assumed.
-12. **The four-state run reads the RTL as written.** Icarus is less strict about unknowns
+11. **The four-state run reads the RTL as written.** Icarus is less strict about unknowns
     than the yosys elaboration it replaced for link_tx, eth_rx, host_proto, flash_ctrl and
     sdram_ctrl. Two files are written for Icarus's sake: the delay unit's built values and a
     channel pair's configuration are flat vectors.
-13. **CI time depends on the machine's load.** `bash .ci/run` took 10 min 11 s on commit
-    0b4d8fe at a mean load average of 19.5 and 13 min 40 s at 25 (commit 51a8864), but
-    19 min 40 s at 54 (commit a961adb) and 23 min 15 s beside a whole release run (commit
-    1397e0c, `runs/2026-12-21-ci-time.md`). The unit directories build their own benches
-    inside their runs, and the test-mode directory alone needs about 900 s of CPU.
-14. **The golden image misses clk_host, so there is no flash image.** The committed seed keeps 0.649 ns in bring-up run C, but seed 3
-    misses by 0.856 ns on the SDRAM host port's ready (the FIFO clear flags, the
-    acknowledge and the SDRAM reset in one LUT tree into the request slice), and the golden
-    image misses by 0.19 ns on the end of an RX trial, whose 16-bit count reaches the move
-    pulse of the receive delay cells. Because the golden image misses, nextpnr writes no
-    golden configuration, and the flash image of release 1.2 was not built. Both paths are
-    logic of this release that is not yet pipelined (`runs/2026-12-21-bringup-c.md`).
-15. **A release check can stop on a Verilator build race.** In bring-up run B the
+12. **CI time depends on the machine's load.** `bash .ci/run` took 5 min 20 s on commit
+    b1d2f0a on a machine near idle, 10 min 11 s on commit 0b4d8fe at a mean load average
+    of 19.5 and 13 min 40 s at 25 (commit 51a8864), but 19 min 40 s at 54 (commit
+    a961adb) and 23 min 15 s beside a whole release run (commit 1397e0c,
+    `runs/2026-12-21-ci-time.md`). The unit directories build their own benches inside
+    their runs, and the test-mode directory alone took 464 s of CPU on b1d2f0a.
+13. **A release check can stop on a Verilator build race.** In bring-up run B the
     full-rate bench stopped on a precompiled header that another compile of the same build
     had not finished, and passed when run again in the same clone
     (`runs/2026-12-21-bringup-b.md`).
+14. **The preparation pipeline model does not check the force on a ready event.** Its
+    multiplexer keeps its setting through a force, so it cannot see an event fire after a
+    force without its control frames. The ownership model checks that rule (variant 8),
+    and the sequencer bench and two top-level scenarios check the RTL
+    (`doc/protocol_models.rst`).
+15. **Unit-bench planted faults of the sequencer and host_proto run by hand.**
+    `tb/unit/sequencer/run.sh --plant <name>` and `tb/unit/host_proto/run.sh --plant <name>`
+    are not part of `make ci`. Each plant of the repairs of release 1.2 was seen to fail
+    once when it was written. A longer initial block in the host_proto bench once made
+    Verilator lose the synchronization of its forks, so the bench's new cases use an event
+    and an always block instead.

@@ -116,3 +116,13 @@ and the scenario passes, so the case behind the violation is hidden and not fixe
 its own jobs included). The only other work on the machine was two place-and-route runs of
 another branch. It passed: testbenches `11454 passed, 0 failed`, model, flow and tool tests
 203 passed, planted faults `8 passed, 0 failed`.
+
+## Run on the repaired release
+
+`bash .ci/run` on a clean clone of commit b1d2f0a, which carries the RTL of release run B
+of 2026-12-22 and its new scenarios, took 5 min 20 s. The only other work on the machine
+was the last minutes of that release run's full-rate-host simulation on one core, and the
+load average had fallen to 0.03 by its end. It passed: testbenches `12128 passed, 0
+failed`, model, flow and tool tests 216 passed, hold self-test 23 passed, flash-image
+check 10 passed with its seven bad images failing, planted faults `8 passed, 0 failed`
+(row 4 listed as equivalent).
