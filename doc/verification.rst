@@ -603,7 +603,9 @@ With the access processes and the build described under Running, ``bash .ci/run`
 clean clone of commit 51a8864 took 13 min 40 s at a mean load average of 25
 (``runs/2026-12-21-ci-time.md``). On commit 1397e0c, beside a release run, it took
 23 min 15 s, and on commit 0b4d8fe, with only two place-and-route runs beside it, it passed
-in 10 min 11 s. Its testbench step closed with ``11454 passed, 0 failed`` on both.
+in 10 min 11 s. Its testbench step closed with ``11454 passed, 0 failed`` on both. On
+commit b1d2f0a, with the scenarios of the repairs of release 1.2 and a machine near idle,
+it passed in 5 min 20 s, its testbench step closing with ``12128 passed, 0 failed``.
 
 Not covered
 -----------
