@@ -514,6 +514,58 @@ task automatic scenario_ethernet_runt_read();
   host_rules_hold();
 endtask
 
+// The first 57 bytes of a register read and their FCS, 61 bytes after the SFD, end one
+// byte before the end of the read's UDP datagram (bytes 34 to 61). The runt gets no reply
+// and changes no register. The whole read, with the same number and a UDP checksum, 10 us
+// later is answered at its first send, and MAC_RX_FRAMES counts both frames.
+task automatic scenario_ethernet_runt_datagram_end();
+  rgmii_host_pkg::bytes_t runt, read_frame;
+  logic [31:0] values_before [WATCHED];
+  logic [31:0] values_after [WATCHED];
+  logic [31:0] seq, frames_before, frames_after;
+  int unsigned sent;
+  int accesses_before;
+  attach_ready();
+  host_write(REG_FLASH_ADDRESS, 32'h0000_0C3D);
+  read_watched(values_before);
+  host_read(REG_MAC_RX_FRAMES, frames_before);
+  sent = u_host.frames_sent;
+  accesses_before = bus_accesses;
+  seq  = u_host.last_seq + 1;
+  read_frame = raw_request(OP_READ, 16'd1, u_host.nonce, u_host.session, seq, 32'(REG_FLASH_ADDRESS),
+                           u_host.no_data);
+  runt = read_frame[0:56];
+  check({read_frame[38], read_frame[39]} == 16'd28 && {read_frame[40], read_frame[41]} != 16'd0,
+        $sformatf("the read has UDP length %0d and checksum %h", {read_frame[38], read_frame[39]},
+                  {read_frame[40], read_frame[41]}));
+
+  u_host.send_frame(runt, 1'b0);
+  wait_us(10.0);
+  u_host.send_frame(read_frame);
+  collect(20.0);
+  check(collected.size() == 1 && collected[0].op == (OP_READ | 8'h80) && collected[0].seq == seq &&
+        collected[0].status == 0 && collected[0].data.size() == 4 && u_host.get32(collected[0].data, 0) == 32'h0C3D,
+        $sformatf("the read after a runt of 61 bytes answered at its first send, got%s", reply_list()));
+  check(bus_accesses - accesses_before == 1,
+        $sformatf("%0d register accesses for the runt and the read", bus_accesses - accesses_before));
+  if (collected.size() == 0) begin
+    u_host.send_frame(read_frame);
+    collect(20.0);
+  end
+  u_host.last_seq = seq;
+
+  host_read(REG_MAC_RX_FRAMES, frames_after);
+  check(frames_after - frames_before == u_host.frames_sent - sent,
+        $sformatf("MAC_RX_FRAMES counted %0d frames, %0d sent", frames_after - frames_before,
+                  u_host.frames_sent - sent));
+  read_watched(values_after);
+  for (int i = 0; i < WATCHED; i++)
+    check(values_after[i] == values_before[i], $sformatf("register %h reads %h, %h expected",
+                                                         WATCHED_ADDRESS[i], values_after[i], values_before[i]));
+  check(writes_to(REG_FLASH_ADDRESS) == 1, $sformatf("%0d writes to FLASH_ADDRESS", writes_to(REG_FLASH_ADDRESS)));
+  host_rules_hold();
+endtask
+
 // ARP requests, broadcast and to the station address, each answered once with the
 // device's addresses, while a protocol session goes on
 task automatic scenario_ethernet_arp();
@@ -651,6 +703,7 @@ endtask
 `SCENARIO("replay_cache_mismatch", scenario_replay_cache_mismatch, 1, 3000)
 `SCENARIO("ethernet_dropped_frames", scenario_ethernet_dropped, 1, 3000)
 `SCENARIO("ethernet_runt_read", scenario_ethernet_runt_read, 1, 3000)
+`SCENARIO("ethernet_runt_datagram_end", scenario_ethernet_runt_datagram_end, 1, 3000)
 `SCENARIO("ethernet_arp", scenario_ethernet_arp, 1, 3000)
 `SCENARIO("ethernet_back_to_back", scenario_ethernet_back_to_back, 1, 3000)
 `SCENARIO("ethernet_slow_host", scenario_ethernet_slow_host, 1, 3000)

@@ -260,7 +260,89 @@ task automatic scenario_rx_stop_in_header();
   host_rules_hold();
 endtask
 
+// rx_stop_datagram_end: RXC stops for 5 us 124 to 130 bytes after the SFD of a register
+// write of 16 words (UDP length 92, datagram at bytes 34 to 125), and PLL_D loses lock.
+// The parser has taken three bytes fewer than the pins when the FIFO clear reaches it, so
+// the stop at 128 bytes leaves it with bytes 0 to 124, one short of the datagram end, and
+// the other stops put it from three bytes short to one past.
+// Each write is lost without a reply. A read with the same number and a UDP checksum, sent
+// 30 us after RXC returns, is answered at its first send, MAC_RX_FRAMES counts every frame
+// sent but the cut write, and no cut write reaches FLASH_BUFFER.
+int rx_stop_taken;
+
+always @(posedge dut.clk_host)
+  if (dut.u_host_proto.u_parse.abort === 1'b1 && dut.u_host_proto.u_parse.pos != 0)
+    rx_stop_taken = int'(dut.u_host_proto.u_parse.pos);
+
+task automatic scenario_rx_stop_datagram_end();
+  int cuts[$] = '{124, 125, 126, 127, 128, 129, 130};
+  bit reached [int];
+  rgmii_host_pkg::bytes_t data, read_frame;
+  logic [31:0] seq, value, frames_before, frames_after;
+  int unsigned sent;
+  int buffer_writes = 0;
+  attach_ready();
+  host_write(REG_FLASH_ADDRESS, 32'h0000_0C26);
+  for (int w = 0; w < 16; w++) begin
+    data.push_back(8'hBA);
+    data.push_back(8'hD0);
+    data.push_back(8'h00);
+    data.push_back(8'(w));
+  end
+  foreach (cuts[i]) begin
+    host_read(REG_MAC_RX_FRAMES, frames_before);
+    sent = u_host.frames_sent;
+    seq  = u_host.last_seq + 1;
+    read_frame = raw_request(OP_READ, 16'd1, u_host.nonce, u_host.session, seq, 32'(REG_FLASH_ADDRESS),
+                             u_host.no_data);
+
+    // the cut write
+    rx_stop_taken = -1;
+    rx_stop_done  = 1'b0;
+    rx_stop_bytes = cuts[i];
+    u_host.send_frame(raw_request(OP_WRITE, 16'd16, u_host.nonce, u_host.session, seq, 32'(REG_FLASH_BUFFER),
+                                  data));
+    wait (rx_stop_done);
+    rx_stop_bytes = 0;
+    reached[rx_stop_taken] = 1'b1;
+    $display("[%0t] RXC stopped %0d bytes after the SFD, the parser had taken %0d bytes", $time, cuts[i],
+             rx_stop_taken);
+    check(rx_stop_reset_seen, $sformatf("cut at %0d bytes: rst_rx high while RXC is stopped", cuts[i]));
+    wait_us(30.0);
+    check(dut.rst_rx === 1'b0, $sformatf("cut at %0d bytes: rst_rx released 30 us after RXC returned", cuts[i]));
+
+    // the read with the same number
+    u_host.send_frame(read_frame);
+    collect(20.0);
+    check(collected.size() == 1 && collected[0].op == (OP_READ | 8'h80) && collected[0].seq == seq &&
+          collected[0].status == 0 && collected[0].data.size() == 4 && u_host.get32(collected[0].data, 0) == 32'h0C26,
+          $sformatf("cut at %0d bytes, parser at %0d: the read after it answered at its first send, got%s", cuts[i],
+                    rx_stop_taken, reply_list()));
+    if (collected.size() == 0) begin
+      u_host.send_frame(read_frame);
+      collect(20.0);
+    end
+    u_host.last_seq = seq;
+
+    host_read(REG_MAC_RX_FRAMES, frames_after);
+    check(frames_after - frames_before == u_host.frames_sent - sent - 1,
+          $sformatf("cut at %0d bytes: MAC_RX_FRAMES counted %0d frames, %0d sent with the cut write", cuts[i],
+                    frames_after - frames_before, u_host.frames_sent - sent));
+  end
+
+  // parser positions from three bytes short of the datagram end to one past it
+  for (int taken = 123; taken <= 127; taken++)
+    check(reached.exists(taken), $sformatf("no RXC stop left the parser with %0d bytes of the write", taken));
+  for (int w = 0; w < 16; w++) buffer_writes += writes_to(REG_FLASH_BUFFER + 16'(4 * w));
+  check(buffer_writes == 0, $sformatf("%0d writes to FLASH_BUFFER from the cut writes", buffer_writes));
+  host_read(REG_FLASH_ADDRESS, value);
+  check(value == 32'h0000_0C26 && writes_to(REG_FLASH_ADDRESS) == 1,
+        $sformatf("FLASH_ADDRESS reads %h after %0d writes", value, writes_to(REG_FLASH_ADDRESS)));
+  host_rules_hold();
+endtask
+
 `SCENARIO("sdram_reset_host_requests", scenario_sdram_reset_host_requests, 1, 4000)
 `SCENARIO("flash_host_reset", scenario_flash_host_reset, 1, 3000)
 `SCENARIO("reset_rx_from_zero", scenario_reset_rx_from_zero, 0, 200)
 `SCENARIO("rx_stop_in_header", scenario_rx_stop_in_header, 1, 1000)
+`SCENARIO("rx_stop_datagram_end", scenario_rx_stop_datagram_end, 1, 1500)

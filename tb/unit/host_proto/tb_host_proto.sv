@@ -693,6 +693,110 @@ module tb_host_proto;
     check(writes(16'h0740) == 0, "a cut write reached the register bus");
   endtask
 
+  // FRAMES THAT END AT THE END OF THEIR UDP DATAGRAM
+  // Bytes 38 and 39 give a UDP length L, so the datagram ends L + 34 bytes after the SFD,
+  // counted as the runt lengths are. Every frame below ends, or is cut by a clk_rx reset,
+  // between three bytes before and one byte after that point, and the read after it carries
+  // a UDP checksum. The cut frames address 0x0900 to 0x09FC, which no other scenario uses.
+  int unsigned cut_accesses = 0;
+  int          parser_taken = -1;   // bytes of the frame the parser had when the clear reached it
+
+  always @(posedge clk_host) begin
+    if (reg_valid && reg_ready && reg_addr[15:8] == 8'h09) cut_accesses++;
+    if (dut.u_parse.abort && dut.u_parse.pos != 0) parser_taken = int'(dut.u_parse.pos);
+  end
+
+  function automatic bytes_t write_words(input int words, input logic [31:0] seq_number);
+    bytes_t data;
+    for (int w = 0; w < words; w++) host.put32(data, 32'hC0DE_0000 + 32'(w));
+    return request(OP_REG_WRITE, 16'(words), seq_number, 32'h0900, data);
+  endfunction
+
+  // The first bytes of a frame and an FCS of their own, then the read 10 us later.
+  task automatic short_then_read(input bytes_t whole, input int length, input string what);
+    bytes_t cut = whole[0:length - 5];
+    read_frame = request(OP_REG_READ, 1, seq, 32'h0710, none);
+    host.send_frame(cut, 1'b0);
+    repeat (1_250) @(posedge clk_host);
+    host.send_frame(read_frame);
+    expect_read(what);
+  endtask
+
+  task automatic datagram_end_cut_then_read();
+    int lengths[$] = '{32, 60, 92};      // one, eight and sixteen words
+    int reset_words[$] = '{1, 16, 64};
+    scenario("datagram_end_cut_then_read");
+
+    // runts of a one-register read, UDP length 28
+    for (int d = -3; d <= 1; d++) begin
+      seq   = host.last_seq + 1;
+      frame = request(OP_REG_READ, 1, seq, 32'h0900, none);
+      short_then_read(frame, 62 + d, $sformatf("a runt of %0d bytes of a read", 62 + d));
+    end
+
+    // writes of 64 bytes and more that stop short of their datagram
+    foreach (lengths[i]) begin
+      for (int d = -3; d <= 1; d++) begin
+        seq   = host.last_seq + 1;
+        frame = write_words((lengths[i] - 28) / 4, seq);
+        short_then_read(frame, lengths[i] + 34 + d,
+                        $sformatf("%0d of %0d bytes of a write", lengths[i] + 34 + d, lengths[i] + 38));
+      end
+    end
+
+    // other frames whose bytes 38 and 39 hold such a length
+    for (int d = -3; d <= 1; d++) begin
+      bytes_t other;
+
+      seq   = host.last_seq + 1;
+      other = request(OP_REG_READ, 1, seq, 32'h0900, none);
+      other[12] = 8'h88;
+      other[13] = 8'hB5;
+      other[39] = 8'(64 - 34 - d);
+      short_then_read(other, 64, $sformatf("EtherType 0x88B5, UDP length field %0d", 64 - 34 - d));
+
+      seq   = host.last_seq + 1;
+      other = host.arp_request({16'(64 - 34 - d), 16'h0A20});
+      while (other.size() < 60) other.push_back(8'h00);
+      short_then_read(other, 64, $sformatf("ARP for another address, bytes 38 and 39 %0d", 64 - 34 - d));
+
+      seq   = host.last_seq + 1;
+      other = write_words(1, seq);
+      other[23] = 8'd6;
+      other[39] = 8'(70 - 34 - d);
+      short_then_read(other, 70, $sformatf("IPv4 protocol 6, bytes 38 and 39 %0d", 70 - 34 - d));
+    end
+
+    // clk_rx resets
+    // The line runs five bytes ahead of the parser when the reset asserts. The cuts go one
+    // byte wider on each side than the parser positions that must be reached, in case the
+    // FIFO crossing moves one as the clocks drift.
+    foreach (reset_words[i]) begin
+      int length = 28 + 4 * reset_words[i];
+      bit reached [int];
+      for (int d = -4; d <= 2; d++) begin
+        seq        = host.last_seq + 1;
+        frame      = write_words(reset_words[i], seq);
+        read_frame = request(OP_REG_READ, 1, seq, 32'h0710, none);
+        cut_bytes  = length + 34 + d + 5;
+        parser_taken = -1;
+        -> rx_reset_cut;
+        host.send_frame(frame);
+        repeat (200) @(posedge clk_host);
+        reached[parser_taken] = 1'b1;
+        host.send_frame(read_frame);
+        expect_read($sformatf("a %0d-word write cut at parser byte %0d, datagram end %0d", reset_words[i],
+                              parser_taken, length + 34));
+      end
+      for (int k = length + 31; k <= length + 35; k++)
+        check(reached.exists(k), $sformatf("no reset left the parser with %0d bytes of the %0d-word write",
+                                           k, reset_words[i]));
+    end
+
+    check(cut_accesses == 0, $sformatf("%0d bus accesses from the frames cut at their datagram end",
+                                       cut_accesses));
+  endtask
+
   // SDRAM TIME-OUT
   task automatic sdram_timeout();
     scenario("sdram_timeout");
@@ -904,6 +1008,7 @@ module tb_host_proto;
     rx_reset_mid_frame();
     runt_then_read();
     rx_reset_in_header();
+    datagram_end_cut_then_read();
     sdram_timeout();
     sdram_write_read_behind();
     sdram_reset_on_write();
