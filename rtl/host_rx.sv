@@ -131,9 +131,24 @@ module host_rx
       ip_add  <= '0;
       udp_add <= '0;
 
+      // Every flag of a frame is cleared at its end marker or FIFO clear, not at the next
+      // frame's first byte, where the byte ranges of a cut frame would still steer the sums.
       if (abort || finish) begin
-        pos <= '0;
-        at  <= 64'd1;
+        pos         <= '0;
+        at          <= 64'd1;
+        window      <= '0;
+        past_header <= 1'b0;
+        udp_active  <= 1'b0;
+        udp_final   <= 1'b0;
+        udp_left    <= '0;
+        data_words  <= '0;
+        mac_zone    <= 1'b0;
+        ip_zone     <= 1'b0;
+        sha_zone    <= 1'b0;
+        pseudo_zone <= 1'b0;
+        udp_zone    <= 1'b0;
+        data_zone   <= 1'b0;
+        long_enough <= 1'b0;
       end else if (take) begin
         window <= shift[23:0];
         if (pos != '1) pos <= pos + 11'd1;
@@ -143,17 +158,6 @@ module host_rx
         if (at[0]) begin
           capture     <= capture_enable;
           arp_capture <= arp_enable;
-          past_header <= 1'b0;
-          udp_active  <= 1'b0;
-          udp_final   <= 1'b0;
-          data_words  <= '0;
-          mac_zone    <= 1'b0;
-          ip_zone     <= 1'b0;
-          sha_zone    <= 1'b0;
-          pseudo_zone <= 1'b0;
-          udp_zone    <= 1'b0;
-          data_zone   <= 1'b0;
-          long_enough <= 1'b0;
         end
 
         if (at[5])             mac_zone    <= 1'b1;
