@@ -322,7 +322,7 @@ ready and gaps. It builds with Verilator 5.046 into ``build/tb_unit_host_proto/`
 QUIET_CYCLES 20,000 and SDRAM_TIMEOUT_CYCLES 5,000, and closes with one line
 ``<passed> passed, <failed> failed``. A scenario that does not report PASS counts as
 failed, and the script exits non-zero on any failure or a failed build. One run takes
-about 90 s, most of it the build, and sends 202 frames and receives 156.
+about 90 s, most of it the build, and sends 314 frames and receives 212.
 
 =================================== ================================================
 Scenario                            Checked
@@ -369,6 +369,17 @@ rx_reset_in_header                  a clk_rx reset 17 to 46 bytes after the SFD 
                                     a write; the write is lost, and a read with the
                                     same number after the FIFO clear is answered at
                                     its first send
+datagram_end_cut_then_read          frames that end, FCS included, from three
+                                    bytes before to one byte after the end of the
+                                    UDP datagram that bytes 38 and 39 give: runts
+                                    of a read, writes of 1, 8 and 16 words cut
+                                    short, EtherType 0x88B5, ARP for another
+                                    address and IPv4 protocol 6; clk_rx resets in
+                                    writes of 1, 16 and 64 words that leave the
+                                    parser at each of those bytes. No reply and no
+                                    bus access, and a read with the same number
+                                    and a UDP checksum is answered at its first
+                                    send
 sdram_timeout                       status 5, then the port works again
 sdram_write_read_behind             the read behind is at the last word, issued
                                     after every word, and the reply waits while the
@@ -422,8 +433,8 @@ data_word_late      reply buffer read at the old position with the   register_tr
 
 The top-level testbench runs every replay case of ``test_plan.rst`` again through the same
 host model, on the whole image, and adds the Ethernet cases ``ethernet_dropped_frames``,
-``ethernet_runt_read``, ``ethernet_arp``, ``ethernet_back_to_back`` and
-``ethernet_slow_host`` (``verification.rst``).
+``ethernet_runt_read``, ``ethernet_runt_datagram_end``, ``ethernet_arp``,
+``ethernet_back_to_back`` and ``ethernet_slow_host`` (``verification.rst``).
 
 Resources and timing
 --------------------

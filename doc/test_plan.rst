@@ -356,6 +356,15 @@ Scenario                        Stimulus and expected result
                                 A read with the same sequence number, sent 30 µs after RXC returns, is
                                 answered at its first send, and MAC_RX_FRAMES counts every frame sent
                                 except the cut write.
+``rx_stop_datagram_end``        Host path. RXC stops for 5 µs 124 to 130 bytes after the SFD of a register
+                                write of 16 words (UDP length 92, datagram at bytes 34 to 125). The parser
+                                has taken three bytes fewer than the pins, so the stop at 128 bytes leaves
+                                it with every byte of the datagram but the last, and the others from
+                                three bytes short to one past. rst_rx is high before RXC returns. The
+                                write gets no reply and reaches no register. A read with the same
+                                sequence number and a UDP checksum, sent 30 µs after RXC returns, is
+                                answered at its first send, and MAC_RX_FRAMES counts every frame sent
+                                except the cut write.
 =============================== ==========================================================================
 
 Reconfiguration

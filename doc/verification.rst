@@ -391,6 +391,13 @@ top ``ethernet_runt_read``                  a runt of 20 bytes and its FCS, then
                                             its first send, MAC_RX_FRAMES counting both (7 checks)
 top ``rx_stop_in_header``                   RXC stopped 18, 25, 33 and 40 bytes after the SFD of a write, a read with the  6.7
                                             same number answered at its first send 30 µs after RXC returns (21 checks)
+top ``ethernet_runt_datagram_end``          the first 57 bytes of a read and their FCS, one byte short of its UDP          2.6
+                                            datagram, then the whole read answered at its first send, MAC_RX_FRAMES
+                                            counting both, four registers unchanged (13 checks)
+top ``rx_stop_datagram_end``                RXC stopped 124 to 130 bytes after the SFD of a 16-word write, the parser left 7.3
+                                            three bytes short of the datagram end to one past, a read with the same number
+                                            answered at its first send after each, no write reaching FLASH_BUFFER (39
+                                            checks)
 top ``ownership_interlock_after_ready``     a 1 µs interlock opening with event 0 ready. Event 0 sent again, a trigger     3
                                             while it settles counts an underrun, the trigger 20 µs after the close fires
                                             it
@@ -413,6 +420,9 @@ build, 2,948 checks in the 26 scenarios.
 The ``ethernet_runt_read`` and ``rx_stop_in_header`` rows were run two at a time on the
 shared machine, with a load average near 11. The two ownership rows were run side by side
 with the eight other scenarios of ``tb/top/ownership.svh``, four at a time.
+
+The ``ethernet_runt_datagram_end`` and ``rx_stop_datagram_end`` rows were run one at a
+time on the shared machine, with a load average near 8. They simulate 174 µs and 548 µs.
 
 ``template_base_switch`` was timed in a run of every top-level scenario and planted run,
 four at a time on the shared machine.
