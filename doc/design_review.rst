@@ -508,7 +508,8 @@ layout. Each case named here fails on release 1.2's RTL.
        carried its range into the next frame, whose checksum then failed, so a good
        request after a runt or a clk_rx reset was dropped.
      - medium
-     - The four ranges are cleared at the first byte of every frame.
+     - The four ranges are cleared before the next frame's first byte (at the end marker
+       and at a FIFO clear since DR-25).
      - ``runt_then_read`` and ``rx_reset_in_header`` in ``tb/unit/host_proto``, top-level
        ``ethernet_runt_read`` and ``rx_stop_in_header``.
    * - DR-23
@@ -531,3 +532,30 @@ layout. Each case named here fails on release 1.2's RTL.
        difference from the budget's settings.
      - ``tests/flow/test_io_figures.py`` (the clock at 0 degrees, capture cycles 4 on the
        falling edge and seven more bad designs must fail).
+
+Found in release 1.2.1
+----------------------
+
+This fault was found in release 1.2.1 after its layout and was repaired for a new layout.
+Each case named here fails on release 1.2.1's RTL (commit e9a6fcc).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - A frame that ended or was cut one byte before the end of its UDP datagram left
+       the parser's last-byte and past-header flags set. The UDP sum of the next frame
+       took its first byte from them after the sum had been reset, so the next request
+       with a UDP checksum was dropped. A UDP range still open at the first byte also
+       overrode the clears made there.
+     - medium
+     - Every flag of a frame, its byte ranges and its byte window are cleared at its end
+       marker and at a FIFO clear, so the first byte of a frame finds them clear.
+     - ``datagram_end_cut_then_read`` in ``tb/unit/host_proto``, top-level
+       ``ethernet_runt_datagram_end`` and ``rx_stop_datagram_end``.

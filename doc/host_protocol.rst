@@ -109,7 +109,9 @@ frame is dropped and about 10 when the controller has to look at it, while every
 is followed by at least 20 idle byte times (gap and preamble) in which nothing is
 written. The clock difference of ±200 ppm adds under one word over a 1,522-byte frame.
 The writer keeps four words in hand. If the FIFO ever fills, the frame is cut and a
-bad end marker is written as soon as there is room, so the parser drops what it has.
+bad end marker is written as soon as there is room, so the parser drops what it has. The
+parser clears every flag of a frame at its end marker and at a FIFO clear, so the
+first byte of a frame always finds them clear.
 
 Frames that are accepted
 ------------------------
@@ -322,7 +324,7 @@ ready and gaps. It builds with Verilator 5.046 into ``build/tb_unit_host_proto/`
 QUIET_CYCLES 20,000 and SDRAM_TIMEOUT_CYCLES 5,000, and closes with one line
 ``<passed> passed, <failed> failed``. A scenario that does not report PASS counts as
 failed, and the script exits non-zero on any failure or a failed build. One run takes
-about 90 s, most of it the build, and sends 314 frames and receives 212.
+about 30 s, most of it the build, and sends 314 frames and receives 212.
 
 =================================== ================================================
 Scenario                            Checked
