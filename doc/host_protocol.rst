@@ -454,23 +454,16 @@ specification estimates 3,000 LUTs and 8 EBR.
 We time clk_host and clk_rx out of context at 166.67 MHz (6.000 ns), a third above
 125 MHz, as ``OOC_CLOCKS_host_proto`` in the Makefile sets them. ``make ooc-seeds
 UNIT=host_proto`` places and routes the committed seed and the three after it with the
-static placer. At commit 38ec7fa clk_host reaches 173.40, 175.04, 161.79 and 168.18 MHz
-on seeds 2 to 5 and clk_rx 192.68 MHz or more (``runs/2026-12-22-ooc-b.md``). Seed 4
-misses by 0.181 ns in ``eth_tx``, from the SFD flag into the frame phase through a route
-of 1.77 ns. The end-of-frame clear of the parser's flags put them under the FIFO clear
-and end-marker decode, and three paths were shortened with it, each giving the same value
-in every cycle:
-
-- ``host_rx`` stores the IPv4 total length less 20 with the header field, so the UDP
-  length check at the end marker is a compare without an adder.
-- ``sdram_stuck`` is a register, set from the compare of the progress count with one less
-  than SDRAM_TIMEOUT_CYCLES, so the time-out's status write does not wait for the compare.
-- The SDRAM read word count steps on the registered is_reg_read and is_reg_write flags,
-  not on a decode of op.
-
-The unit testbench checks both registered forms against their combinational ones in
-every cycle that reads them. The table below is the step before, from commit 1f30f74 to
-commit e478157 (``runs/2026-12-21-ooc.md``).
+static placer. With the receive parser's end-of-frame clear (RTL of commit a0f035a)
+clk_host reaches 159.01, 157.04, 162.55 and 165.02 MHz on seeds 2 to 5, short of 166.67
+on every seed, and clk_rx 189.75 MHz or more (``runs/2026-12-22-ooc-b.md``). Seeds 2 and
+3 end on the registered FIFO clear flag, through the abort and end-marker decode into the
+enables of the parser's flip-flops, which that clear now reaches. Seeds 4 and 5 end on the
+receive FIFO's pop. The full design meets clk_host on every seed with this RTL. A shorter
+form of the clear with three rewritten clk_host paths met 166.67 MHz on three seeds, but
+its full-size layout missed clk_host on the committed seed, so it was not kept
+(``runs/2026-12-22-release-c.md``). The table below is the step before, from commit
+1f30f74 to commit e478157 (``runs/2026-12-21-ooc.md``).
 
 ==================== ========== ========== ========== ==========
 Clock                seed 2     seed 3     seed 4     seed 5

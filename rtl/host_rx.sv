@@ -92,8 +92,8 @@ module host_rx
   logic        arp_fixed_low, arp_fixed_high, arp_target;
   logic        ip_version, ip_unfragmented, ip_udp, ip_dst;
   logic        port_ok, udp_zero, udp_long;
-  logic [15:0] ip_udp_length, udp_length, udp_left;   // ip_udp_length: total length less the IPv4 header
-  logic [15:0] ip_end;   // total length + 18, the frame length without FCS
+  logic [15:0] total_length, udp_length, udp_left;
+  logic [15:0] ip_end;   // total_length + 18, the frame length without FCS
   logic        udp_active, udp_final, past_header;
   logic [8:0]  data_words;   // saturates at 256
   logic [16:0] ip_add, udp_add;
@@ -133,13 +133,15 @@ module host_rx
 
       // Every flag of a frame is cleared at its end marker or FIFO clear, not at the next
       // frame's first byte, where the byte ranges of a cut frame would still steer the sums.
-      // The counts and the byte window are loaded before a frame reads them.
       if (abort || finish) begin
         pos         <= '0;
         at          <= 64'd1;
+        window      <= '0;
         past_header <= 1'b0;
         udp_active  <= 1'b0;
         udp_final   <= 1'b0;
+        udp_left    <= '0;
+        data_words  <= '0;
         mac_zone    <= 1'b0;
         ip_zone     <= 1'b0;
         sha_zone    <= 1'b0;
@@ -156,7 +158,6 @@ module host_rx
         if (at[0]) begin
           capture     <= capture_enable;
           arp_capture <= arp_enable;
-          data_words  <= '0;
         end
 
         if (at[5])             mac_zone    <= 1'b1;
@@ -220,7 +221,7 @@ module host_rx
       end
       if (at[14]) ip_version <= data == 8'h45;
       if (at[17]) begin
-        ip_udp_length <= shift[15:0] - 16'd20;
+        total_length  <= shift[15:0];
         ip_end        <= shift[15:0] + 16'd18;
         arp_fixed_low <= shift == 32'h0001_0800;
       end
@@ -325,7 +326,7 @@ module host_rx
     if (step == 1) begin
       ip_fold       <= {1'b0, ip_sum[15:0]} + {7'd0, ip_sum[25:16]};
       udp_fold      <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
-      udp_length_ok <= udp_length == ip_udp_length;
+      udp_length_ok <= udp_length + 16'd20 == total_length;
       if (capture) data_bytes <= udp_length - 16'(8 + HEADER_BYTES);
     end
     if (step == 2) begin

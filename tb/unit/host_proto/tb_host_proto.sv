@@ -798,18 +798,6 @@ module tb_host_proto;
   endtask
 
   // SDRAM TIME-OUT
-  // The registered time-out flag must equal the count compare in every cycle.
-  always @(posedge clk_host)
-    if (dut.sdram_stuck !== (dut.wait_count == SD_TIMEOUT))
-      check_for("sdram_timeout", 1'b0, $sformatf("sdram_stuck %b with wait_count %0d", dut.sdram_stuck, dut.wait_count));
-
-  // The SDRAM read word count steps on the registered op flags, which must equal the op
-  // decode whenever a word is written.
-  always @(posedge clk_host)
-    if (dut.exec_write && (dut.is_reg_read || dut.is_reg_write) != dut.reg_op)
-      check_for("sdram_transfers", 1'b0, $sformatf("op %h with registered flags %b%b", dut.op, dut.is_reg_read,
-                                                   dut.is_reg_write));
-
   task automatic sdram_timeout();
     scenario("sdram_timeout");
     sd_block = 1'b1;

@@ -56,3 +56,13 @@ routing 1.77 5.85 u_host_proto.u_tx.sfd1_TRELLIS_FF_Q_DI[3] (71,57) -> (88,59)
 The Makefile's rule, the committed seed and one other, passes. The three changes
 moved the worst path of each seed to a different unit each time, so no further step was
 taken on this layout.
+
+## What followed
+
+The release run of 38ec7fa (`2026-12-22-release-c.md`) missed clk_host by 0.970 ns on the
+committed seed, on a route from the SDRAM controller's host-port ready to the request
+register slice that none of the three rewrites touched. The RTL went back to the form of
+a0f035a, whose full-size layout meets every clock with hold on all four seeds and the
+golden image (`2026-12-22-b.md`). The out-of-context figures that stand for `host_proto`
+are therefore those of a0f035a, short of 166.67 MHz on all four seeds, as the README's
+known issues list.
