@@ -521,5 +521,8 @@ What was run and what was not:
   packed design with the ODDRX1F inputs of ``sdram_clk`` swapped, with that cell removed
   and without the ``capture_cycles`` attribute. ``tests/flow/test_io_figures.py`` gives the
   routed check a reduced routed design with the arcs of the plan, which passes, and the
-  same design with each of these faults, which fails. No full-size routed design has been
-  checked since the phase and the capture cycle are read from the design.
+  same design with each of these faults, which fails. In release run D of 2026-12-22
+  (commit cf475cf) the routed check read the phase and the capture cycle from the
+  full-size routed designs of the committed seed and of the golden image and found them
+  equal to the budget's settings. The faulty designs were checked on the reduced routed
+  design of the flow tests only.

@@ -41,15 +41,14 @@ checks that the machine's EDA tools are on PATH, and runs `make ci`:
 - `make flash-ci`: the flash-image check on an image of the empty device's pattern, and seven bad images that must fail
 - `make mutants`: the planted faults of `tests/mutants/table.tsv`, each of which must be caught
 
-A clean clone of commit b1d2f0a ran `bash .ci/run` with an empty HOME in 5 min 20 s, with
-nothing else on the machine but the last minutes of one single-core simulation
-(`runs/2026-12-21-ci-time.md`): lint and pins check clean (176 ports against release
-1.0's table), model, flow and tool tests 216 passed, hold self-test 23 passed,
-testbenches `12128 passed, 0 failed`, flash-image check 10 passed and seven bad images
-failed as they must, planted faults `8 passed, 0 failed` (row 4 listed as equivalent),
-and synthesis and packing of the whole design with every delay cell in its I/O logic and
-the SDRAM clock phase and capture cycle read back. The commits after b1d2f0a change
-documents and run records only.
+A clean clone of commit 539eac2, whose RTL and testbenches are those of release 1.2.2,
+ran `bash .ci/run` with an empty HOME in 4 min 28 s on a machine near idle: lint and pins
+check clean (176 ports against release 1.0's table), model, flow and tool tests 216
+passed, hold self-test 23 passed, testbenches `12181 passed, 0 failed`, flash-image check
+10 passed and seven bad images failed as they must, planted faults `8 passed, 0 failed`
+(row 4 listed as equivalent), and synthesis and packing of the whole design with every
+delay cell in its I/O logic and the SDRAM clock phase and capture cycle read back. The
+commits after 539eac2 change documents and run records only.
 
 Outside CI:
 
@@ -72,22 +71,23 @@ Outside CI:
 - `python3 tools/diorite_host.py --help` lists the host tool's commands (`doc/host_tool.rst`,
   and `doc/bringup.rst` for the board bring-up).
 
-## Status: release 1.2.1
+## Status: release 1.2.2
 
-Release 1.2.1 is release 1.2 with four repairs and a new layout. An event that is ready
-when a force starts sends its control frames again before it can fire (DR-21), the
-receive parser no longer carries a header byte range from a cut frame into the next one
-(DR-22), one preparation takes all its bases and its residual limit from one
-configuration copy (DR-23), and the routed SDRAM budget reads the SDRAM clock phase and
-the read capture cycle from the design (DR-24). The delay unit also starts a trial's
-step back from a register, which brings the golden image within clk_host. The design was
-synthesized, placed and routed again from the RTL. No ECO or netlist patch was used. The
-pins are those of release 1.0 (`make pins-check`).
+Release 1.2.2 is release 1.2.1 with one repair and a new layout. The receive parser clears
+every flag of a frame, its header byte ranges and its byte window at the frame's end marker
+and at a receive FIFO clear, so no state of one frame reaches the parsing of the next
+(DR-25): a frame that ended one byte before the end of its UDP datagram no longer spoils
+the UDP checksum of the next request. Release 1.2.1 had repaired an event that is ready
+when a force starts (DR-21), a header byte range carried from a cut frame (DR-22), one
+preparation's configuration copy (DR-23) and the routed SDRAM budget's reading of the
+design (DR-24). The design was synthesized, placed and routed again from the RTL. No ECO
+or netlist patch was used, so the tree holds no ECO scripts. The pins are those of
+release 1.0 (`make pins-check`).
 
-The figures come from release run B (`runs/2026-12-22-release-b.md`): `make release` on
-a clean clone of commit 38ae907 with an empty build folder, in which every release check
-passed. Rows that name another source say so. The commits after 38ae907 change the
-ownership protocol model, documents and run records, not the RTL or the testbenches.
+The figures come from release run D (`runs/2026-12-22-release-d.md`): `make release` on
+a clean clone of commit cf475cf with an empty build folder, in which every release check
+passed. Rows that name another source say so. The commits after cf475cf change run
+records and documents only.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -99,31 +99,32 @@ ownership protocol model, documents and run records, not the RTL or the testbenc
 | A whole trim set uploaded over Ethernet in every pass at full load | met in Verilator | 3,104 events over three passes and 32 events, one 64 KiB set uploaded through the RGMII pins into the free set in every pass under the host rule, 1,600 SDRAM writes and no error reply, every event's delays equal to the model on all 32 channels, 109 windows compared bit for bit, the monitor capture of one event read, 16,000 checks passed, 163.4 ms simulated; upload 2.554 to 2.575 ms at full load (25.5 MB/s), last word to first use 0.865 to 0.950 pass, worst prefetch lead 39.95 µs with host traffic and 40.11 µs without (`make full-rate-host`, `doc/interface.rst`) |
 | SDRAM write answered only when written, error status on a clk_sdram reset (DR-19) | met in simulation | reply after a read behind the last word, status 0x06 and resend (`doc/host_protocol.rst`); `trim_upload_sdram_reset`, `sdram_reset_host_requests`, `reset_sdram_lock` with its planted run; the same upload scenario on release 1.1's reply rule fails (`make write-reply-planted`: the scenario failed on the old rule, as it must); Murphi model `sdram_write` with seven broken variants |
 | Repairs of release 1.2 (DR-21 to DR-24 of `doc/design_review.rst`) | met in simulation and in the flow tests | each case fails on commit cc825b8 and passes now: `force_after_ready_resends` and `seq_bases_taken_at_allocation` in `tb/unit/sequencer`, `runt_then_read` and `rx_reset_in_header` in `tb/unit/host_proto`, top-level `ownership_interlock_after_ready`, `ownership_watchdog_after_ready`, `watchdog_trip`, `template_base_switch`, `ethernet_runt_read` and `rx_stop_in_header`; `tests/flow/test_io_figures.py` feeds the SDRAM budget nine bad designs that must fail |
+| Repair of release 1.2.1 (DR-25 of `doc/design_review.rst`) | met in simulation | each case fails on commit e9a6fcc and passes now: `datagram_end_cut_then_read` in `tb/unit/host_proto` (a runt ending one byte before its datagram's end, then a read with a UDP checksum), top-level `ethernet_runt_datagram_end` (the runt through the RGMII pins) and `rx_stop_datagram_end` (RXC stopped at seven cuts around the datagram's last byte, then a read) |
 | Adjustable delays (DR-17, DR-20) | built | DELAYF on TXC (78 taps), trigger (85), DQ (87), RXD and RX_CTL (0), reloaded with their count by every reset through one LOADN, a reload counter each, RGMII moves only as self-ending trials, DQ and trigger steps refused while running (`doc/interface.rst`, Adjustable delays); `make pack` finds every cell in the I/O logic of its register with its built value; unit bench `tb/unit/delays` and top-level `bringup_delay_*`, `bringup_step_resets`, `bringup_trial_resets` |
 | Clock meters (DR-16) | built | clk_ref, clk_rx, clk_dp, clk_sdram on a clk_host gate, clk_osc against clk_ref, the DCSC selections; no new load outside globals 4 to 7 and the global plan still nine nets; `bringup_meters`, `bringup_meters_drift` against the testbench's drifting clock periods |
 | SDRAM self-test | built | address and PRBS-31 passes over a host-named range at 95% of the bus cycles (4 x 3,000 words in 94.5 µs, `tb/unit/modes`), only while stopped; error count, first failing address and data; `bringup_selftest` |
 | Link test pattern (DR-18) | built | PRBS-7 on every data line, 1, 0, 0, 1 on each strobe, below reference loss, interlock and watchdog; start refused while it runs; `bringup_pattern` checks the safe frame within 1 µs of each force and every event's control frame in a run after it |
 | MAC counters | built | frames received, FCS errors, RX_ER, frames sent; `bringup_mac_counters` against the frames of the PHY model |
-| Host tool, Python 3 standard library only | built | `tools/diorite_host.py`: identification, registers, SDRAM load and verify, trim upload under the host rule, start and stop, monitor readout, flash update with read-back and the golden slot refused, meters, delay scans with the reload check; 44 unit tests against a fake device in CI (`tests/tool/`); `make host-tool` runs the tool against the RTL through the PHY model: full session 43 passed (the count of meter reads follows the simulation's pace) and the planted DQ window failed its edge check (`make host-tool`, release run B); `doc/bringup.rst` |
+| Host tool, Python 3 standard library only | built | `tools/diorite_host.py`: identification, registers, SDRAM load and verify, trim upload under the host rule, start and stop, monitor readout, flash update with read-back and the golden slot refused, meters, delay scans with the reload check; 44 unit tests against a fake device in CI (`tests/tool/`); `make host-tool` runs the tool against the RTL through the PHY model: full session 43 passed (the count of meter reads follows the simulation's pace) and the planted DQ window failed its edge check (`make host-tool`, release run D); `doc/bringup.rst` |
 | Trigger-to-first-sample latency fixed on every channel | met in simulation | T_LAT 64 cycles on all 32 channels at both ends of the assumed trigger launch range, after every reset kind and after a trigger step (`trigger_launch_ends`, `tlat_reset`, `bringup_step_resets`, see known issue 8) |
 | Reference loss: midscale and enable low within 1 µs on the oscillator, unaided return | met in simulation | `ref_stop`, `ref_loss_host_reset`, `bringup_pattern` (loss during the pattern), link unit bench |
-| Golden fallback image | built | the golden image meets every clock on the committed seed (clk_host 129.32 MHz, +0.267 ns) and hold; both bitstreams and the 128 Mbit dual-boot flash image were packed, and the flash check passed 10 of 10 (update pattern at 0, golden pattern at 0x200000 in the locked sectors, jump at 0xFFFF00); not shown on a device (known issue 6); the controller refuses writes and erases of the golden slot |
+| Golden fallback image | built | the golden image meets every clock on the committed seed (clk_host 128.53 MHz, +0.220 ns) and hold; both bitstreams and the 128 Mbit dual-boot flash image were packed, and the flash check passed 10 of 10 (update pattern at 0, golden pattern at 0x200000 in the locked sectors, jump at 0xFFFF00); not shown on a device (known issue 6); the controller refuses writes and erases of the golden slot |
 | Every port with its pin and I/O standard, the pins of release 1.0 | met | 176 ports (`make pins-check`: fresh pin plan, and every site and I/O standard against `constraints/release-1.0-pins.tsv`) |
 | Every clock crossing listed, synchronized and bounded | met on seed 2 | 81 rows of `doc/clock_reset.rst`, every crossing path within its allowance (`crossings: PASS`) |
-| Every clock met in setup on the committed seed and one of three others, all four reported | met | seed 2 (committed) clk_dp 114.04 MHz (+1.231 ns), clk_host 133.76 (+0.524), clk_sdram 160.36 (+1.264), clk_rx 206.95; seeds 3, 4 and 5 meet every clock too, the least margin being clk_host on seed 5 (+0.026 ns); the golden image meets every clock |
-| Hold on every clock, committed seed and one other | met on the four seeds | seeds 2, 3, 4 and 5 and the golden image pass; worst 0.062 ns on seed 2 (clk_dp, the sequencer's trim index into the engine's trim RAM write address), 0.155 ns or more on the other seeds and the golden image (`flow/hold.py`, every register path) |
+| Every clock met in setup on the committed seed and one of three others, all four reported | met | seed 2 (committed) clk_dp 115.06 MHz (+1.309 ns), clk_host 132.05 (+0.427), clk_sdram 152.28 (+0.933), clk_rx 194.55; seeds 3, 4 and 5 meet every clock too, the least margin being clk_host on seed 5 (+0.473 ns); the golden image meets every clock, clk_host by +0.220 ns |
+| Hold on every clock, committed seed and one other | met on the four seeds | seeds 2, 3, 4 and 5 and the golden image pass; worst 0.155 ns on seed 2 (clk_dp, a template replica's read address into its EBR), 0.162 ns on seed 5, 0.166 ns on seeds 3 and 4 and the golden image (`flow/hold.py`, every register path) |
 | Every clock net on the global plan | met | exactly nine globals as `flow/globals.py` plans them on every routed design, the meters adding no clock load outside globals 4 to 7 |
 | External interfaces with timing budgets, assumed figures marked, delays at their built values | written, two listed as short | on the routed arcs of seed 2 with every delay cell at its built value (TXC 78, RX 0, DQ 87, trigger 85 taps) and the SDRAM clock phase (180 degrees) and read capture (4.5 cycles, CAPTURE_CYCLES 5 on the falling edge) read from the routed design (`doc/io_timing.rst`, `doc/sdram.rst`): SDRAM commands +1.302/+2.494 ns, first write word +1.163/+2.494, read +0.500/+0.716; RGMII receive rising-edge bit +0.497/+0.235; front-end links, trigger, SPI flash and MDIO as in release 1.1; RGMII transmit -0.141/-0.142 and the RGMII receive falling-edge bit -0.003/-0.265 (known issues 1 and 2) |
-| Testbench line coverage of the RTL, 90%, passing scenarios only | met | 97.7% of 3,255 lines by the top-level testbench alone, all 85 scenarios and both unit benches passing (`make coverage`) |
+| Testbench line coverage of the RTL, 90%, passing scenarios only | met | 97.7% of 3,257 lines by the top-level testbench alone, all 87 scenarios and both unit benches passing (`make coverage`) |
 | Smoke test on the synthesized netlist | met | `short` on the flattened netlist, 200 passed, 0 failed (`make netlist-smoke`) |
 | No unknown control output after reset (Icarus, four-state) | met | 19 control pins and none unknown after reset, 42 passed (`make xcheck`) |
 | Each reset alone, in mid-traffic, and an access in the first cycle after it | met in simulation | clk_dp, clk_host, clk_sdram, clk_rx and power-on scenarios with the port guard, each bring-up mode with a reset of each domain in the middle, the restart swept over every cycle until STATUS running falls (`doc/verification.rst`, `doc/test_plan.rst`) |
 | Drifting clocks | met in simulation | reference +100 ppm, oscillator -100 ppm (`drift_opposite`); meters with the reference, oscillator and RXC 1,500, -1,000 and 800 ppm off |
-| Protocol models (Murphi) | met | ownership, trim sets, preparation pipeline, replay and SDRAM write models and all broken-rule variants end as expected (`make model` in release run B); the ownership model with the safe frame and its variant 8 (release 1.2's force rule, which must fail) on commit 994105a by `murphi/run.sh`, all as expected (`doc/protocol_models.rst`) |
+| Protocol models (Murphi) | met | ownership (with the safe frame and its variant 8, release 1.2's force rule, which must fail), trim sets, preparation pipeline, replay and SDRAM write models and all broken-rule variants end as expected (`make model` in release run D, `doc/protocol_models.rst`) |
 | Planted faults in CI, one in the constraints | met | 8 rows caught, among them row 9 in the delay unit's trial end; row 4 listed as equivalent (`make mutants`) |
-| Units alone a third faster than their clock | met | event_sequencer, delay_ctrl and host_proto on all four seeds after the repairs (host_proto clk_host 170.79 to 179.89 MHz against 166.67, `runs/2026-12-22-ooc.md`); host_regs, the engine, sdram_ctrl, sdram_test and test_modes unchanged since `runs/2026-12-21-ooc.md` and `runs/2026-12-21-sdram-selftest.md` |
-| Resources | within the device | 29,030 LUT4 (34.7%), 36,712 flip-flops (43.9%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
-| CI within 20 minutes | met | 5 min 20 s on commit b1d2f0a on a machine near idle (Commands); 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
+| Units alone a third faster than their clock | not met for host_proto | host_proto clk_host 159.01, 157.04, 162.55 and 165.02 MHz on seeds 2 to 5 against 166.67 with the repair of release 1.2.1 (`runs/2026-12-22-ooc-b.md`, known issue 16); event_sequencer and delay_ctrl on all four seeds (`runs/2026-12-22-ooc.md`); host_regs, the engine, sdram_ctrl, sdram_test and test_modes unchanged since `runs/2026-12-21-ooc.md` and `runs/2026-12-21-sdram-selftest.md` |
+| Resources | within the device | 29,074 LUT4 (34.8%), 36,712 flip-flops (43.9%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
+| CI within 20 minutes | met | 4 min 28 s on commit 539eac2 on a machine near idle (Commands); 5 min 20 s on commit b1d2f0a near idle; 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
 
 ## Known issues
 
@@ -131,7 +132,7 @@ Each entry says why it is open. Figures name the run or command that made them.
 
 
 1. **RGMII transmit budget short** (-0.141 ns setup, -0.142 ns hold at the PHY, seed 2 of
-   release run B of 2026-12-22). TXC leaves an ODDRX1F on clk_host through 78 taps of DELAYF. The fixed terms
+   release run D of 2026-12-22). TXC leaves an ODDRX1F on clk_host through 78 taps of DELAYF. The fixed terms
    leave a window 0.692 ns wide for the delay, while the assumed ±25 % spread of a 1.95 ns
    delay line covers 0.975 ns. Three arrangements were tried (`doc/io_timing.rst`, RGMII
    transmit): a PLL_B output on general routing (release 1.0, -1.12/-0.65 ns), a PLL output
@@ -179,7 +180,7 @@ Each entry says why it is open. Figures name the run or command that made them.
    in the device's configuration logic.
 9. **The bring-up units have no resource estimate.** The estimates of
    `doc/specification.rst` predate the delay unit, the meters, the self-test and the
-   pattern, and `make unit-resources` was not run for release 1.2 or 1.2.1. In release 1.1 the
+   pattern, and `make unit-resources` was not run for release 1.2, 1.2.1 or 1.2.2. In release 1.1 the
    transmit monitor exceeded its estimate by 23 LUT4 and the SDRAM controller by 1.
 10. **The images have not been loaded into a device.** Every timing figure is nextpnr's or
     the Trellis database's, and every board figure is assumed.
@@ -208,3 +209,12 @@ Each entry says why it is open. Figures name the run or command that made them.
     once when it was written. A longer initial block in the host_proto bench once made
     Verilator lose the synchronization of its forks, so the bench's new cases use an event
     and an always block instead.
+16. **host_proto alone misses its out-of-context target.** With the end-of-frame clear of
+    the receive parser (DR-25), clk_host reaches 159.01 to 165.02 MHz on seeds 2 to 5
+    against 166.67 MHz, a third above 125 MHz (`runs/2026-12-22-ooc-b.md`). Seeds 2 and 3
+    end on the registered FIFO clear flag, through the abort and end-marker decode into
+    the enables of the parser's flip-flops; seeds 4 and 5 end on the receive FIFO's pop.
+    The full design meets clk_host on every seed with it (release run D). A shorter form
+    of the clear with three rewritten clk_host paths met 166.67 MHz on three seeds alone,
+    but its full-size layout missed clk_host by 0.970 ns on the committed seed
+    (`runs/2026-12-22-release-c.md`), so it was not kept.

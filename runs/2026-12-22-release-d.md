@@ -60,4 +60,4 @@ Seed 2 uses 29,074 LUT4 (34.8%) and 36,712 flip-flops (43.9%), 101 of 208 DP16KD
 | `make full` | passed, every seed and the golden image | 893 s |
 | `make full-rate-host` | passed, 3,104 events, 1,600 SDRAM writes over RGMII and no error reply, every event's delays equal to the model, 16,000 passed, uploads 2.554 to 2.575 ms at full load, worst prefetch lead 39.952 µs with host traffic and 40.111 µs without | 1,349 s |
 
-The commit after cf475cf adds a run record only.
+The commits after cf475cf change run records and documents only.
