@@ -282,7 +282,6 @@ module host_proto
 
   assign sdram_wait  = state == SD_REQUEST || state == SD_WDATA || state == SD_RDATA || state == SD_DRAIN ||
                        state == SD_BEHIND;
-  assign sdram_stuck = wait_count == TIMEOUT_W'(SDRAM_TIMEOUT_CYCLES);
 
   // A clk_sdram reset drops the words that sdram_ctrl holds, and the port stays closed
   // until the SDRAM has been initialised again. hs_reset asserts asynchronously and comes
@@ -293,14 +292,32 @@ module host_proto
 
   assign sdram_in_request = sdram_wait || state == SD_FETCH;
 
+  // sdram_stuck is wait_count == SDRAM_TIMEOUT_CYCLES, registered so that the time-out's
+  // status write does not wait for the count compare. The count restarts a cycle after the
+  // port moves a word or request, or after the state leaves the SDRAM waits, so the port's
+  // ready flags end at a flip-flop.
+  logic sdram_progress, sdram_waiting;
+
   always_ff @(posedge clk_host or posedge rst_host) begin
     if (rst_host) begin
-      wait_count <= '0;
-    end else if (!sdram_wait || (hs_req_valid && hs_req_ready) || (hs_wdata_valid && hs_wdata_ready) ||
-                 hs_rdata_valid) begin
-      wait_count <= '0;
+      sdram_progress <= 1'b0;
+      sdram_waiting  <= 1'b0;
+    end else begin
+      sdram_progress <= (hs_req_valid && hs_req_ready) || (hs_wdata_valid && hs_wdata_ready) || hs_rdata_valid;
+      sdram_waiting  <= sdram_wait;
+    end
+  end
+
+  always_ff @(posedge clk_host or posedge rst_host) begin
+    if (rst_host) begin
+      wait_count  <= '0;
+      sdram_stuck <= 1'b0;
+    end else if (!sdram_waiting || sdram_progress) begin
+      wait_count  <= '0;
+      sdram_stuck <= 1'b0;
     end else if (!sdram_stuck) begin
-      wait_count <= wait_count + TIMEOUT_W'(1);
+      wait_count  <= wait_count + TIMEOUT_W'(1);
+      sdram_stuck <= wait_count == TIMEOUT_W'(SDRAM_TIMEOUT_CYCLES - 1);
     end
   end
 
@@ -546,8 +563,9 @@ module host_proto
       endcase
 
       // An SDRAM read word is written in the cycle after it arrives, which can already be
-      // the next state, so the word index steps on the write itself.
-      if (exec_write && !reg_op) exec_word <= exec_word + 8'd1;
+      // the next state, so the word index steps on the write itself. The registered op
+      // flags stand still from COMPARE on, so they tell a register request apart here.
+      if (exec_write && !is_reg_read && !is_reg_write) exec_word <= exec_word + 8'd1;
 
       // SDRAM TIME-OUT
       if (sdram_wait && sdram_stuck) begin

@@ -47,7 +47,8 @@ module host_rx
   // FIFO READ
   // The parser stops reading at every end marker until the frame is decided, so the
   // request fields stay put while the controller looks at them.
-  logic       hold, word_valid;
+  // take is word_valid && !word[8], a register of its own because every byte enable reads it.
+  logic       hold, word_valid, take;
   logic [8:0] word;
 
   assign fifo_read = !hold;
@@ -55,9 +56,11 @@ module host_rx
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       word_valid <= 1'b0;
+      take       <= 1'b0;
       word       <= '0;
     end else begin
       word_valid <= fifo_read && !fifo_empty;
+      take       <= fifo_read && !fifo_empty && !fifo_data[8];
       word       <= fifo_data;
     end
   end
@@ -71,20 +74,22 @@ module host_rx
   logic [7:0]  data;
   logic [23:0] window;
   logic [31:0] shift;
-  logic        take, finish, abort, clearing;
+  logic        finish, clear;
 
-  // A clear of the FIFO in mid-frame drops the rest of that frame. No word is popped
-  // while the FIFO clears, so the flag can be a cycle late.
+  // A frame ends at its end marker (finish) or at a clear of the FIFO in mid-frame, which
+  // drops the rest of that frame. clear is a register, set in the cycle that pops the end
+  // marker and in every cycle that the FIFO clears, so it is high in the cycle of finish
+  // and a cycle after the FIFO clear, when no word is popped. It is also high during a FIFO
+  // clear while a frame is being decided. Every flag it clears is clear then already: the
+  // end marker cleared them, and no byte is taken under hold.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) clearing <= 1'b0;
-    else     clearing <= fifo_clearing;
+    if (rst) clear <= 1'b0;
+    else     clear <= (fifo_read && !fifo_empty && fifo_data[8]) || fifo_clearing;
   end
 
   assign data   = word[7:0];
   assign shift  = {window, data};
-  assign take   = word_valid && !word[8];
   assign finish = word_valid && word[8];
-  assign abort  = clearing && !hold;
 
   // FRAME FLAGS
   logic        capture, arp_capture;
@@ -133,7 +138,7 @@ module host_rx
 
       // Every flag of a frame is cleared at its end marker or FIFO clear, not at the next
       // frame's first byte, where the byte ranges of a cut frame would still steer the sums.
-      if (abort || finish) begin
+      if (clear) begin
         pos         <= '0;
         at          <= 64'd1;
         window      <= '0;

@@ -23,6 +23,11 @@ if [ "${1:-}" = "--plant" ]; then
     header_ahead)    file=eth_tx.sv;     edit="s/ahead_select <= {ahead_select\[6:0\], ahead_select\[7\]};/ahead_select <= {ahead_select[5:0], ahead_select[7:6]};/" ;;
     reply_when_queued) file=host_proto.sv; edit="s/            state        <= SD_BEHIND;/            state        <= FINISH;/" ;;
     reset_ignored)   file=host_proto.sv; edit="s/      if (sdram_in_request \&\& sdram_reset) begin/      if (1'b0) begin/" ;;
+    clear_no_marker) file=host_rx.sv;    edit="s/    else     clear <= (fifo_read \&\& !fifo_empty \&\& fifo_data\[8\]) || fifo_clearing;/    else     clear <= fifo_clearing;/" ;;
+    clear_on_empty)  file=host_rx.sv;    edit="s/    else     clear <= (fifo_read \&\& !fifo_empty \&\& fifo_data\[8\]) || fifo_clearing;/    else     clear <= (fifo_read \&\& !fifo_empty \&\& fifo_data[8]) || fifo_clearing || fifo_empty;/" ;;
+    take_marker)     file=host_rx.sv;    edit="s/      take       <= fifo_read \&\& !fifo_empty \&\& !fifo_data\[8\];/      take       <= fifo_read \&\& !fifo_empty;/" ;;
+    stuck_early)     file=host_proto.sv; edit="s/sdram_stuck <= wait_count == TIMEOUT_W'(SDRAM_TIMEOUT_CYCLES - 1);/sdram_stuck <= wait_count == TIMEOUT_W'(SDRAM_TIMEOUT_CYCLES - 2);/" ;;
+    op_flags)        file=host_proto.sv; edit="s/    is_reg_read  <= op == OP_REG_READ;/    is_reg_read  <= op == OP_REG_READ || op == OP_SDRAM_READ;/" ;;
     *) echo "unknown plant '$plant'"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
   build=$build/plant_$plant
@@ -58,10 +63,12 @@ grep -E "ERROR|^FAIL|^frames sent" "$build/run.log" | head -20
 scenarios="quiet_at_power_up arp_reply replay_open_repeat register_transfers status_codes sdram_transfers
   bad_frames_dropped replay_delayed_duplicate replay_retransmit_during_erase arp_while_running
   replay_open_while_running replay_cache_mismatch replay_stale_after_restart replay_old_open_reopens
-  host_reset_mid_request replay_quiet_time replay_device_reset_old_session rx_reset_mid_frame runt_then_read
+  host_reset_mid_request replay_quiet_time replay_device_reset_old_session rx_reset_mid_frame rx_reset_while_held
+  runt_then_read
   rx_reset_in_header datagram_end_cut_then_read sdram_timeout
   sdram_write_read_behind sdram_reset_on_write sdram_reset_cached_retransmit sdram_reset_resend
-  sdram_reset_mid_burst sdram_reset_on_read sdram_reset_resend_early back_to_back_frames host_link_rules"
+  sdram_reset_mid_burst sdram_reset_on_read sdram_reset_resend_early back_to_back_frames host_link_rules
+  parser_clear_every_cycle"
 passed=0
 failed=0
 for name in $scenarios; do

@@ -660,6 +660,36 @@ module tb_host_proto;
     check(writes(16'h0730) == 0, "a runt reached the register bus");
   endtask
 
+  // PARSER CLEAR AND BYTE DECODE, EVERY CYCLE
+  // The parser's clear is a register. It must be high in every cycle in which an end marker
+  // or a FIFO clear ends a frame: finish, or the FIFO clear flag a cycle late while no frame
+  // is held. In any other cycle with clear high, everything it clears must be clear already.
+  // take must be the byte decode of the word.
+  logic tb_fifo_clearing = 1'b0, tb_out_of_reset = 1'b0;   // both as sampled at the edge before
+  int unsigned clear_checked = 0, clear_ends = 0, clear_held = 0;
+
+  always @(posedge clk_host) begin
+    automatic logic ends = dut.u_parse.finish || (tb_fifo_clearing && !dut.u_parse.hold);
+    automatic logic cleared = dut.u_parse.pos == 0 && dut.u_parse.at == 64'd1 && dut.u_parse.window == 0 &&
+      !dut.u_parse.past_header && !dut.u_parse.udp_active && !dut.u_parse.udp_final &&
+      dut.u_parse.udp_left == 0 && dut.u_parse.data_words == 0 && !dut.u_parse.mac_zone &&
+      !dut.u_parse.ip_zone && !dut.u_parse.sha_zone && !dut.u_parse.pseudo_zone && !dut.u_parse.udp_zone &&
+      !dut.u_parse.data_zone && !dut.u_parse.long_enough;
+    if (tb_out_of_reset && !rst_host) begin
+      clear_checked++;
+      if (ends) clear_ends++;
+      if (dut.u_parse.clear && !ends) clear_held++;
+      if (ends && dut.u_parse.clear !== 1'b1)
+        check_for("parser_clear_every_cycle", 1'b0, "a frame ended without the parser's clear");
+      if (dut.u_parse.clear && !ends && !cleared)
+        check_for("parser_clear_every_cycle", 1'b0, "the parser's clear reached a frame that had not ended");
+      if (dut.u_parse.take !== (dut.u_parse.word_valid && !dut.u_parse.word[8]))
+        check_for("parser_clear_every_cycle", 1'b0, "take differs from the byte decode of the word");
+    end
+    tb_fifo_clearing <= dut.fifo_clearing;
+    tb_out_of_reset  <= !rst_host;
+  end
+
   // CLK_RX RESET INSIDE THE IPV4 OR UDP PSEUDO HEADER
   // A clk_rx reset cuts a write at a chosen byte after its SFD. Once the FIFO has cleared,
   // a read with the same number must be answered at its first send. The parser is about six
@@ -675,6 +705,33 @@ module tb_host_proto;
     repeat (10) @(posedge rgmii_rxc);
     rst_rx_request = 1'b0;
   end
+
+  // CLK_RX RESET WHILE A FRAME IS HELD
+  // A clk_rx reset comes 2 bytes before to 14 bytes after the end of a read, so that on some
+  // of the reads the receive FIFO clears while the parser holds the read's frame between its
+  // end marker and its decision. Every read must be answered once, at its first send or,
+  // when the reset came before its end marker, at its resend.
+  task automatic rx_reset_while_held();
+    int unsigned held_before = clear_held;
+    scenario("rx_reset_while_held");
+    for (int k = -2; k <= 14; k++) begin
+      seq        = host.last_seq + 1;
+      read_frame = request(OP_REG_READ, 1, seq, 32'h0710, none);
+      cut_bytes  = (read_frame.size() < 60 ? 60 : read_frame.size()) + 4 + k;
+      -> rx_reset_cut;
+      host.send_frame(read_frame);
+      collect(1_000);
+      if (collected.size() == 0) begin
+        host.send_frame(read_frame);
+        collect(1_000);
+      end
+      check(collected.size() == 1 && collected[0].op == (OP_REG_READ | 8'h80) && collected[0].seq == seq &&
+            collected[0].status == 0 && collected[0].data.size() == 4 && host.get32(collected[0].data, 0) == 32'h3,
+            $sformatf("read with a clk_rx reset %0d bytes after its end: %0d replies", k, collected.size()));
+      host.last_seq = seq;
+    end
+    check(clear_held > held_before, "no FIFO clear came while the parser held a frame");
+  endtask
 
   task automatic rx_reset_in_header();
     int cuts[$] = '{17, 20, 25, 33, 38, 46};
@@ -703,7 +760,7 @@ module tb_host_proto;
 
   always @(posedge clk_host) begin
     if (reg_valid && reg_ready && reg_addr[15:8] == 8'h09) cut_accesses++;
-    if (dut.u_parse.abort && dut.u_parse.pos != 0) parser_taken = int'(dut.u_parse.pos);
+    if (dut.u_parse.clear && !dut.u_parse.finish && dut.u_parse.pos != 0) parser_taken = int'(dut.u_parse.pos);
   end
 
   function automatic bytes_t write_words(input int words, input logic [31:0] seq_number);
@@ -798,6 +855,18 @@ module tb_host_proto;
   endtask
 
   // SDRAM TIME-OUT
+  // The registered time-out flag must equal the count compare in every cycle.
+  always @(posedge clk_host)
+    if (dut.sdram_stuck !== (dut.wait_count == SD_TIMEOUT))
+      check_for("sdram_timeout", 1'b0, $sformatf("sdram_stuck %b with wait_count %0d", dut.sdram_stuck, dut.wait_count));
+
+  // The SDRAM read word count steps on the registered op flags, which must equal the op
+  // decode whenever a word is written.
+  always @(posedge clk_host)
+    if (dut.exec_write && (dut.is_reg_read || dut.is_reg_write) != dut.reg_op)
+      check_for("sdram_transfers", 1'b0, $sformatf("op %h with registered flags %b%b", dut.op, dut.is_reg_read,
+                                                   dut.is_reg_write));
+
   task automatic sdram_timeout();
     scenario("sdram_timeout");
     sd_block = 1'b1;
@@ -1008,6 +1077,7 @@ module tb_host_proto;
     rx_reset_mid_frame();
     runt_then_read();
     rx_reset_in_header();
+    rx_reset_while_held();
     datagram_end_cut_then_read();
     sdram_timeout();
     sdram_write_read_behind();
@@ -1017,6 +1087,12 @@ module tb_host_proto;
     sdram_reset_resend_early();
     back_to_back_frames();
     host_link_rules();
+
+    check_for("parser_clear_every_cycle", clear_checked > 0 && clear_ends > 0 && clear_held > 0,
+              $sformatf("parser clear checked in %0d cycles, %0d frame ends, %0d clears of a held frame",
+                        clear_checked, clear_ends, clear_held));
+    $display("parser clear checked in %0d cycles: %0d frame ends, %0d clears of a held frame",
+             clear_checked, clear_ends, clear_held);
 
     // SUMMARY
     begin
