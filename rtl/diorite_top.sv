@@ -125,10 +125,10 @@ module diorite_top #(
   // Each clk_host unit takes its own registered copy of the reset, so that no single
   // net fans out across the die. A copy asserts and releases one cycle after rst_host.
   logic rst_host_mac, rst_host_regs, rst_host_flash, rst_host_sdram, rst_host_monitor, rst_host_mdio;
-  logic rst_host_delays, rst_host_modes;
+  logic rst_host_delays, rst_host_modes, rst_host_encoders;
 
   initial {rst_host_mac, rst_host_regs, rst_host_flash, rst_host_sdram, rst_host_monitor, rst_host_mdio} = '1;
-  initial {rst_host_delays, rst_host_modes} = '1;
+  initial {rst_host_delays, rst_host_modes, rst_host_encoders} = '1;
 
   (* keep *) always_ff @(posedge clk_host) rst_host_mac     <= rst_host;
   (* keep *) always_ff @(posedge clk_host) rst_host_regs    <= rst_host;
@@ -138,6 +138,7 @@ module diorite_top #(
   (* keep *) always_ff @(posedge clk_host) rst_host_mdio    <= rst_host;
   (* keep *) always_ff @(posedge clk_host) rst_host_delays  <= rst_host;
   (* keep *) always_ff @(posedge clk_host) rst_host_modes   <= rst_host;
+  (* keep *) always_ff @(posedge clk_host) rst_host_encoders <= rst_host;
 
   // TRIGGER INPUT REGISTER
   // The delay in the I/O cell ahead of the register moves the capture window later, so
@@ -344,14 +345,14 @@ module diorite_top #(
   // ENCODERS
 
   encoder_counter u_encoder_0 (
-    .clk(clk_host), .rst(rst_host_regs), .enc_a(enc0_a), .enc_b(enc0_b), .enc_index(enc0_index),
+    .clk(clk_host), .rst(rst_host_encoders), .enc_a(enc0_a), .enc_b(enc0_b), .enc_index(enc0_index),
     .load(encoder_load[0]), .load_value(encoder_load_value), .count(encoder_count[0]),
     .index_count(encoder_index_count[0]), .index_seen(encoder_index_seen[0]),
     .error_count(encoder_error_count[0])
   );
 
   encoder_counter u_encoder_1 (
-    .clk(clk_host), .rst(rst_host_regs), .enc_a(enc1_a), .enc_b(enc1_b), .enc_index(enc1_index),
+    .clk(clk_host), .rst(rst_host_encoders), .enc_a(enc1_a), .enc_b(enc1_b), .enc_index(enc1_index),
     .load(encoder_load[1]), .load_value(encoder_load_value), .count(encoder_count[1]),
     .index_count(encoder_index_count[1]), .index_seen(encoder_index_seen[1]),
     .error_count(encoder_error_count[1])
