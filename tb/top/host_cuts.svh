@@ -271,7 +271,8 @@ endtask
 int rx_stop_taken;
 
 always @(posedge dut.clk_host)
-  if (dut.u_host_proto.u_parse.abort === 1'b1 && dut.u_host_proto.u_parse.pos != 0)
+  if (dut.u_host_proto.u_parse.clear === 1'b1 && dut.u_host_proto.u_parse.finish !== 1'b1 &&
+      dut.u_host_proto.u_parse.pos != 0)
     rx_stop_taken = int'(dut.u_host_proto.u_parse.pos);
 
 task automatic scenario_rx_stop_datagram_end();
