@@ -324,7 +324,7 @@ ready and gaps. It builds with Verilator 5.046 into ``build/tb_unit_host_proto/`
 QUIET_CYCLES 20,000 and SDRAM_TIMEOUT_CYCLES 5,000, and closes with one line
 ``<passed> passed, <failed> failed``. A scenario that does not report PASS counts as
 failed, and the script exits non-zero on any failure or a failed build. One run takes
-about 30 s, most of it the build, and sends 314 frames and receives 212.
+about 30 s, most of it the build, and sends 339 frames and receives 229.
 
 =================================== ================================================
 Scenario                            Checked
@@ -371,6 +371,13 @@ rx_reset_in_header                  a clk_rx reset 17 to 46 bytes after the SFD 
                                     a write; the write is lost, and a read with the
                                     same number after the FIFO clear is answered at
                                     its first send
+rx_reset_while_held                 a clk_rx reset 2 bytes before to 14 bytes
+                                    after the end of each of 17 reads, so that the
+                                    FIFO clears on some of them while the parser
+                                    holds the read's frame before its decision;
+                                    every read is answered once, at its first send
+                                    or at its resend, and the FIFO cleared while a
+                                    frame was held at least once
 datagram_end_cut_then_read          frames that end, FCS included, from three
                                     bytes before to one byte after the end of the
                                     UDP datagram that bytes 38 and 39 give: runts
@@ -382,7 +389,9 @@ datagram_end_cut_then_read          frames that end, FCS included, from three
                                     bus access, and a read with the same number
                                     and a UDP checksum is answered at its first
                                     send
-sdram_timeout                       status 5, then the port works again
+sdram_timeout                       status 5, then the port works again;
+                                    sdram_stuck equals wait_count ==
+                                    SDRAM_TIMEOUT_CYCLES in every cycle
 sdram_write_read_behind             the read behind is at the last word, issued
                                     after every word, and the reply waits while the
                                     words stay queued at the port
@@ -402,11 +411,17 @@ sdram_reset_resend_early            resends while the reset is held get status 6
 back_to_back_frames                 three frames at the 12-byte gap all parsed
 host_link_rules                     over the whole run, no FCS, gap or format error
                                     at the host
+parser_clear_every_cycle            in every cycle out of reset: the parser's clear
+                                    is high when an end marker or a FIFO clear ends
+                                    a frame, reaches no frame that has not ended,
+                                    and take is the byte decode of the word; each
+                                    case is seen at least once
 =================================== ================================================
 
 The register bus and SDRAM port rules (held request, no access in the cycle after
 reg_ready, burst lengths) are checked in every cycle and count against the scenario
-that runs. replay_quiet_time covers packets after the reset only. A packet sent just
+that runs. The registered op flags are checked against the op decode at every payload
+word write, and count against sdram_transfers. replay_quiet_time covers packets after the reset only. A packet sent just
 before the reset and delivered after it is not modelled.
 
 ``run.sh --plant NAME`` runs the same testbench on a copy of the RTL with one line
@@ -431,6 +446,12 @@ reply_when_queued   write answered once the last burst is taken      sdram_trans
 reset_ignored       hs_reset not seen by the request                 every sdram_reset scenario
 data_word_late      reply buffer read at the old position with the   register_transfers, sdram_transfers
                     word register, one byte behind
+clear_no_marker     parser's clear only at a FIFO clear, not at the  parser_clear_every_cycle and every other
+                    end marker                                       scenario (the run times out)
+clear_on_empty      parser's clear also while the FIFO is empty      parser_clear_every_cycle
+take_marker         take also on the end marker                      parser_clear_every_cycle
+stuck_early         sdram_stuck set one count early                  sdram_timeout
+op_flags            is_reg_read also set by an SDRAM read            sdram_transfers, then the run times out
 =================== ================================================ ==========================================
 
 The top-level testbench runs every replay case of ``test_plan.rst`` again through the same
@@ -446,120 +467,69 @@ Resources and timing
 ``pinout.rst`` and both buses on stand-in flip-flops (a shift register in, a registered
 parity out). The wrapper connects the unit by name, and ``tests/flow/test_ooc_wrappers.py``
 elaborates every wrapper against the current RTL, so a port that the unit gains or loses
-fails there. With the wrapper, yosys 0.69 (``synth_ecp5 -nowidelut``) gives 1,850 LUT4,
-353 CCU2C, 24 DPR16X4 (two copies of the receive FIFO), 2,023 flip-flops and one DP16KD
-(the payload buffer), and nextpnr-ecp5 0.11.1 packs them into 2,898 TRELLIS_COMB. The
-specification estimates 3,000 LUTs and 8 EBR.
+fails there. With the wrapper, yosys 0.69 (``synth_ecp5 -nowidelut``) gives 1,889 LUT4,
+365 CCU2C, 24 DPR16X4 (two copies of the receive FIFO), 2,081 flip-flops and one DP16KD
+(the payload buffer), and nextpnr-ecp5 0.11.1 packs them into 2,965 TRELLIS_COMB
+(commit 7ab8c6b). The specification estimates 3,000 LUTs and 8 EBR.
 
 We time clk_host and clk_rx out of context at 166.67 MHz (6.000 ns), a third above
 125 MHz, as ``OOC_CLOCKS_host_proto`` in the Makefile sets them. ``make ooc-seeds
 UNIT=host_proto`` places and routes the committed seed and the three after it with the
-static placer. With the receive parser's end-of-frame clear (RTL of commit a0f035a)
-clk_host reaches 159.01, 157.04, 162.55 and 165.02 MHz on seeds 2 to 5, short of 166.67
-on every seed, and clk_rx 189.75 MHz or more (``runs/2026-12-22-ooc-b.md``). Seeds 2 and
-3 end on the registered FIFO clear flag, through the abort and end-marker decode into the
-enables of the parser's flip-flops, which that clear now reaches. Seeds 4 and 5 end on the
-receive FIFO's pop. The full design meets clk_host on every seed with this RTL. A shorter
-form of the clear with three rewritten clk_host paths met 166.67 MHz on three seeds, but
-its full-size layout missed clk_host on the committed seed, so it was not kept
-(``runs/2026-12-22-release-c.md``). The table below is the step before, from commit
-1f30f74 to commit e478157 (``runs/2026-12-21-ooc.md``).
+static placer. On a clean clone of commit 7ab8c6b (``runs/2026-12-22-ooc-c.md``):
 
 ==================== ========== ========== ========== ==========
 Clock                seed 2     seed 3     seed 4     seed 5
 ==================== ========== ========== ========== ==========
-clk_host, before     157.65 MHz 161.29 MHz 166.11 MHz 181.82 MHz
-clk_host, after      166.69 MHz 170.44 MHz 172.06 MHz 174.34 MHz
-clk_rx, before       201.05 MHz 204.92 MHz 192.38 MHz 195.58 MHz
-clk_rx, after        202.96 MHz 196.73 MHz 198.65 MHz 187.83 MHz
+clk_host             180.67 MHz 173.94 MHz 174.89 MHz 172.95 MHz
+clk_rx (rgmii_rxc)   193.84 MHz 204.62 MHz 194.78 MHz 188.22 MHz
 ==================== ========== ========== ========== ==========
 
-Before the change seeds 2 and 3 ended on the payload buffer's write enable, reached from
-the session state and the parser's word decode through five LUTs (6.343 ns on seed 2),
-and seed 4 on the operation decode into the enable of reg_valid (6.020 ns). With both
-registered, seed 2 ended on the reply data, from the payload buffer's output register
-through the byte select of ``eth_tx`` into ``crc_index`` (6.060 ns, one route of 2.5 ns).
-Three stages were added:
+The least margin is 0.218 ns, on seed 5. The worst paths end in the parser's UDP length
+check and destination flag, the operation's count check and the enable of reg_valid,
+none on the parser's end-of-frame clear.
 
-- The write enable, address and data of the payload buffer take a register stage, so a
-  word lands a cycle late. Request data is read from START on and reply data only after
-  the reply header, so no read comes that soon.
-- START reads is_reg_read and is_reg_write, registered with the other check flags, in
-  place of a decode of op.
-- ``eth_tx`` reads the buffer one position earlier and registers the word, so the route
-  from the EBR ends at a flip-flop. The byte select then works on that register.
+The unit keeps its clk_host paths short in these ways:
 
-Every seed then met both clocks, the committed seed by 0.001 ns on the frame phase of
-``eth_tx``. The unit testbench passes with the changes (21 passed, 0 failed, 153 frames
-sent and 123 received as before).
-
-In the first release the wrapper also carried clk_txc and the MDIO pins, and every clock
-ran at 167 MHz. Before is commit b57786d, after is commit d6b8e1d.
-
-==================== ========== ========== ========== ==========
-Clock                seed 2     seed 3     seed 4     seed 5
-==================== ========== ========== ========== ==========
-clk_host, before     163.96 MHz 164.04 MHz 155.47 MHz 156.84 MHz
-clk_host, after      167.25 MHz 170.74 MHz 167.20 MHz 173.70 MHz
-clk_rx, before       201.57 MHz 193.91 MHz 199.56 MHz 205.30 MHz
-clk_rx, after        197.36 MHz 191.06 MHz 202.59 MHz 191.98 MHz
-==================== ========== ========== ========== ==========
-
-Every seed met 167 MHz on both clocks then, but seeds 2 and 4 only by 0.009 and 0.007 ns.
-Before that change all four seeds stopped in ``eth_tx``, on the header byte select and on
-the frame start reaching the position counters (1.5 to 1.7 ns of logic, 4.6 to 4.7 ns of
-routing). With those fixed, each seed stopped on a different path of 6.0 to 6.4 ns, and
-the later changes below took them one at a time. The record is
-``runs/2026-12-20-ooc.md``.
-
-The paths that limited clk_host in the first release and their fixes, latest first:
-
-- Header byte select of ``eth_tx``. The byte within a group of eight was a multiplexer
-  on the low position bits. A one-hot select register now rotates beside ``lead``, and the
-  byte is an AND-OR over it.
-- Frame start of ``eth_tx``. ``start`` reached ``lead`` and the select through its full
-  decode. ``lead`` stands at POS_START throughout IDLE, so start now sets only its low
-  bit, and the part of start that does not depend on a request (IDLE with no done pulse)
-  is a register of its own.
-- Frame end and CRC of ``eth_tx``. The end test compared the next position through an
-  adder, and it now compares the position with the last one, stored at the start. The CRC
-  loop read both the CRC and the byte, and ``crc_index`` (the low CRC byte XOR the byte)
-  is now a register, so each CRC bit XORs one term less.
+- Parser clear. The clear of a frame's flags, byte ranges, byte window, udp_left and
+  data_words is a register, set in the cycle that pops the end marker and in every cycle
+  that the FIFO clears. It is high in the cycle of the end marker and a cycle after the
+  FIFO clear, when no word is popped, and also while a held frame waits for its decision,
+  when everything it clears is clear already and no byte is taken. The byte decode
+  ``take`` is a register of its own.
+- Parser field enables. Each header field is taken on one bit of a one-hot copy of the
+  byte count for the first 64 bytes, so no enable waits for a decode of the 11-bit
+  count. The end of the IP packet (total length + 18) is stored with the length, so the
+  check at the end marker is a compare without an adder.
+- Receive FIFO read. ``async_fifo`` in LUT RAM with READ_REGISTER set keeps a second
+  copy of the RAM, read at the pointer after the registered one, so the pop only chooses
+  between two words and neither the pop nor the clear state reaches a RAM address.
 - Session state machine. Its state is coded one-hot (``fsm_encoding``, against yosys's
   own choice, which it reports as a warning), so each transition reads one state bit.
-  The payload buffer's write address and data are chosen by ``exec_write``, which is high
-  only in a busy state, so the state decode no longer reaches the EBR inputs.
-- IP length check of ``host_rx``. The end of the IP packet (total length + 18) is stored
-  with the length, so the check at the end marker is a compare without an adder.
-- Receive FIFO read. The clear state and the pop reached the LUT RAM address through the
-  next read pointer (1.7 ns of logic, 5.8 ns of routing). ``async_fifo`` in LUT RAM with
-  READ_REGISTER set now keeps a second copy of the RAM, read at the pointer after the
-  registered one, and the pop only chooses between the two words. rd_data is the same
-  word in the same cycle.
-- Header multiplexer of ``eth_tx``. The byte was chosen from the position count in one
-  64-way step, with carry chains from the field index arithmetic. It is now chosen two
-  cycles ahead, a byte within each group of eight first and then the group. The bytes
-  sent are the same. While TX_CTL is low, TXD carries different bytes, which the PHY
-  ignores.
+  The operation and session checks are registered flags, and the end addresses of a
+  request take a stage of their own. START and the SDRAM read word count read the
+  registered is_reg_read and is_reg_write flags in place of a decode of op.
+- SDRAM time-out. sdram_stuck is a register equal to wait_count ==
+  SDRAM_TIMEOUT_CYCLES, and the count restarts from registered copies of the port's
+  progress and of the SDRAM wait states, so the port's ready flags end at a flip-flop.
+  The time-out therefore comes SDRAM_TIMEOUT_CYCLES + 1 cycles after the last progress.
 - Payload buffer. It is a DP16KD instance with the port B output register on (0.84 ns
   clock to output instead of 5.05 ns), because yosys maps an inferred EBR without it.
-  buffer_word still follows the read address by two cycles.
-- Parser field enables. Each header field waited for a decode of the 11-bit byte count.
-  ``host_rx`` keeps the count one-hot for the first 64 bytes, so an enable is one bit.
-- Operation and session checks. The end addresses of a request take a stage of their
-  own, and the last session count is compared at COMPARE like the other flags.
+  buffer_word follows the read address by two cycles. The write enable, address and
+  data take a register stage, chosen by ``exec_write``, which is high only in a busy
+  state. Request data is read from START on and reply data only after the reply
+  header, so no read comes before a written word lands.
+- Transmit. ``eth_tx`` chooses each header byte two cycles ahead, a byte within a group
+  of eight by a one-hot select that rotates beside ``lead`` and then the group; it reads
+  the payload buffer one position earlier and registers the word; the frame end compares
+  the position with the last one, stored at the start; ``crc_index`` (the low CRC byte
+  XOR the byte) is a register; and the part of the frame start that does not depend on a
+  request is a register of its own. While TX_CTL is low, TXD carries bytes that the PHY
+  ignores.
 
-Each change was run through the unit testbench with the same frame counts as before.
-``eth_tx`` and ``host_rx`` were also run beside their previous versions on random traffic
-and compared cycle by cycle (3,000 replies byte for byte, and 2,000,000 cycles of parser
-outputs). For the latest changes, ``eth_tx`` ran beside its version of commit b57786d in
-Icarus on random ARP and protocol replies with random fields and payloads of 0 to 512
-bytes: 423,708 cycles, 1,102 ARP and 1,084 protocol replies, and no cycle in which
-TX_CTL, TXD, the done pulses or the buffer index differed. With the ARP frame end moved
-by one byte, the same run found 359,341 differing cycles. These comparisons need the
-previous sources and live outside the repository. The latest ``host_proto`` and
-``host_rx`` changes were run through the unit testbench (21 passed) and the top-level
-``host_short`` scenario (66 passed) only.
+The unit testbench checks each registered form against the form it stands for in every
+cycle that reads it: ``parser_clear_every_cycle`` for the clear and ``take``, and the
+checks of sdram_stuck and the op flags in ``sdram_timeout`` and ``sdram_transfers``
+(Verification, above).
 
 Decisions
 ---------

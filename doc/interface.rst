@@ -871,7 +871,8 @@ Figures at full load
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``make full-rate-host`` (``release_checks.rst``) on commit
-cf475cf (release run D of 2026-12-22), in simulated time. The 1,024-law sequence
+f1c36d6 (release run E of 2026-12-22, run again in the same clone after a build race),
+in simulated time. The 1,024-law sequence
 runs at 20,000 events a second with four new templates per event, and the main board's
 model uploads one set in every pass through the RGMII pins.
 

@@ -521,8 +521,8 @@ What was run and what was not:
   packed design with the ODDRX1F inputs of ``sdram_clk`` swapped, with that cell removed
   and without the ``capture_cycles`` attribute. ``tests/flow/test_io_figures.py`` gives the
   routed check a reduced routed design with the arcs of the plan, which passes, and the
-  same design with each of these faults, which fails. In release run D of 2026-12-22
-  (commit cf475cf) the routed check read the phase and the capture cycle from the
+  same design with each of these faults, which fails. In release run E of 2026-12-22
+  (commit f1c36d6) the routed check read the phase and the capture cycle from the
   full-size routed designs of the committed seed and of the golden image and found them
   equal to the budget's settings. The faulty designs were checked on the reduced routed
   design of the flow tests only.

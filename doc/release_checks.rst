@@ -58,9 +58,9 @@ instances or benches reach it. The report lists every file, the total against th
 the least-covered files. A file without line points must be explained: it either has no
 procedural code, or no other RTL file instantiates it.
 
-In release run D of 2026-12-22 (commit cf475cf, ``runs/2026-12-22-release-d.md``)
-``make coverage`` passed at 97.7% of 3,257 lines, with all 87 top-level scenarios and both
-unit benches passing, in 583 s beside the rest of the release run. The table below is the first
+In release run E of 2026-12-22 (commit f1c36d6, ``runs/2026-12-22-release-e.md``)
+``make coverage`` passed at 97.7% of 3,269 lines, with all 87 top-level scenarios and both
+unit benches passing, in 1,199 s beside the rest of the release run. The table below is the first
 release's run. ``make coverage`` ran then on commit d9f2116 and passed at 90.8% (2,111 of 2,324 lines).
 The target took 17 min 29 s, of which the builds with two jobs took most and the 19 runs
 took 102 s. Every run closed with no failure (1,116 checks in the engine bench, 590 in

@@ -41,14 +41,14 @@ checks that the machine's EDA tools are on PATH, and runs `make ci`:
 - `make flash-ci`: the flash-image check on an image of the empty device's pattern, and seven bad images that must fail
 - `make mutants`: the planted faults of `tests/mutants/table.tsv`, each of which must be caught
 
-A clean clone of commit 539eac2, whose RTL and testbenches are those of release 1.2.2,
-ran `bash .ci/run` with an empty HOME in 4 min 28 s on a machine near idle: lint and pins
-check clean (176 ports against release 1.0's table), model, flow and tool tests 216
-passed, hold self-test 23 passed, testbenches `12181 passed, 0 failed`, flash-image check
-10 passed and seven bad images failed as they must, planted faults `8 passed, 0 failed`
-(row 4 listed as equivalent), and synthesis and packing of the whole design with every
-delay cell in its I/O logic and the SDRAM clock phase and capture cycle read back. The
-commits after 539eac2 change documents and run records only.
+A clean clone of commit f1c36d6, whose RTL and testbenches are those of release 1.2.3,
+ran `bash .ci/run` with an empty HOME in 11 min 45 s beside the release run of the same
+commit: lint and pins check clean (176 ports against release 1.0's table), model, flow
+and tool tests 216 passed, hold self-test 23 passed, testbenches `12183 passed, 0 failed`,
+flash-image check 10 passed and seven bad images failed as they must, planted faults
+`8 passed, 0 failed` (row 4 listed as equivalent), and synthesis and packing of the whole
+design with every delay cell in its I/O logic and the SDRAM clock phase and capture cycle
+read back. The commits after f1c36d6 change documents and run records only.
 
 Outside CI:
 
@@ -71,23 +71,27 @@ Outside CI:
 - `python3 tools/diorite_host.py --help` lists the host tool's commands (`doc/host_tool.rst`,
   and `doc/bringup.rst` for the board bring-up).
 
-## Status: release 1.2.2
+## Status: release 1.2.3
 
-Release 1.2.2 is release 1.2.1 with one repair and a new layout. The receive parser clears
-every flag of a frame, its header byte ranges and its byte window at the frame's end marker
-and at a receive FIFO clear, so no state of one frame reaches the parsing of the next
-(DR-25): a frame that ended one byte before the end of its UDP datagram no longer spoils
-the UDP checksum of the next request. Release 1.2.1 had repaired an event that is ready
-when a force starts (DR-21), a header byte range carried from a cut frame (DR-22), one
-preparation's configuration copy (DR-23) and the routed SDRAM budget's reading of the
-design (DR-24). The design was synthesized, placed and routed again from the RTL. No ECO
-or netlist patch was used, so the tree holds no ECO scripts. The pins are those of
-release 1.0 (`make pins-check`).
+Release 1.2.3 is release 1.2.2 with the same function and a new layout. Release 1.2.2
+repaired the receive parser (DR-25): it clears every flag of a frame, its header byte
+ranges and its byte window at the frame's end marker and at a receive FIFO clear, so no
+state of one frame reaches the parsing of the next. That clear took `host_proto` below its
+out-of-context target. In release 1.2.3 the clear is a register, set in the cycle that
+pops the end marker and in every cycle that the FIFO clears, and clears the same
+flip-flops in every cycle in which a frame ends; the parser's byte decode, the SDRAM
+time-out flag and the restart of the SDRAM wait count take registers of their own, the
+SDRAM read word count reads the registered op flags, and the two encoders take a
+clk_host reset copy of their own (`doc/host_protocol.rst`, Resources and timing). Release
+1.2.1 had repaired DR-21 to DR-24. The design was synthesized, placed and routed again
+from the RTL. No ECO or netlist patch was used, so the tree holds no ECO scripts. The pins
+are those of release 1.0 (`make pins-check`).
 
-The figures come from release run D (`runs/2026-12-22-release-d.md`): `make release` on
-a clean clone of commit cf475cf with an empty build folder, in which every release check
-passed. Rows that name another source say so. The commits after cf475cf change run
-records and documents only.
+The figures come from release run E (`runs/2026-12-22-release-e.md`): `make release` on
+a clean clone of commit f1c36d6 with an empty build folder. Every release check passed
+there but `make full-rate-host`, which stopped on the build race of known issue 13 before
+its simulation and passed when run again in the same clone. Rows that name another
+source say so. The commits after f1c36d6 change run records and documents only.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -105,26 +109,26 @@ records and documents only.
 | SDRAM self-test | built | address and PRBS-31 passes over a host-named range at 95% of the bus cycles (4 x 3,000 words in 94.5 µs, `tb/unit/modes`), only while stopped; error count, first failing address and data; `bringup_selftest` |
 | Link test pattern (DR-18) | built | PRBS-7 on every data line, 1, 0, 0, 1 on each strobe, below reference loss, interlock and watchdog; start refused while it runs; `bringup_pattern` checks the safe frame within 1 µs of each force and every event's control frame in a run after it |
 | MAC counters | built | frames received, FCS errors, RX_ER, frames sent; `bringup_mac_counters` against the frames of the PHY model |
-| Host tool, Python 3 standard library only | built | `tools/diorite_host.py`: identification, registers, SDRAM load and verify, trim upload under the host rule, start and stop, monitor readout, flash update with read-back and the golden slot refused, meters, delay scans with the reload check; 44 unit tests against a fake device in CI (`tests/tool/`); `make host-tool` runs the tool against the RTL through the PHY model: full session 43 passed (the count of meter reads follows the simulation's pace) and the planted DQ window failed its edge check (`make host-tool`, release run D); `doc/bringup.rst` |
+| Host tool, Python 3 standard library only | built | `tools/diorite_host.py`: identification, registers, SDRAM load and verify, trim upload under the host rule, start and stop, monitor readout, flash update with read-back and the golden slot refused, meters, delay scans with the reload check; 44 unit tests against a fake device in CI (`tests/tool/`); `make host-tool` runs the tool against the RTL through the PHY model: full session 44 passed (the count of meter reads follows the simulation's pace) and the planted DQ window failed its edge check (`make host-tool`, release run E); `doc/bringup.rst` |
 | Trigger-to-first-sample latency fixed on every channel | met in simulation | T_LAT 64 cycles on all 32 channels at both ends of the assumed trigger launch range, after every reset kind and after a trigger step (`trigger_launch_ends`, `tlat_reset`, `bringup_step_resets`, see known issue 8) |
 | Reference loss: midscale and enable low within 1 µs on the oscillator, unaided return | met in simulation | `ref_stop`, `ref_loss_host_reset`, `bringup_pattern` (loss during the pattern), link unit bench |
-| Golden fallback image | built | the golden image meets every clock on the committed seed (clk_host 128.53 MHz, +0.220 ns) and hold; both bitstreams and the 128 Mbit dual-boot flash image were packed, and the flash check passed 10 of 10 (update pattern at 0, golden pattern at 0x200000 in the locked sectors, jump at 0xFFFF00); not shown on a device (known issue 6); the controller refuses writes and erases of the golden slot |
+| Golden fallback image | built | the golden image meets every clock on the committed seed (clk_host 135.72 MHz, +0.632 ns) and hold; both bitstreams and the 128 Mbit dual-boot flash image were packed, and the flash check passed 10 of 10 (update pattern at 0, golden pattern at 0x200000 in the locked sectors, jump at 0xFFFF00); not shown on a device (known issue 6); the controller refuses writes and erases of the golden slot |
 | Every port with its pin and I/O standard, the pins of release 1.0 | met | 176 ports (`make pins-check`: fresh pin plan, and every site and I/O standard against `constraints/release-1.0-pins.tsv`) |
 | Every clock crossing listed, synchronized and bounded | met on seed 2 | 81 rows of `doc/clock_reset.rst`, every crossing path within its allowance (`crossings: PASS`) |
-| Every clock met in setup on the committed seed and one of three others, all four reported | met | seed 2 (committed) clk_dp 115.06 MHz (+1.309 ns), clk_host 132.05 (+0.427), clk_sdram 152.28 (+0.933), clk_rx 194.55; seeds 3, 4 and 5 meet every clock too, the least margin being clk_host on seed 5 (+0.473 ns); the golden image meets every clock, clk_host by +0.220 ns |
-| Hold on every clock, committed seed and one other | met on the four seeds | seeds 2, 3, 4 and 5 and the golden image pass; worst 0.155 ns on seed 2 (clk_dp, a template replica's read address into its EBR), 0.162 ns on seed 5, 0.166 ns on seeds 3 and 4 and the golden image (`flow/hold.py`, every register path) |
+| Every clock met in setup on the committed seed and one of three others, all four reported | met | seed 2 (committed) clk_dp 112.57 MHz (+1.117 ns), clk_host 131.04 (+0.369), clk_sdram 150.42 (+0.852), clk_rx 194.21; seeds 3, 4 and 5 meet every clock too, the least margin being clk_host on seed 4 (+0.194 ns); the golden image meets every clock, the least margin being clk_host (+0.632 ns) |
+| Hold on every clock, committed seed and one other | met on the four seeds | seeds 2, 3, 4 and 5 and the golden image pass; worst 0.062 ns on seed 3 (clk_dp, the sequencer's trim index into the write address of the engine's trim LUT RAM), 0.155 ns on seed 5, 0.166 ns on seeds 2 and 4 and the golden image (`flow/hold.py`, every register path) |
 | Every clock net on the global plan | met | exactly nine globals as `flow/globals.py` plans them on every routed design, the meters adding no clock load outside globals 4 to 7 |
 | External interfaces with timing budgets, assumed figures marked, delays at their built values | written, two listed as short | on the routed arcs of seed 2 with every delay cell at its built value (TXC 78, RX 0, DQ 87, trigger 85 taps) and the SDRAM clock phase (180 degrees) and read capture (4.5 cycles, CAPTURE_CYCLES 5 on the falling edge) read from the routed design (`doc/io_timing.rst`, `doc/sdram.rst`): SDRAM commands +1.302/+2.494 ns, first write word +1.163/+2.494, read +0.500/+0.716; RGMII receive rising-edge bit +0.497/+0.235; front-end links, trigger, SPI flash and MDIO as in release 1.1; RGMII transmit -0.141/-0.142 and the RGMII receive falling-edge bit -0.003/-0.265 (known issues 1 and 2) |
-| Testbench line coverage of the RTL, 90%, passing scenarios only | met | 97.7% of 3,257 lines by the top-level testbench alone, all 87 scenarios and both unit benches passing (`make coverage`) |
+| Testbench line coverage of the RTL, 90%, passing scenarios only | met | 97.7% of 3,269 lines by the top-level testbench alone, all 87 scenarios and both unit benches passing (`make coverage`) |
 | Smoke test on the synthesized netlist | met | `short` on the flattened netlist, 200 passed, 0 failed (`make netlist-smoke`) |
 | No unknown control output after reset (Icarus, four-state) | met | 19 control pins and none unknown after reset, 42 passed (`make xcheck`) |
 | Each reset alone, in mid-traffic, and an access in the first cycle after it | met in simulation | clk_dp, clk_host, clk_sdram, clk_rx and power-on scenarios with the port guard, each bring-up mode with a reset of each domain in the middle, the restart swept over every cycle until STATUS running falls (`doc/verification.rst`, `doc/test_plan.rst`) |
 | Drifting clocks | met in simulation | reference +100 ppm, oscillator -100 ppm (`drift_opposite`); meters with the reference, oscillator and RXC 1,500, -1,000 and 800 ppm off |
-| Protocol models (Murphi) | met | ownership (with the safe frame and its variant 8, release 1.2's force rule, which must fail), trim sets, preparation pipeline, replay and SDRAM write models and all broken-rule variants end as expected (`make model` in release run D, `doc/protocol_models.rst`) |
+| Protocol models (Murphi) | met | ownership (with the safe frame and its variant 8, release 1.2's force rule, which must fail), trim sets, preparation pipeline, replay and SDRAM write models and all broken-rule variants end as expected (`make model` in release run E, `doc/protocol_models.rst`) |
 | Planted faults in CI, one in the constraints | met | 8 rows caught, among them row 9 in the delay unit's trial end; row 4 listed as equivalent (`make mutants`) |
-| Units alone a third faster than their clock | not met for host_proto | host_proto clk_host 159.01, 157.04, 162.55 and 165.02 MHz on seeds 2 to 5 against 166.67 with the repair of release 1.2.1 (`runs/2026-12-22-ooc-b.md`, known issue 16); event_sequencer and delay_ctrl on all four seeds (`runs/2026-12-22-ooc.md`); host_regs, the engine, sdram_ctrl, sdram_test and test_modes unchanged since `runs/2026-12-21-ooc.md` and `runs/2026-12-21-sdram-selftest.md` |
-| Resources | within the device | 29,074 LUT4 (34.8%), 36,712 flip-flops (43.9%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
-| CI within 20 minutes | met | 4 min 28 s on commit 539eac2 on a machine near idle (Commands); 5 min 20 s on commit b1d2f0a near idle; 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
+| Units alone a third faster than their clock | met | host_proto clk_host 180.67, 173.94, 174.89 and 172.95 MHz and rgmii_rxc 188.22 MHz or more on seeds 2 to 5 against 166.67 (clean clone of commit 7ab8c6b, `runs/2026-12-22-ooc-c.md`); event_sequencer and delay_ctrl on all four seeds (`runs/2026-12-22-ooc.md`); host_regs, the engine, sdram_ctrl, sdram_test and test_modes unchanged since `runs/2026-12-21-ooc.md` and `runs/2026-12-21-sdram-selftest.md` |
+| Resources | within the device | 29,119 LUT4 (34.8%), 36,717 flip-flops (43.9%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
+| CI within 20 minutes | met | 11 min 45 s on commit f1c36d6 beside its release run (Commands); 4 min 28 s on commit 539eac2 on a machine near idle; 5 min 20 s on commit b1d2f0a near idle; 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
 
 ## Known issues
 
@@ -132,7 +136,7 @@ Each entry says why it is open. Figures name the run or command that made them.
 
 
 1. **RGMII transmit budget short** (-0.141 ns setup, -0.142 ns hold at the PHY, seed 2 of
-   release run D of 2026-12-22). TXC leaves an ODDRX1F on clk_host through 78 taps of DELAYF. The fixed terms
+   release run E of 2026-12-22). TXC leaves an ODDRX1F on clk_host through 78 taps of DELAYF. The fixed terms
    leave a window 0.692 ns wide for the delay, while the assumed ±25 % spread of a 1.95 ns
    delay line covers 0.975 ns. Three arrangements were tried (`doc/io_timing.rst`, RGMII
    transmit): a PLL_B output on general routing (release 1.0, -1.12/-0.65 ns), a PLL output
@@ -180,7 +184,7 @@ Each entry says why it is open. Figures name the run or command that made them.
    in the device's configuration logic.
 9. **The bring-up units have no resource estimate.** The estimates of
    `doc/specification.rst` predate the delay unit, the meters, the self-test and the
-   pattern, and `make unit-resources` was not run for release 1.2, 1.2.1 or 1.2.2. In release 1.1 the
+   pattern, and `make unit-resources` was not run for release 1.2, 1.2.1, 1.2.2 or 1.2.3. In release 1.1 the
    transmit monitor exceeded its estimate by 23 LUT4 and the SDRAM controller by 1.
 10. **The images have not been loaded into a device.** Every timing figure is nextpnr's or
     the Trellis database's, and every board figure is assumed.
@@ -197,7 +201,11 @@ Each entry says why it is open. Figures name the run or command that made them.
 13. **A release check can stop on a Verilator build race.** In bring-up run B the
     full-rate bench stopped on a precompiled header that another compile of the same build
     had not finished, and passed when run again in the same clone
-    (`runs/2026-12-21-bringup-b.md`).
+    (`runs/2026-12-21-bringup-b.md`). In release run E of 2026-12-22 `make full-rate-host`
+    stopped the same way, on compiler crashes while `make full-rate` built the same
+    `tb_full_rate` objects in the same folder, and passed when run again in the same clone
+    (`runs/2026-12-22-release-e.md`). The two checks start side by side and both build
+    that bench; the flow does not yet build it once before them.
 14. **The preparation pipeline model does not check the force on a ready event.** Its
     multiplexer keeps its setting through a force, so it cannot see an event fire after a
     force without its control frames. The ownership model checks that rule (variant 8),
@@ -205,16 +213,8 @@ Each entry says why it is open. Figures name the run or command that made them.
     (`doc/protocol_models.rst`).
 15. **Unit-bench planted faults of the sequencer and host_proto run by hand.**
     `tb/unit/sequencer/run.sh --plant <name>` and `tb/unit/host_proto/run.sh --plant <name>`
-    are not part of `make ci`. Each plant of the repairs of release 1.2 was seen to fail
-    once when it was written. A longer initial block in the host_proto bench once made
-    Verilator lose the synchronization of its forks, so the bench's new cases use an event
+    are not part of `make ci`. Each plant of the repairs of release 1.2 and of the
+    registered forms of release 1.2.3 was seen to fail once when it was written. A longer
+    initial block in the host_proto bench once made Verilator lose the synchronization of
+    its forks, so the bench's new cases use an event
     and an always block instead.
-16. **host_proto alone misses its out-of-context target.** With the end-of-frame clear of
-    the receive parser (DR-25), clk_host reaches 159.01 to 165.02 MHz on seeds 2 to 5
-    against 166.67 MHz, a third above 125 MHz (`runs/2026-12-22-ooc-b.md`). Seeds 2 and 3
-    end on the registered FIFO clear flag, through the abort and end-marker decode into
-    the enables of the parser's flip-flops; seeds 4 and 5 end on the receive FIFO's pop.
-    The full design meets clk_host on every seed with it (release run D). A shorter form
-    of the clear with three rewritten clk_host paths met 166.67 MHz on three seeds alone,
-    but its full-size layout missed clk_host by 0.970 ns on the committed seed
-    (`runs/2026-12-22-release-c.md`), so it was not kept.
