@@ -48,7 +48,9 @@ and tool tests 216 passed, hold self-test 23 passed, testbenches `12183 passed, 
 flash-image check 10 passed and seven bad images failed as they must, planted faults
 `8 passed, 0 failed` (row 4 listed as equivalent), and synthesis and packing of the whole
 design with every delay cell in its I/O logic and the SDRAM clock phase and capture cycle
-read back. The commits after f1c36d6 change documents and run records only.
+read back. The commits after f1c36d6 change documents and run records only. A clean
+clone of commit 4ecd2a6 ran it again on a machine near idle in 6 min 58 s with the same
+results.
 
 Outside CI:
 
@@ -128,7 +130,7 @@ source say so. The commits after f1c36d6 change run records and documents only.
 | Planted faults in CI, one in the constraints | met | 8 rows caught, among them row 9 in the delay unit's trial end; row 4 listed as equivalent (`make mutants`) |
 | Units alone a third faster than their clock | met | host_proto clk_host 180.67, 173.94, 174.89 and 172.95 MHz and rgmii_rxc 188.22 MHz or more on seeds 2 to 5 against 166.67 (clean clone of commit 7ab8c6b, `runs/2026-12-22-ooc-c.md`); event_sequencer and delay_ctrl on all four seeds (`runs/2026-12-22-ooc.md`); host_regs, the engine, sdram_ctrl, sdram_test and test_modes unchanged since `runs/2026-12-21-ooc.md` and `runs/2026-12-21-sdram-selftest.md` |
 | Resources | within the device | 29,119 LUT4 (34.8%), 36,717 flip-flops (43.9%), 101 of 208 DP16KD, 116 of 156 MULT18X18D, 176 I/O (seed 2) |
-| CI within 20 minutes | met | 11 min 45 s on commit f1c36d6 beside its release run (Commands); 4 min 28 s on commit 539eac2 on a machine near idle; 5 min 20 s on commit b1d2f0a near idle; 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
+| CI within 20 minutes | met | 6 min 58 s on commit 4ecd2a6 on a machine near idle, with the same results; 11 min 45 s on commit f1c36d6 beside its release run (Commands); 4 min 28 s on commit 539eac2 on a machine near idle; 5 min 20 s on commit b1d2f0a near idle; 10 min 11 s on commit 0b4d8fe beside two place-and-route runs; 23 min 15 s beside a whole release run (commit 1397e0c, known issue 12) |
 
 ## Known issues
 
